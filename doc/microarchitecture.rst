@@ -300,6 +300,86 @@ bge_rls_engine ports
 
 A state write with state_req_high_only writes bits [63:32] alone (bit mask).
 
+RLS engine pipeline
+-------------------
+
+The engine's multiply-add has four stages and a result register. Loading the
+operand registers issues an operation, and the result register holds its
+result in the fifth cycle after the issue, for that cycle only. The first
+stage compresses the Booth rows to carry-save form, the second and third add
+them in 32-bit halves and pick the scaled window, and the fourth adds c. The
+fourth stage also tests the window for overflow and forms the results of a
+product saturated to either bound, so the test only picks one of three values.
+
+The microcode waits on a pending bit for each register until its write-back.
+A dependent instruction can issue this many cycles after the one it waits for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - cycles
+     - path
+   * - MAC
+     - 6
+     - multiplier, result register, register file
+   * - LOAD, READ_STATUS
+     - 4
+     - SRAM pins, macro edge, DOUT capture flop, register file
+   * - XMAP, RECIP
+     - 3
+     - offset or input register, scaling, register file
+   * - NORM
+     - 3
+     - input register, normalizer stage A, stage B
+
+The longest program runs for 151 cycles, and an AXI state access waits for
+it to end, which keeps the access inside its 256-cycle bound. The state
+store's DOUT goes into a plain capture flop, like every other DOUT pin, so an
+AXI state access takes four engine cycles: pins, macro edge, capture and
+acknowledge. The regressor is formed in two steps, the offset
+from X_REF << 8 and then its shift and saturation, a cycle apart. FORGET
+compares ACC with P_MAX straight from the register file.
+
+In the sweep each bucket enters a slot of PASSES cycles, and its steps run at
+fixed offsets from its first multiply. The steps that read a multiply take
+the result register in the one cycle that it holds the result, and the sweep
+writes no register of the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - step
+   * - 0, 5, 10
+     - Horner multiplies OP0 to OP2
+   * - 16
+     - normalizer stage A on h, clamped, with the result registered at 15
+   * - 17
+     - normalizer stage B, seed and mantissa registered
+   * - 20, 25
+     - reciprocal multiplies OP3 and OP4
+   * - 31
+     - reciprocal scaling, with the result registered at 30
+   * - 32
+     - G rounded into the gain queue
+
+With one multiplier the five multiplies fall on phases 0, 5, 4, 2 and 1 of the
+six-cycle slot. With two, multiplier A takes OP0 to OP2 on phases 0, 2 and 1
+of the three-cycle slot and multiplier B takes OP3 and OP4 on phases 2 and 1.
+
+The intake queue holds the buckets that the tap presents before their slot,
+and the gain queue holds every bucket from its slot until its gain write is
+acknowledged: the buckets in flight and 4 more. The tap pattern alone fills
+the intake to 4 buckets with six passes and 3 with three, for every
+TURN_GROUPS from 16 to 512, every first group and every slot alignment, so
+the intake is 4 deep. A bucket waits in the intake beyond that only while the
+gain queue is full. AXI holds a sweep write for at most a cycle per transfer,
+and transfers are at least 10 core cycles apart, so in operation the gain
+queue never fills. When every gain write of a run is held for the full 8
+cycles of the interface bound, the sweep absorbs 6 such writes in a row with
+one multiplier and 1 with two, at the worst alignment, before a tap is lost.
+
 Counters and events read by cfg
 -------------------------------
 

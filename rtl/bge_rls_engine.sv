@@ -70,15 +70,19 @@ module bge_rls_engine
     // Sweep schedule: cycle of each step after a bucket's first multiply.
     // The multiplies of one bucket fall on distinct phases of the slot, so
     // one multiplier serves a bucket every six cycles (two every three).
-    // The reciprocal is registered at OFFSET_RECIP and rounded to G a cycle later.
+    // A multiply's result is read five cycles after its issue. The normalizer
+    // and the reciprocal scaling register that result first and run a cycle
+    // later. The seed is registered at OFFSET_SEED and waits for the free
+    // phase at OFFSET_OP3, and G is rounded a cycle after OFFSET_RECIP.
     localparam int OFFSET_OP0   = 0;
-    localparam int OFFSET_OP1   = 4;
-    localparam int OFFSET_OP2   = 8;
-    localparam int OFFSET_NORM  = 12;
-    localparam int OFFSET_OP3   = 13;
-    localparam int OFFSET_OP4   = 17;
-    localparam int OFFSET_RECIP = 21;
-    localparam int OFFSET_FINAL = 22;
+    localparam int OFFSET_OP1   = 5;
+    localparam int OFFSET_OP2   = 10;
+    localparam int OFFSET_NORM  = 16;
+    localparam int OFFSET_SEED  = 17;
+    localparam int OFFSET_OP3   = 20;
+    localparam int OFFSET_OP4   = 25;
+    localparam int OFFSET_RECIP = 31;
+    localparam int OFFSET_FINAL = 32;
 
     localparam int HISTORY     = OFFSET_FINAL / PASSES + 1;
     localparam int XB_DEPTH    = (PASSES == 6) ? 2 : 4;
@@ -87,7 +91,13 @@ module bge_rls_engine
     localparam int QUEUE_DEPTH = HISTORY + 4;
     localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH + 1);
     localparam int QUEUE_INDEX = $clog2(QUEUE_DEPTH);
+
+    // The tap pattern alone brings the intake to 4 buckets with six passes and
+    // to 3 with three, for every TURN_GROUPS and alignment. A bucket is held
+    // in the intake beyond that only while the gain queue is full.
     localparam int INTAKE_DEPTH = 4;
+    localparam int INTAKE_BITS  = $clog2(INTAKE_DEPTH + 1);
+    localparam int INTAKE_INDEX = $clog2(INTAKE_DEPTH);
 
     // ------------------------------------------------------------------
     // Round control and gate enable (ungated)
@@ -174,7 +184,7 @@ module bge_rls_engine
     logic       program_running;
     logic       program_idle;
     logic       launch;
-    logic [7:0] launch_pc;
+    logic [1:0] launch_entry;
     logic       committed;
     logic        den_nonpositive;
     logic        den_settled;
@@ -183,7 +193,9 @@ module bge_rls_engine
     // Observation capture
     logic        obs_armed;
     logic        obs_seen;
+    logic        obs_judged;
     logic        obs_good;
+    logic        obs_ok_q;
     logic        lane_lost;
     logic [27:0] obs_qsum_q;
     logic [15:0] obs_pilot_q;
@@ -201,25 +213,25 @@ module bge_rls_engine
     assign observe_ready = phase_free & den_settled;
 
     always_comb begin
-        launch      = 1'b0;
-        launch_pc   = PC_CHECK;
-        sweep_start = 1'b0;
+        launch       = 1'b0;
+        launch_entry = ENTRY_CHECK;
+        sweep_start  = 1'b0;
         if (phase_free) begin
             case (state)
                 S_IDLE: begin
                     launch = round_active & ~engine_done;
                 end
                 S_CHECK: begin
-                    launch    = ~committed;
-                    launch_pc = PC_RESTART;
+                    launch       = ~committed;
+                    launch_entry = ENTRY_RESTART;
                 end
                 S_WAIT_OBS: begin
-                    launch    = obs_seen & obs_good & ~lane_lost;
-                    launch_pc = PC_OBSERVE;
+                    launch       = obs_judged & obs_good & ~lane_lost;
+                    launch_entry = ENTRY_OBSERVE;
                 end
                 S_OBSERVE: begin
-                    launch    = den_settled;
-                    launch_pc = den_nonpositive ? PC_RESTART : PC_UPDATE;
+                    launch       = den_settled;
+                    launch_entry = den_nonpositive ? ENTRY_RESTART : ENTRY_UPDATE;
                 end
                 S_UPDATE: begin
                     sweep_start = 1'b1;
@@ -277,10 +289,10 @@ module bge_rls_engine
                 end
                 S_WAIT_OBS: begin
                     if (phase_free) begin
-                        if (lane_lost || (obs_seen && !obs_good)) begin
+                        if (lane_lost || (obs_judged && !obs_good)) begin
                             state       <= S_FINISH;
                             finish_done <= 1'b0;
-                        end else if (obs_seen) begin
+                        end else if (obs_judged) begin
                             state <= S_OBSERVE;
                         end
                     end
@@ -331,33 +343,45 @@ module bge_rls_engine
     assign round_skipped     = |skip_pulse;
     assign channel_restarted = |restart_pulse;
 
-    // Observation of the round's channel, first one after the round starts
+    // Observation of the round's channel, first one after the round starts. The
+    // pilot is compared with PILOT_MIN a cycle after its capture, so the lane's
+    // pilot mux and the compare fall in different cycles.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            obs_armed   <= 1'b0;
-            obs_seen    <= 1'b0;
-            obs_good    <= 1'b0;
-            lane_lost   <= 1'b0;
+            obs_armed  <= 1'b0;
+            obs_seen   <= 1'b0;
+            obs_judged <= 1'b0;
+            obs_good   <= 1'b0;
+            lane_lost  <= 1'b0;
         end else if (state == S_IDLE) begin
-            obs_armed <= launch;
-            obs_seen  <= 1'b0;
-            obs_good  <= 1'b0;
-            lane_lost <= 1'b0;
-        end else if (obs_armed && !obs_seen && !lane_lost) begin
-            if (obs_valid[channel]) begin
-                obs_seen    <= 1'b1;
-                obs_good    <= obs_ok[channel] & (obs_pilot[channel] >= pilot_min);
-            end else if (!lane_running[channel]) begin
-                lane_lost <= 1'b1;
+            obs_armed  <= launch;
+            obs_seen   <= 1'b0;
+            obs_judged <= 1'b0;
+            obs_good   <= 1'b0;
+            lane_lost  <= 1'b0;
+        end else begin
+            if (obs_armed && !obs_seen && !lane_lost) begin
+                if (obs_valid[channel])
+                    obs_seen <= 1'b1;
+                else if (!lane_running[channel])
+                    lane_lost <= 1'b1;
+            end
+            if (obs_seen && !obs_judged) begin
+                obs_judged <= 1'b1;
+                obs_good   <= obs_ok_q & (obs_pilot_q >= pilot_min);
             end
         end
     end
 
-    // Data flops here and below carry no reset where every round writes them before reading them
+    // Data flops here and below carry no reset where every round writes them before reading them.
+    // The observation registers follow the channel until obs_seen rises, which
+    // leaves them holding the observation taken, and keeps the take decision
+    // off their enables.
     always_ff @(posedge clk) begin
-        if (state != S_IDLE && obs_armed && !obs_seen && !lane_lost && obs_valid[channel]) begin
+        if (!obs_seen) begin
             obs_qsum_q  <= obs_qsum[channel];
             obs_pilot_q <= obs_pilot[channel];
+            obs_ok_q    <= obs_ok[channel];
         end
     end
 
@@ -401,18 +425,7 @@ module bge_rls_engine
     logic [31:0] b_select;
     logic [31:0] c_select;
 
-    // Fields kept past the fetch stage; the operand codes go on as selects
-    typedef struct packed {
-        logic [3:0] op;
-        logic [4:0] dst;
-        logic [3:0] word;
-        logic [1:0] shift;
-        logic       round;
-        logic       sub;
-        logic       forget_only;
-    } issue_t;
-
-    issue_t instr;
+    instr_t instr;
 
     always_comb begin
         sources[R_ZERO] = 32'd0;
@@ -447,53 +460,56 @@ module bge_rls_engine
     // Microcode issue
 
     logic [7:0]  pc;
-    logic [7:0]  pc_next;
     logic [31:0] pending;
     logic        hazard;
     logic        issue;
     logic        skip_forget;
     logic        advance;
     instr_t      fetched;
-    logic [31:0] fetched_uses;
-    logic [31:0] fetched_a;
-    logic [31:0] fetched_b;
-    logic [31:0] fetched_c;
+    instr_t      entry_word;
+    instr_t      next_word;
+    logic [31:0] next_a;
+    logic [31:0] next_b;
+    logic [31:0] next_c;
+    logic [31:0] next_uses;
     logic [31:0] instr_uses;
 
-    // The instruction register holds the word at pc, so decode starts from flops
+    // The word after pc and the entry words are read from flops, so the hazard
+    // check only picks the next word, which is then decoded for the selects.
     bge_rls_microcode u_microcode (
-        .pc    (pc_next),
-        .instr (fetched)
+        .pc          (pc + 8'd1),
+        .entry       (launch_entry),
+        .instr       (fetched),
+        .entry_instr (entry_word)
     );
 
     assign skip_forget = instr.forget_only & ~forget_active;
     assign hazard      = |(pending & instr_uses);
     assign issue       = program_running & ~hazard & ~skip_forget & (instr.op != OP_END);
+    assign advance     = program_running & ~hazard & (instr.op != OP_END);
 
     assign program_idle = ~program_running & (pending == 32'd0);
 
-    // Registers named by the fetched word, decoded here for the hazard check
-    always_comb begin
-        fetched_a                 = 32'd0;
-        fetched_b                 = 32'd0;
-        fetched_c                 = 32'd0;
-        fetched_uses              = 32'd0;
-        fetched_a[fetched.a]      = 1'b1;
-        fetched_b[fetched.b]      = 1'b1;
-        fetched_c[fetched.c]      = 1'b1;
-        fetched_uses[fetched.dst] = 1'b1;
-        fetched_uses              = fetched_uses | fetched_a | fetched_b | fetched_c;
-    end
-
-    assign advance = program_running & ~hazard & (instr.op != OP_END);
-
     always_comb begin
         if (launch)
-            pc_next = launch_pc;
+            next_word = entry_word;
         else if (advance)
-            pc_next = pc + 8'd1;
+            next_word = fetched;
         else
-            pc_next = pc;
+            next_word = instr;
+    end
+
+    // Registers named by the next word, for the hazard check and the operand selects
+    always_comb begin
+        next_a                   = 32'd0;
+        next_b                   = 32'd0;
+        next_c                   = 32'd0;
+        next_uses                = 32'd0;
+        next_a[next_word.a]      = 1'b1;
+        next_b[next_word.b]      = 1'b1;
+        next_c[next_word.c]      = 1'b1;
+        next_uses[next_word.dst] = 1'b1;
+        next_uses                = next_uses | next_a | next_b | next_c;
     end
 
     always_ff @(posedge clk) begin
@@ -506,13 +522,15 @@ module bge_rls_engine
             b_select        <= 32'd0;
             c_select        <= 32'd0;
         end else begin
-            pc         <= pc_next;
-            instr      <= '{op: fetched.op, dst: fetched.dst, word: fetched.word, shift: fetched.shift,
-                            round: fetched.round, sub: fetched.sub, forget_only: fetched.forget_only};
-            instr_uses <= fetched_uses;
-            a_select   <= fetched_a & PORT_A;
-            b_select   <= fetched_b & PORT_B;
-            c_select   <= fetched_c & PORT_C;
+            if (launch)
+                pc <= entry_pc(launch_entry);
+            else if (advance)
+                pc <= pc + 8'd1;
+            instr      <= next_word;
+            instr_uses <= next_uses;
+            a_select   <= next_a & PORT_A;
+            b_select   <= next_b & PORT_B;
+            c_select   <= next_c & PORT_C;
             if (launch)
                 program_running <= 1'b1;
             else if (program_running && !hazard && instr.op == OP_END)
@@ -522,10 +540,11 @@ module bge_rls_engine
 
     // Writeback tags
     logic       mac_issue;
-    logic [4:0] mac_tag [3];
-    logic       mac_tag_valid [3];
-    logic [4:0] load_tag [2];
-    logic       load_tag_valid [2];
+    logic [4:0] mac_tag [5];
+    logic       mac_tag_valid [5];
+    logic [4:0] load_tag [3];
+    logic       load_tag_valid [3];
+    logic       norm_issued;
     logic       norm_busy;
     logic [31:0] pending_set;
     logic [31:0] pending_clear;
@@ -548,10 +567,10 @@ module bge_rls_engine
             endcase
         end
         pending_clear = 32'd0;
-        if (mac_tag_valid[2])
-            pending_clear[mac_tag[2]] = 1'b1;
-        if (load_tag_valid[1])
-            pending_clear[load_tag[1]] = 1'b1;
+        if (mac_tag_valid[4])
+            pending_clear[mac_tag[4]] = 1'b1;
+        if (load_tag_valid[2])
+            pending_clear[load_tag[2]] = 1'b1;
         if (imm_write)
             pending_clear[imm_dst] = 1'b1;
         if (norm_busy) begin
@@ -571,15 +590,20 @@ module bge_rls_engine
             pending        <= 32'd0;
             mac_tag_valid  <= '{default: 1'b0};
             load_tag_valid <= '{default: 1'b0};
+            norm_issued    <= 1'b0;
             norm_busy      <= 1'b0;
         end else begin
             pending           <= (pending & ~pending_clear) | pending_set;
             mac_tag_valid[0]  <= mac_issue;
             mac_tag_valid[1]  <= mac_tag_valid[0];
             mac_tag_valid[2]  <= mac_tag_valid[1];
+            mac_tag_valid[3]  <= mac_tag_valid[2];
+            mac_tag_valid[4]  <= mac_tag_valid[3];
             load_tag_valid[0] <= load_issue;
             load_tag_valid[1] <= load_tag_valid[0];
-            norm_busy         <= issue & (instr.op == OP_NORM);
+            load_tag_valid[2] <= load_tag_valid[1];
+            norm_issued       <= issue & (instr.op == OP_NORM);
+            norm_busy         <= norm_issued;
         end
     end
 
@@ -587,20 +611,25 @@ module bge_rls_engine
         mac_tag[0]  <= instr.dst;
         mac_tag[1]  <= mac_tag[0];
         mac_tag[2]  <= mac_tag[1];
+        mac_tag[3]  <= mac_tag[2];
+        mac_tag[4]  <= mac_tag[3];
         load_tag[0] <= instr.dst;
         load_tag[1] <= load_tag[0];
+        load_tag[2] <= load_tag[1];
     end
 
     // ------------------------------------------------------------------
     // Shared arithmetic: regressor map, normalizer, reciprocal scaling
 
-    // x(qq) = saturate32((qq - (X_REF << 8)) << X_SHIFT)
-    function automatic logic [31:0] regressor(input logic [31:0] charge, input logic [10:0] reference,
-                                              input logic [4:0] shift);
-        logic signed [32:0] difference;
+    // x(qq) = saturate32((qq - (X_REF << 8)) << X_SHIFT), as the offset from
+    // the reference and then its scaling, a cycle apart
+    function automatic logic [32:0] charge_offset(input logic [31:0] charge, input logic [10:0] reference);
+        return $signed({charge[31], charge}) - $signed({14'd0, reference, 8'd0});
+    endfunction
+
+    function automatic logic [31:0] offset_scale(input logic [32:0] offset, input logic [4:0] shift);
         logic signed [63:0] shifted;
-        difference = $signed({charge[31], charge}) - $signed({14'd0, reference, 8'd0});
-        shifted    = 64'(difference) <<< shift;
+        shifted = 64'($signed(offset)) <<< shift;
         if (shifted[63:31] == {33{shifted[63]}})
             return shifted[31:0];
         else
@@ -614,86 +643,118 @@ module bge_rls_engine
         return (shifted[63:31] != '0) ? MAX32 : shifted[31:0];
     endfunction
 
-    function automatic logic [4:0] leading_zeros(input logic [31:0] value);
-        logic [4:0] zeros;
-        zeros = 5'd31;
-        for (int bit_index = 0; bit_index < 31; bit_index++) begin
-            if (value[bit_index])
-                zeros = 5'(31 - bit_index);
+    // {lz, m >> 14} for m = v << (lz - 1), shifting v[30:0] up in halving steps
+    // until bit 30 is set. v[30:0] = 0 gives lz = 31 and m = 0.
+    function automatic logic [21:0] normalize(input logic [30:0] value);
+        logic [30:0] bits;
+        logic [4:0]  shift;
+        bits  = value;
+        shift = 5'd0;
+        for (int step = 16; step >= 1; step = step / 2) begin
+            if ((bits >> (31 - step)) == '0) begin
+                bits  = bits << step;
+                shift = shift + 5'(step);
+            end
         end
-        return zeros;
+        return {(shift == 5'd31) ? 5'd31 : shift + 5'd1, bits[30:14]};
     endfunction
 
     logic        sweeping;
+    logic        sweep_arithmetic;
     logic [18:0] tap_q_q;
-    logic [31:0] xmap_input;
-    logic [31:0] xmap_value;
+    logic [31:0] result_a;
+    logic [31:0] result_b;
 
-    assign xmap_input = sweeping ? {13'd0, tap_q_q} : regs[R_ACC];
-    assign xmap_value = regressor(xmap_input, x_ref, x_shift);
+    // The sweep takes the offset of each tap into the intake and scales it as
+    // the bucket leaves the intake. XMAP takes the offset of ACC at its issue
+    // and scales it a cycle later. The selects here sit at the ends of their
+    // paths, except the scaler's, which comes from a flop of its own.
+    logic [19:0] intake_head_offset;
+    logic [32:0] imm_first_value;
+    logic        imm_first_scale;
+    logic [19:0] tap_offset_value;
+    logic [32:0] acc_offset_value;
+    logic [32:0] scale_input;
+    logic [31:0] scale_value;
 
-    // Normalizer stage A: clamp for the sweep and count leading zeros
+    // The shared arithmetic takes its sweep selects from a flop of its own, which
+    // rises with sweeping and falls only at the next launch, so that it is no
+    // duplicate of sweeping and splits that net's fanout.
+    always_ff @(posedge clk) begin
+        if (!rst_n || launch)
+            sweep_arithmetic <= 1'b0;
+        else if (sweep_start)
+            sweep_arithmetic <= 1'b1;
+    end
+
+    assign tap_offset_value = 20'(charge_offset({13'd0, tap_q_q}, x_ref));
+    assign acc_offset_value = charge_offset(regs[R_ACC], x_ref);
+    assign scale_input      = imm_first_scale ? imm_first_value : 33'($signed(intake_head_offset));
+    assign scale_value      = offset_scale(scale_input, x_shift);
+
+    logic step_seed;
+
+    // Normalizer input: the value and, in the sweep, its compare with the clamp
+    // bound max(G_MIN, 1). A bound at or below zero is taken as 1, so G
+    // saturates to 0x7FFF.
     logic        norm_start;
-    logic [31:0] norm_input;
-    logic [31:0] norm_value_q;
+    logic [31:0] norm_input_q;
+    logic [31:0] clamp_floor;
+    logic        clamp_taken_q;
+
+    always_ff @(posedge clk) begin
+        clamp_floor <= ($signed(g_min) < 1) ? 32'd1 : g_min;
+    end
+
+    // The sweep takes each step's input from the multiplier's result register, in
+    // the one cycle that it holds it, and writes no register of the file.
+    always_ff @(posedge clk) begin
+        norm_input_q  <= sweep_arithmetic ? result_a : regs[R_ACC];
+        clamp_taken_q <= sweep_arithmetic & ($signed(result_a) <= $signed(clamp_floor));
+    end
+
+    // Normalizer stage A: clamp and normalize
+    logic [31:0] norm_value;
+    logic [16:0] mantissa_q;
     logic [4:0]  norm_lz_q;
 
-    logic [31:0] clamp_floor;
-    logic [4:0]  clamp_floor_lz;
-    logic        clamp_taken;
-
-    // Sweep clamp bound max(G_MIN, 1), registered with its leading zeros so the
-    // compare with h and the count of h run side by side. A bound at or below
-    // zero is taken as 1, so G saturates to 0x7FFF.
-    always_ff @(posedge clk) begin
-        if ($signed(g_min) < 1) begin
-            clamp_floor    <= 32'd1;
-            clamp_floor_lz <= 5'd31;
-        end else begin
-            clamp_floor    <= g_min;
-            clamp_floor_lz <= leading_zeros(g_min);
-        end
-    end
-
-    assign norm_input  = regs[R_ACC];
-    assign clamp_taken = sweeping & ($signed(norm_input) <= $signed(clamp_floor));
+    assign norm_value = clamp_taken_q ? clamp_floor : norm_input_q;
 
     always_ff @(posedge clk) begin
-        if (norm_start) begin
-            norm_value_q <= clamp_taken ? clamp_floor : norm_input;
-            norm_lz_q    <= clamp_taken ? clamp_floor_lz : leading_zeros(norm_input);
-        end
+        if (norm_start)
+            {norm_lz_q, mantissa_q} <= normalize(norm_value[30:0]);
     end
 
-    // Normalizer stage B: shift to bit 30 and look up the seed
-    logic [16:0] mantissa;
+    // Normalizer stage B: look up the seed
     logic [31:0] mn_next;
     logic [15:0] seed_next;
 
-    assign mantissa = 17'((norm_value_q << (norm_lz_q - 5'd1)) >> 14);
-    assign mn_next  = {15'd0, mantissa};
+    assign mn_next = {15'd0, mantissa_q};
 
     bge_rls_seed_table u_seed_table (
-        .index (mantissa[15:8]),
+        .index (mantissa_q[15:8]),
         .seed  (seed_next)
     );
 
     always_ff @(posedge clk) begin
-        if (norm_busy) begin
+        if (norm_busy || step_seed) begin
             mn_q   <= mn_next;
             seed_q <= seed_next;
             lz_q   <= norm_lz_q;
         end
     end
 
-    logic [31:0] recip_input;
-    logic [4:0]  recip_lz;
+    // Reciprocal scaling of the value registered in the first immediate stage,
+    // by a shift registered beside it
+    logic [4:0]  recip_lz_q;
     logic [31:0] recip_value;
     logic [4:0]  sweep_lz;
 
-    assign recip_input = (sweeping && RLS_MULTIPLIERS == 2) ? regs[R_INV] : regs[R_ACC];
-    assign recip_lz    = sweeping ? sweep_lz : lz_q;
-    assign recip_value = recip_scale(recip_input, recip_lz);
+    always_ff @(posedge clk) begin
+        recip_lz_q <= sweep_arithmetic ? sweep_lz : lz_q;
+    end
+
+    assign recip_value = recip_scale(imm_first_value[31:0], recip_lz_q);
 
     // ------------------------------------------------------------------
     // Multipliers
@@ -713,9 +774,6 @@ module bge_rls_engine
     logic [31:0] sweep_a_c;
     logic [1:0]  sweep_a_shift;
     logic        sweep_a_sub;
-    logic [31:0] result_a;
-    logic [31:0] result_b;
-    logic        sweep_b_tag;
 
     bge_rls_multiplier u_multiplier_a (
         .clk    (clk),
@@ -729,17 +787,7 @@ module bge_rls_engine
         .result (result_a)
     );
 
-    logic [2:0] sweep_a_tag;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n)
-            sweep_a_tag <= 3'd0;
-        else
-            sweep_a_tag <= {sweep_a_tag[1:0], sweeping & sweep_issue_a};
-    end
-
     if (RLS_MULTIPLIERS == 2) begin : g_second
-        logic [2:0]  tag;
         logic        issue_b;
         logic [31:0] operand_a;
         logic [31:0] operand_b;
@@ -750,14 +798,14 @@ module bge_rls_engine
         // Reciprocal steps of the sweep
         always_comb begin
             issue_b   = step_op3 | step_op4;
-            operand_a = mn_next;
-            operand_b = {16'd0, seed_next};
+            operand_a = mn_q;
+            operand_b = {16'd0, seed_q};
             operand_c = 32'd0;
             shift_b   = SH_RAW;
             sub_b     = 1'b0;
             if (step_op4) begin
                 operand_a = {16'd0, seed_op4};
-                operand_b = regs[R_INV];
+                operand_b = result_b;
                 operand_c = {16'd0, seed_op4};
                 shift_b   = SH_32;
                 sub_b     = 1'b1;
@@ -775,49 +823,58 @@ module bge_rls_engine
             .sub    (sub_b),
             .result (result_b)
         );
-
-        always_ff @(posedge clk) begin
-            if (!rst_n)
-                tag <= 3'd0;
-            else
-                tag <= {tag[1:0], issue_b};
-        end
-
-        assign sweep_b_tag = tag[2];
     end else begin : g_single
-        assign result_b    = 32'd0;
-        assign sweep_b_tag = 1'b0;
+        assign result_b = 32'd0;
     end
 
     // ------------------------------------------------------------------
     // Register writes
 
     logic [63:0] sram_rdata;
+    logic [63:0] sram_rdata_q;
 
-    // Regressor and reciprocal results are written one cycle after the issue.
-    // In the sweep the register holds the reciprocal for the gain step.
+    // Regressor and reciprocal results are written two cycles after the issue.
+    // In the sweep the first stage takes every result and the second holds the
+    // reciprocal for the gain step.
+    logic       imm_first_write;
+    logic       imm_first_xmap;
+    logic [4:0] imm_first_dst;
+
     always_ff @(posedge clk) begin
-        if (!rst_n)
-            imm_write <= 1'b0;
-        else
-            imm_write <= issue & (instr.op == OP_XMAP || instr.op == OP_RECIP);
+        if (!rst_n) begin
+            imm_first_write <= 1'b0;
+            imm_first_scale <= 1'b0;
+            imm_write       <= 1'b0;
+        end else begin
+            imm_first_write <= issue & (instr.op == OP_XMAP || instr.op == OP_RECIP);
+            imm_first_scale <= issue & (instr.op == OP_XMAP);
+            imm_write       <= imm_first_write;
+        end
     end
 
     always_ff @(posedge clk) begin
-        imm_dst   <= instr.dst;
-        imm_value <= (!sweeping && instr.op == OP_XMAP) ? xmap_value : recip_value;
+        imm_first_dst  <= instr.dst;
+        imm_first_xmap <= (instr.op == OP_XMAP);
+        imm_dst        <= imm_first_dst;
+        if (sweep_arithmetic)
+            imm_first_value <= {1'b0, (RLS_MULTIPLIERS == 2) ? result_b : result_a};
+        else if (instr.op == OP_XMAP)
+            imm_first_value <= acc_offset_value;
+        else
+            imm_first_value <= {1'b0, regs[R_ACC]};
+        // The instruction register holds END through the sweep, so this picks the reciprocal
+        if (imm_first_xmap)
+            imm_value <= scale_value;
+        else
+            imm_value <= recip_value;
     end
 
     always_ff @(posedge clk) begin
         for (int index = 1; index <= 20; index++) begin
-            if (mac_tag_valid[2] && mac_tag[2] == 5'(index))
+            if (mac_tag_valid[4] && mac_tag[4] == 5'(index))
                 regs[index] <= result_a;
-            else if (sweep_a_tag[2] && 5'(index) == R_ACC)
-                regs[index] <= result_a;
-            else if (sweep_b_tag && 5'(index) == R_INV)
-                regs[index] <= result_b;
-            else if (load_tag_valid[1] && load_tag[1] == 5'(index))
-                regs[index] <= sram_rdata[31:0];
+            else if (load_tag_valid[2] && load_tag[2] == 5'(index))
+                regs[index] <= sram_rdata_q[31:0];
             else if (imm_write && imm_dst == 5'(index))
                 regs[index] <= imm_value;
         end
@@ -830,16 +887,18 @@ module bge_rls_engine
             committed     <= 1'b0;
             forget_active <= 1'b0;
         end else begin
-            if (load_tag_valid[1] && load_tag[1] == R_COUNT) begin
-                count     <= sram_rdata[31:0];
-                committed <= (sram_rdata[63:32] == SIGNATURE);
+            if (load_tag_valid[2] && load_tag[2] == R_COUNT) begin
+                count     <= sram_rdata_q[31:0];
+                committed <= (sram_rdata_q[63:32] == SIGNATURE);
             end else if (issue && instr.op == OP_COUNT_UP) begin
                 count <= count + 32'd1;
             end else if (issue && instr.op == OP_COUNT_CLEAR) begin
                 count <= 32'd0;
             end
+            // FORGET compares ACC, its operand in the program, straight from the
+            // register file to keep the operand selects out of the compare
             if (issue && instr.op == OP_FORGET)
-                forget_active <= ($signed(source_a) <= $signed(p_max));
+                forget_active <= ($signed(regs[R_ACC]) <= $signed(p_max));
         end
     end
 
@@ -935,7 +994,11 @@ module bge_rls_engine
         .test_mode (test_mode)
     );
 
-    // AXI access: pins, macro edge, then data and acknowledge
+    always_ff @(posedge clk) begin
+        sram_rdata_q <= sram_rdata;
+    end
+
+    // AXI access: pins, macro edge, capture, then data and acknowledge
     always_ff @(posedge clk) begin
         if (!handshake_rst_n) begin
             access_phase     <= 2'd0;
@@ -950,11 +1013,14 @@ module bge_rls_engine
                 2'd1: begin
                     access_phase <= 2'd2;
                 end
+                2'd2: begin
+                    access_phase <= 2'd3;
+                end
                 default: begin
                     access_phase     <= 2'd0;
                     state_ack_toggle <= state_req_toggle;
                     if (!state_req_write)
-                        state_ack_rdata <= sram_rdata;
+                        state_ack_rdata <= sram_rdata_q;
                 end
             endcase
         end
@@ -1032,42 +1098,41 @@ module bge_rls_engine
 
     // Intake queue of buckets waiting for a slot
     logic [8:0]  intake_group [INTAKE_DEPTH];
-    logic [31:0] intake_x [INTAKE_DEPTH];
-    logic [1:0]  intake_read;
-    logic [1:0]  intake_write;
-    logic [2:0]  intake_count;
+    logic [19:0] intake_offset [INTAKE_DEPTH];
+    logic [INTAKE_INDEX-1:0] intake_read;
+    logic [INTAKE_INDEX-1:0] intake_write;
+    logic [INTAKE_BITS-1:0]  intake_count;
     logic        intake_pop;
     logic [8:0]  intake_head_group;
-    logic [31:0] intake_head_x;
     logic        intake_accept;
 
-    assign intake_accept     = intake_push & (intake_count != 3'(INTAKE_DEPTH));
-    assign intake_head_group = intake_group[intake_read];
-    assign intake_head_x     = intake_x[intake_read];
+    assign intake_accept      = intake_push & (intake_count != INTAKE_BITS'(INTAKE_DEPTH));
+    assign intake_head_group  = intake_group[intake_read];
+    assign intake_head_offset = intake_offset[intake_read];
 
     always_ff @(posedge clk) begin
         if (!rst_n || sweep_start) begin
-            intake_read  <= 2'd0;
-            intake_write <= 2'd0;
-            intake_count <= 3'd0;
+            intake_read  <= '0;
+            intake_write <= '0;
+            intake_count <= '0;
         end else begin
             if (intake_accept)
-                intake_write <= intake_write + 2'd1;
+                intake_write <= intake_write + 1'b1;
             if (intake_pop)
-                intake_read <= intake_read + 2'd1;
-            intake_count <= intake_count + 3'(intake_accept) - 3'(intake_pop);
+                intake_read <= intake_read + 1'b1;
+            intake_count <= intake_count + INTAKE_BITS'(intake_accept) - INTAKE_BITS'(intake_pop);
         end
     end
 
     always_ff @(posedge clk) begin
         if (intake_accept) begin
-            intake_group[intake_write] <= tap_group_q;
-            intake_x[intake_write]     <= xmap_value;
+            intake_group[intake_write]  <= tap_group_q;
+            intake_offset[intake_write] <= tap_offset_value;
         end
     end
 
     assert property (@(posedge clk) disable iff (!rst_n)
-                     !(intake_push && intake_count == 3'(INTAKE_DEPTH)));
+                     !(intake_push && intake_count == INTAKE_BITS'(INTAKE_DEPTH)));
 
     // Slot phase and history of the buckets in flight
     logic [2:0] slot_phase;
@@ -1095,7 +1160,7 @@ module bge_rls_engine
     endfunction
 
     assign slot_end     = (slot_phase == 3'(PASSES - 1));
-    assign bucket_enter = slot_end & (intake_count != 3'd0) & (queue_count != QUEUE_BITS'(QUEUE_DEPTH));
+    assign bucket_enter = slot_end & (intake_count != '0) & (queue_count != QUEUE_BITS'(QUEUE_DEPTH));
     assign intake_pop   = sweeping & bucket_enter;
 
     always_ff @(posedge clk) begin
@@ -1136,6 +1201,7 @@ module bge_rls_engine
     assign step_op1   = sweeping & step_active(OFFSET_OP1, slot_phase, history_valid);
     assign step_op2   = sweeping & step_active(OFFSET_OP2, slot_phase, history_valid);
     assign step_norm  = sweeping & step_active(OFFSET_NORM, slot_phase, history_valid);
+    assign step_seed  = sweeping & step_active(OFFSET_SEED, slot_phase, history_valid);
     assign step_op3   = sweeping & step_active(OFFSET_OP3, slot_phase, history_valid);
     assign step_op4   = sweeping & step_active(OFFSET_OP4, slot_phase, history_valid);
     assign step_final = sweeping & step_active(OFFSET_FINAL, slot_phase, history_valid);
@@ -1148,24 +1214,24 @@ module bge_rls_engine
     assign xb_op1   = xb_ring[32'(step_sequence(OFFSET_OP1, history_sequence)) % XB_DEPTH];
     assign xb_op2   = xb_ring[32'(step_sequence(OFFSET_OP2, history_sequence)) % XB_DEPTH];
     assign seed_op4 = seed_ring[32'(step_sequence(OFFSET_OP4, history_sequence)) % SEED_DEPTH];
-    assign sweep_lz = lz_ring[32'(step_sequence(OFFSET_RECIP, history_sequence)) % LZ_DEPTH];
+    assign sweep_lz = lz_ring[32'(step_sequence(OFFSET_RECIP - 1, history_sequence)) % LZ_DEPTH];
 
     always_ff @(posedge clk) begin
         if (intake_pop)
-            xb_ring[32'(sequence_number) % XB_DEPTH] <= intake_head_x;
+            xb_ring[32'(sequence_number) % XB_DEPTH] <= scale_value;
         if (step_op3) begin
-            lz_ring[32'(step_sequence(OFFSET_OP3, history_sequence)) % LZ_DEPTH]     <= norm_lz_q;
-            seed_ring[32'(step_sequence(OFFSET_OP3, history_sequence)) % SEED_DEPTH] <= seed_next;
+            lz_ring[32'(step_sequence(OFFSET_OP3, history_sequence)) % LZ_DEPTH]     <= lz_q;
+            seed_ring[32'(step_sequence(OFFSET_OP3, history_sequence)) % SEED_DEPTH] <= seed_q;
         end
     end
 
-    // Outside the sweep the stage follows ACC while NORM waits, and its last load is the issue
-    assign norm_start = sweeping ? step_norm : (instr.op == OP_NORM);
+    // Outside the sweep the stage loads a cycle after NORM issues, from ACC
+    assign norm_start = sweeping ? step_norm : norm_issued;
 
     // Horner steps, and with one multiplier the reciprocal steps too
     always_comb begin
         sweep_issue_a = 1'b0;
-        sweep_a_a     = regs[R_ACC];
+        sweep_a_a     = result_a;
         sweep_a_b     = xb_op0;
         sweep_a_c     = 32'd0;
         sweep_a_shift = SH_24;
@@ -1185,13 +1251,13 @@ module bge_rls_engine
             sweep_a_c     = regs[R_T0];
         end else if (RLS_MULTIPLIERS == 1 && step_op3) begin
             sweep_issue_a = 1'b1;
-            sweep_a_a     = mn_next;
-            sweep_a_b     = {16'd0, seed_next};
+            sweep_a_a     = mn_q;
+            sweep_a_b     = {16'd0, seed_q};
             sweep_a_shift = SH_RAW;
         end else if (RLS_MULTIPLIERS == 1 && step_op4) begin
             sweep_issue_a = 1'b1;
             sweep_a_a     = {16'd0, seed_op4};
-            sweep_a_b     = regs[R_ACC];
+            sweep_a_b     = result_a;
             sweep_a_c     = {16'd0, seed_op4};
             sweep_a_shift = SH_32;
             sweep_a_sub   = 1'b1;
@@ -1265,7 +1331,7 @@ module bge_rls_engine
         end
     end
 
-    assign sweep_finished = sweeping & intake_closed & (intake_count == 3'd0) & pipeline_empty
+    assign sweep_finished = sweeping & intake_closed & (intake_count == '0) & pipeline_empty
                           & (queue_count == '0) & ~write_pending;
 
     assign engine_awake = (state != S_IDLE) | (access_phase != 2'd0) | program_running;

@@ -1,8 +1,9 @@
 // Pipelined signed 32x32 multiply-add for the RLS engine.
 // An operation is issued by loading the operand registers. The Booth rows and
-// the rounding constant are compressed to carry-save form, the second stage
-// adds the two rows, scales and saturates, and the third stage adds c. The result
-// is combinational out of the third stage, three edges after the issue.
+// the rounding constant are compressed to carry-save form, the next two stages
+// add the rows in 32-bit halves and pick the scaled window, and the fourth adds
+// c, saturating the scaled product first where it overflows. The result is a
+// register, valid five edges after the issue and held for one cycle only.
 module bge_rls_multiplier
     import bge_rls_pkg::*;
 (
@@ -112,9 +113,8 @@ module bge_rls_multiplier
         sub_s1   <= sub_q;
     end
 
-    // Stage 2: carry-propagate add, then scale and saturate. The adders here
-    // are written as Kogge-Stone prefix trees, since the mapped default adder
-    // ripples and misses 8.4 ns.
+    // The adders here are written as Kogge-Stone prefix trees, since the
+    // mapped default adder ripples and misses 8.4 ns.
     function automatic logic [63:0] prefix_add(input logic [63:0] x, input logic [63:0] y,
                                                input logic carry_in);
         logic [63:0] generate_bits;
@@ -132,52 +132,104 @@ module bge_rls_multiplier
         return (x ^ y) ^ {generate_bits[62:0], carry_in};
     endfunction
 
-    logic signed [63:0] product;
-    logic signed [31:0] scaled;
-    logic signed [31:0] scaled_q;
-    logic [31:0]        c_s2;
-    logic               sub_s2;
+    // sat32(c + scaled), or sat32(c - scaled) with sub
+    function automatic logic [31:0] add_saturate(input logic [31:0] c_value, input logic [31:0] scaled_value,
+                                                 input logic subtract);
+        logic [63:0] addend;
+        logic [32:0] total;
+        addend = subtract ? ~64'($signed(scaled_value)) : 64'($signed(scaled_value));
+        total  = 33'(prefix_add(64'($signed(c_value)), addend, subtract));
+        if (total[32] != total[31])
+            return total[32] ? MIN32 : MAX32;
+        else
+            return total[31:0];
+    endfunction
 
-    assign product = prefix_add(sum_q, carry_q, 1'b0);
+    // Stage 2: low half of the carry-propagate add
+    logic [32:0] low_sum;
+    logic [31:0] low_q;
+    logic        low_carry_q;
+    logic [31:0] sum_high_q;
+    logic [31:0] carry_high_q;
+    logic [31:0] c_s2;
+    logic [1:0]  shift_s2;
+    logic        sub_s2;
+
+    assign low_sum = 33'(prefix_add({32'd0, sum_q[31:0]}, {32'd0, carry_q[31:0]}, 1'b0));
+
+    always_ff @(posedge clk) begin
+        low_q        <= low_sum[31:0];
+        low_carry_q  <= low_sum[32];
+        sum_high_q   <= sum_q[63:32];
+        carry_high_q <= carry_q[63:32];
+        c_s2         <= c_s1;
+        shift_s2     <= shift_s1;
+        sub_s2       <= sub_s1;
+    end
+
+    // Stage 3: high half and the scaled window. The overflow test of the window
+    // waits for stage 4, off the end of the carry chain.
+    logic [63:0] product;
+    logic [31:0] window;
+    logic [31:0] window_q;
+    logic [24:0] top_q;
+    logic [31:0] c_s3;
+    logic [1:0]  shift_s3;
+    logic        sub_s3;
+
+    assign product = {prefix_add({32'd0, sum_high_q}, {32'd0, carry_high_q}, low_carry_q)[31:0], low_q};
 
     always_comb begin
-        case (shift_s1)
-            SH_24: begin
-                if (product[63:55] != {9{product[55]}})
-                    scaled = product[63] ? MIN32 : MAX32;
-                else
-                    scaled = product[55:24];
-            end
-            SH_8: begin
-                if (product[63:39] != {25{product[39]}})
-                    scaled = product[63] ? MIN32 : MAX32;
-                else
-                    scaled = product[39:8];
-            end
-            SH_32:   scaled = product[63:32];
-            default: scaled = product[31:0];
+        case (shift_s2)
+            SH_24:   window = product[55:24];
+            SH_8:    window = product[39:8];
+            SH_32:   window = product[63:32];
+            default: window = product[31:0];
         endcase
     end
 
     always_ff @(posedge clk) begin
-        scaled_q <= scaled;
-        c_s2     <= c_s1;
-        sub_s2   <= sub_s1;
+        window_q <= window;
+        top_q    <= product[63:39];
+        c_s3     <= c_s2;
+        shift_s3 <= shift_s2;
+        sub_s3   <= sub_s2;
     end
 
-    // Stage 3: add c
-    logic signed [32:0] sum;
+    // Stage 4: the add of c, and beside it the overflow test and the results
+    // for a product saturated to either bound, so the test only picks one.
+    // c - MAX and c + MAX come from c + 1 and c - 1 with bit 31 inverted, and
+    // c - MIN and c + MIN from c with bit 31 inverted.
+    logic        overflow;
+    logic [31:0] c_step;
+    logic [31:0] high_limit;
+    logic [31:0] low_limit;
+    logic [31:0] saturated;
 
-    logic [63:0] addend;
-
-    assign addend = sub_s2 ? ~64'(scaled_q) : 64'(scaled_q);
-    assign sum    = 33'(prefix_add(64'($signed(c_s2)), addend, sub_s2));
+    assign c_step = c_s3 + {{31{~sub_s3}}, 1'b1};
 
     always_comb begin
-        if (sum[32] != sum[31])
-            result = sum[32] ? MIN32 : MAX32;
+        if (sub_s3) begin
+            high_limit = (!c_s3[31] || c_s3 == '1) ? {~c_step[31], c_step[30:0]} : MIN32;
+            low_limit  = c_s3[31] ? {1'b0, c_s3[30:0]} : MAX32;
+        end else begin
+            high_limit = (!c_s3[31] && c_s3 != '0) ? MAX32 : {~c_step[31], c_step[30:0]};
+            low_limit  = c_s3[31] ? MIN32 : {1'b1, c_s3[30:0]};
+        end
+        case (shift_s3)
+            SH_24:   overflow = (top_q[24:16] != {9{top_q[16]}});
+            SH_8:    overflow = (top_q != {25{top_q[0]}});
+            default: overflow = 1'b0;
+        endcase
+        if (overflow)
+            saturated = top_q[24] ? low_limit : high_limit;
         else
-            result = sum[31:0];
+            saturated = add_saturate(c_s3, window_q, sub_s3);
+    end
+
+    // The result register keeps the register file's write mux out of the adder's cycle
+    always_ff @(posedge clk) begin
+        result <= saturated;
     end
 
 endmodule

@@ -57,11 +57,25 @@ package bge_rls_pkg;
     localparam logic [1:0] SH_32  = 2'd2;
     localparam logic [1:0] SH_RAW = 2'd3;
 
-    // Program entry points
+    // Program entry points and their codes
     localparam logic [7:0] PC_CHECK   = 8'd0;
     localparam logic [7:0] PC_RESTART = 8'd2;
     localparam logic [7:0] PC_OBSERVE = 8'd21;
     localparam logic [7:0] PC_UPDATE  = 8'd71;
+
+    localparam logic [1:0] ENTRY_CHECK   = 2'd0;
+    localparam logic [1:0] ENTRY_RESTART = 2'd1;
+    localparam logic [1:0] ENTRY_OBSERVE = 2'd2;
+    localparam logic [1:0] ENTRY_UPDATE  = 2'd3;
+
+    function automatic logic [7:0] entry_pc(input logic [1:0] entry);
+        case (entry)
+            ENTRY_CHECK:   return PC_CHECK;
+            ENTRY_RESTART: return PC_RESTART;
+            ENTRY_OBSERVE: return PC_OBSERVE;
+            default:       return PC_UPDATE;
+        endcase
+    endfunction
 
     typedef struct packed {
         logic [3:0] op;
