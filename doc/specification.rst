@@ -129,13 +129,14 @@ is on the east pins in cycle n + 9. The pin-to-pin latency is 10 cycles.
    * - n+2
      - charge-bank address flop loaded from the group index; m x Y0 and D
    * - n+3
-     - charge bank clocked (port A); Y0 x D registered
+     - charge bank clocked (port A); Y0 x D registered; d x Y0 formed in two
+       halves of d
    * - n+4
-     - charge word captured at the DOUT pins; R formed; gain-bank address
-       flop loaded
+     - charge word captured at the DOUT pins; d x Y0 summed and d x C formed,
+       where R = Y0 - C; gain-bank address flop loaded
    * - n+5
-     - gain bank clocked (port A); difference times reciprocal; charge filter
-       result, charge-bank write flops loaded
+     - gain bank clocked (port A); difference times reciprocal as
+       d x Y0 - d x C; charge filter result, charge-bank write flops loaded
    * - n+6
      - gain word captured at the DOUT pins; denormalize, round, saturate to
        Q1.15; charge word written on port B; scaler compare

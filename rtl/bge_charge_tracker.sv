@@ -51,22 +51,60 @@ module bge_charge_tracker (
     end
 
     // Filter
+    // The word read at edge n + 4 comes from the DOUT capture flops, so every
+    // carry chain behind them is a prefix tree: the mapped default adders
+    // ripple here and missed 8.4 ns by 0.9 ns after placement. The step test
+    // |target - q| > T compares q with target - T and target + T, which come
+    // from flops alone and are ready beside the word, instead of negating the
+    // difference after it.
+    function automatic logic [20:0] prefix_add(input logic [20:0] x, input logic [20:0] y,
+                                               input logic carry_in);
+        logic [20:0] generate_bits;
+        logic [20:0] propagate_bits;
+        generate_bits    = x & y;
+        propagate_bits   = x ^ y;
+        generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+        for (int span = 1; span < 21; span = span * 2) begin
+            for (int bit_index = 20; bit_index >= span; bit_index--) begin
+                generate_bits[bit_index]  = generate_bits[bit_index]
+                                          | (propagate_bits[bit_index] & generate_bits[bit_index-span]);
+                propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index-span];
+            end
+        end
+        return (x ^ y) ^ {generate_bits[19:0], carry_in};
+    endfunction
+
     logic [18:0]        target;
-    logic signed [19:0] delta;
-    logic [19:0]        magnitude;
+    logic [20:0]        target_wide;
+    logic [20:0]        stored_wide;
+    logic [20:0]        bound_wide;
+    logic [20:0]        target_low;
+    logic [20:0]        target_high;
     logic               step;
+    logic [20:0]        delta;
     logic [3:0]         filter_amount;
-    logic signed [19:0] filter_move;
+    logic signed [20:0] filter_move;
     logic [18:0]        filtered;
     logic               load;
 
-    assign target        = group_sum[11] ? 19'd0 : {group_sum[10:0], 8'd0};
-    assign delta         = signed'({1'b0, target}) - signed'({1'b0, stored_charge});
-    assign magnitude     = delta[19] ? 20'(-delta) : 20'(delta);
-    assign step          = magnitude > {1'b0, step_threshold, 8'd0};
+    assign target      = group_sum[11] ? 19'd0 : {group_sum[10:0], 8'd0};
+    assign target_wide = {2'b00, target};
+    assign stored_wide = {2'b00, stored_charge};
+    assign bound_wide  = {2'b00, step_threshold, 8'd0};
+
+    // target - T and target + T, both within (-2^20, 2^20)
+    assign target_low  = prefix_add(target_wide, ~bound_wide, 1'b1);
+    assign target_high = prefix_add(target_wide, bound_wide, 1'b0);
+
+    // target - q > T when q - (target - T) < 0, and q - target > T when
+    // (target + T) - q < 0
+    assign step = prefix_add(stored_wide, ~target_low, 1'b1)[20]
+                | prefix_add(target_high, ~stored_wide, 1'b1)[20];
+
+    assign delta         = prefix_add(target_wide, ~stored_wide, 1'b1);
     assign filter_amount = (filter_shift > 4'd8) ? 4'd8 : filter_shift;
-    assign filter_move   = delta >>> filter_amount;
-    assign filtered      = 19'(20'(stored_charge) + 20'(filter_move));
+    assign filter_move   = signed'(delta) >>> filter_amount;
+    assign filtered      = prefix_add(stored_wide, filter_move, 1'b0)[18:0];
     assign load          = group_load_turn | pending_hit | step;
 
     assign new_word = {group_sum, load ? target : filtered, load};

@@ -37,19 +37,20 @@ module bge_normalizer (
     assign shift    = 4'd10 - zeros;
     assign mantissa = 10'(sum[10:0] << zeros);
 
-    logic [16:0] recip_s4;
+    logic [15:0]        seed_s2;
+    logic signed [8:0]  correction_s3;
 
     bge_reciprocal u_reciprocal (
-        .clk      (clk),
-        .mantissa (mantissa),
-        .recip    (recip_s4)
+        .clk        (clk),
+        .mantissa   (mantissa),
+        .seed       (seed_s2),
+        .correction (correction_s3)
     );
 
     // Carry difference and shift beside the reciprocal
     logic signed [11:0] diff_s1;
     logic signed [11:0] diff_s2;
     logic signed [11:0] diff_s3;
-    logic signed [11:0] diff_s4;
     logic [3:0]         shift_s1;
     logic [3:0]         shift_s2;
     logic [3:0]         shift_s3;
@@ -66,7 +67,6 @@ module bge_normalizer (
         diff_s1  <= diff;
         diff_s2  <= diff_s1;
         diff_s3  <= diff_s2;
-        diff_s4  <= diff_s3;
         shift_s1 <= shift;
         shift_s2 <= shift_s1;
         shift_s3 <= shift_s2;
@@ -80,14 +80,23 @@ module bge_normalizer (
         empty_s6 <= empty_s5;
     end
 
-    // X = d * R
-    // In every product of the lane the narrower operand is written second,
-    // because Yosys Booth-recodes that one, which gives fewer partial products
-    // and closed this stage about 0.5 ns sooner.
+    // X = d * R = d * Y0 - d * C
+    // d * Y0 is formed in two halves of d at edge n + 3 and summed at n + 4,
+    // beside d * C; X is their difference at n + 5. In every product of the
+    // lane the narrower operand is written second, because Yosys Booth-recodes
+    // that one, which gives fewer partial products.
+    logic [21:0]        seed_low_s3;
+    logic signed [22:0] seed_high_s3;
+    logic signed [28:0] seed_product_s4;
+    logic signed [20:0] correction_product_s4;
     logic signed [28:0] product_s5;
 
     always_ff @(posedge clk) begin
-        product_s5 <= signed'({1'b0, recip_s4}) * diff_s4;
+        seed_low_s3           <= seed_s2 * diff_s2[5:0];
+        seed_high_s3          <= signed'({1'b0, seed_s2}) * signed'(diff_s2[11:6]);
+        seed_product_s4       <= (29'(seed_high_s3) <<< 6) + 29'(signed'({1'b0, seed_low_s3}));
+        correction_product_s4 <= 21'(diff_s3) * 21'(correction_s3);
+        product_s5            <= seed_product_s4 - 29'(correction_product_s4);
     end
 
     // Denormalize, round and saturate

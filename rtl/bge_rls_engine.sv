@@ -70,19 +70,19 @@ module bge_rls_engine
     // Sweep schedule: cycle of each step after a bucket's first multiply.
     // The multiplies of one bucket fall on distinct phases of the slot, so
     // one multiplier serves a bucket every six cycles (two every three).
-    // A multiply's result is read four cycles after its issue. The normalizer
+    // A multiply's result is read five cycles after its issue. The normalizer
     // and the reciprocal scaling register that result first and run a cycle
     // later. The seed is registered at OFFSET_SEED and waits for the free
     // phase at OFFSET_OP3, and G is rounded a cycle after OFFSET_RECIP.
     localparam int OFFSET_OP0   = 0;
-    localparam int OFFSET_OP1   = 4;
-    localparam int OFFSET_OP2   = 8;
-    localparam int OFFSET_NORM  = 13;
-    localparam int OFFSET_SEED  = 14;
-    localparam int OFFSET_OP3   = 15;
-    localparam int OFFSET_OP4   = 19;
-    localparam int OFFSET_RECIP = 24;
-    localparam int OFFSET_FINAL = 25;
+    localparam int OFFSET_OP1   = 5;
+    localparam int OFFSET_OP2   = 10;
+    localparam int OFFSET_NORM  = 16;
+    localparam int OFFSET_SEED  = 17;
+    localparam int OFFSET_OP3   = 20;
+    localparam int OFFSET_OP4   = 25;
+    localparam int OFFSET_RECIP = 31;
+    localparam int OFFSET_FINAL = 32;
 
     localparam int HISTORY     = OFFSET_FINAL / PASSES + 1;
     localparam int XB_DEPTH    = (PASSES == 6) ? 2 : 4;
@@ -91,6 +91,10 @@ module bge_rls_engine
     localparam int QUEUE_DEPTH = HISTORY + 4;
     localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH + 1);
     localparam int QUEUE_INDEX = $clog2(QUEUE_DEPTH);
+
+    // The tap pattern alone brings the intake to 4 buckets with six passes and
+    // to 3 with three, for every TURN_GROUPS and alignment. A bucket is held
+    // in the intake beyond that only while the gain queue is full.
     localparam int INTAKE_DEPTH = 4;
     localparam int INTAKE_BITS  = $clog2(INTAKE_DEPTH + 1);
     localparam int INTAKE_INDEX = $clog2(INTAKE_DEPTH);
@@ -189,7 +193,9 @@ module bge_rls_engine
     // Observation capture
     logic        obs_armed;
     logic        obs_seen;
+    logic        obs_judged;
     logic        obs_good;
+    logic        obs_ok_q;
     logic        lane_lost;
     logic [27:0] obs_qsum_q;
     logic [15:0] obs_pilot_q;
@@ -220,7 +226,7 @@ module bge_rls_engine
                     launch_entry = ENTRY_RESTART;
                 end
                 S_WAIT_OBS: begin
-                    launch       = obs_seen & obs_good & ~lane_lost;
+                    launch       = obs_judged & obs_good & ~lane_lost;
                     launch_entry = ENTRY_OBSERVE;
                 end
                 S_OBSERVE: begin
@@ -283,10 +289,10 @@ module bge_rls_engine
                 end
                 S_WAIT_OBS: begin
                     if (phase_free) begin
-                        if (lane_lost || (obs_seen && !obs_good)) begin
+                        if (lane_lost || (obs_judged && !obs_good)) begin
                             state       <= S_FINISH;
                             finish_done <= 1'b0;
-                        end else if (obs_seen) begin
+                        end else if (obs_judged) begin
                             state <= S_OBSERVE;
                         end
                     end
@@ -337,33 +343,45 @@ module bge_rls_engine
     assign round_skipped     = |skip_pulse;
     assign channel_restarted = |restart_pulse;
 
-    // Observation of the round's channel, first one after the round starts
+    // Observation of the round's channel, first one after the round starts. The
+    // pilot is compared with PILOT_MIN a cycle after its capture, so the lane's
+    // pilot mux and the compare fall in different cycles.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            obs_armed   <= 1'b0;
-            obs_seen    <= 1'b0;
-            obs_good    <= 1'b0;
-            lane_lost   <= 1'b0;
+            obs_armed  <= 1'b0;
+            obs_seen   <= 1'b0;
+            obs_judged <= 1'b0;
+            obs_good   <= 1'b0;
+            lane_lost  <= 1'b0;
         end else if (state == S_IDLE) begin
-            obs_armed <= launch;
-            obs_seen  <= 1'b0;
-            obs_good  <= 1'b0;
-            lane_lost <= 1'b0;
-        end else if (obs_armed && !obs_seen && !lane_lost) begin
-            if (obs_valid[channel]) begin
-                obs_seen    <= 1'b1;
-                obs_good    <= obs_ok[channel] & (obs_pilot[channel] >= pilot_min);
-            end else if (!lane_running[channel]) begin
-                lane_lost <= 1'b1;
+            obs_armed  <= launch;
+            obs_seen   <= 1'b0;
+            obs_judged <= 1'b0;
+            obs_good   <= 1'b0;
+            lane_lost  <= 1'b0;
+        end else begin
+            if (obs_armed && !obs_seen && !lane_lost) begin
+                if (obs_valid[channel])
+                    obs_seen <= 1'b1;
+                else if (!lane_running[channel])
+                    lane_lost <= 1'b1;
+            end
+            if (obs_seen && !obs_judged) begin
+                obs_judged <= 1'b1;
+                obs_good   <= obs_ok_q & (obs_pilot_q >= pilot_min);
             end
         end
     end
 
-    // Data flops here and below carry no reset where every round writes them before reading them
+    // Data flops here and below carry no reset where every round writes them before reading them.
+    // The observation registers follow the channel until obs_seen rises, which
+    // leaves them holding the observation taken, and keeps the take decision
+    // off their enables.
     always_ff @(posedge clk) begin
-        if (state != S_IDLE && obs_armed && !obs_seen && !lane_lost && obs_valid[channel]) begin
+        if (!obs_seen) begin
             obs_qsum_q  <= obs_qsum[channel];
             obs_pilot_q <= obs_pilot[channel];
+            obs_ok_q    <= obs_ok[channel];
         end
     end
 
@@ -522,8 +540,8 @@ module bge_rls_engine
 
     // Writeback tags
     logic       mac_issue;
-    logic [4:0] mac_tag [4];
-    logic       mac_tag_valid [4];
+    logic [4:0] mac_tag [5];
+    logic       mac_tag_valid [5];
     logic [4:0] load_tag [3];
     logic       load_tag_valid [3];
     logic       norm_issued;
@@ -549,8 +567,8 @@ module bge_rls_engine
             endcase
         end
         pending_clear = 32'd0;
-        if (mac_tag_valid[3])
-            pending_clear[mac_tag[3]] = 1'b1;
+        if (mac_tag_valid[4])
+            pending_clear[mac_tag[4]] = 1'b1;
         if (load_tag_valid[2])
             pending_clear[load_tag[2]] = 1'b1;
         if (imm_write)
@@ -580,6 +598,7 @@ module bge_rls_engine
             mac_tag_valid[1]  <= mac_tag_valid[0];
             mac_tag_valid[2]  <= mac_tag_valid[1];
             mac_tag_valid[3]  <= mac_tag_valid[2];
+            mac_tag_valid[4]  <= mac_tag_valid[3];
             load_tag_valid[0] <= load_issue;
             load_tag_valid[1] <= load_tag_valid[0];
             load_tag_valid[2] <= load_tag_valid[1];
@@ -593,6 +612,7 @@ module bge_rls_engine
         mac_tag[1]  <= mac_tag[0];
         mac_tag[2]  <= mac_tag[1];
         mac_tag[3]  <= mac_tag[2];
+        mac_tag[4]  <= mac_tag[3];
         load_tag[0] <= instr.dst;
         load_tag[1] <= load_tag[0];
         load_tag[2] <= load_tag[1];
@@ -623,86 +643,96 @@ module bge_rls_engine
         return (shifted[63:31] != '0) ? MAX32 : shifted[31:0];
     endfunction
 
-    function automatic logic [4:0] leading_zeros(input logic [31:0] value);
-        logic [4:0] zeros;
-        zeros = 5'd31;
-        for (int bit_index = 0; bit_index < 31; bit_index++) begin
-            if (value[bit_index])
-                zeros = 5'(31 - bit_index);
+    // {lz, m >> 14} for m = v << (lz - 1), shifting v[30:0] up in halving steps
+    // until bit 30 is set. v[30:0] = 0 gives lz = 31 and m = 0.
+    function automatic logic [21:0] normalize(input logic [30:0] value);
+        logic [30:0] bits;
+        logic [4:0]  shift;
+        bits  = value;
+        shift = 5'd0;
+        for (int step = 16; step >= 1; step = step / 2) begin
+            if ((bits >> (31 - step)) == '0) begin
+                bits  = bits << step;
+                shift = shift + 5'(step);
+            end
         end
-        return zeros;
+        return {(shift == 5'd31) ? 5'd31 : shift + 5'd1, bits[30:14]};
     endfunction
 
     logic        sweeping;
+    logic        sweep_arithmetic;
     logic [18:0] tap_q_q;
     logic [31:0] result_a;
     logic [31:0] result_b;
 
     // The sweep takes the offset of each tap into the intake and scales it as
     // the bucket leaves the intake. XMAP takes the offset of ACC at its issue
-    // and scales it a cycle later.
+    // and scales it a cycle later. The selects here sit at the ends of their
+    // paths, except the scaler's, which comes from a flop of its own.
     logic [19:0] intake_head_offset;
     logic [32:0] imm_first_value;
-    logic [31:0] offset_input;
-    logic [32:0] offset_value;
+    logic        imm_first_scale;
+    logic [19:0] tap_offset_value;
+    logic [32:0] acc_offset_value;
     logic [32:0] scale_input;
     logic [31:0] scale_value;
 
-    assign offset_input = sweeping ? {13'd0, tap_q_q} : regs[R_ACC];
-    assign offset_value = charge_offset(offset_input, x_ref);
-    assign scale_input  = sweeping ? 33'($signed(intake_head_offset)) : imm_first_value;
-    assign scale_value  = offset_scale(scale_input, x_shift);
+    // The shared arithmetic takes its sweep selects from a flop of its own, which
+    // rises with sweeping and falls only at the next launch, so that it is no
+    // duplicate of sweeping and splits that net's fanout.
+    always_ff @(posedge clk) begin
+        if (!rst_n || launch)
+            sweep_arithmetic <= 1'b0;
+        else if (sweep_start)
+            sweep_arithmetic <= 1'b1;
+    end
+
+    assign tap_offset_value = 20'(charge_offset({13'd0, tap_q_q}, x_ref));
+    assign acc_offset_value = charge_offset(regs[R_ACC], x_ref);
+    assign scale_input      = imm_first_scale ? imm_first_value : 33'($signed(intake_head_offset));
+    assign scale_value      = offset_scale(scale_input, x_shift);
 
     logic step_seed;
 
-    // Normalizer stage A: clamp for the sweep and count leading zeros
+    // Normalizer input: the value and, in the sweep, its compare with the clamp
+    // bound max(G_MIN, 1). A bound at or below zero is taken as 1, so G
+    // saturates to 0x7FFF.
     logic        norm_start;
     logic [31:0] norm_input_q;
-    logic [31:0] norm_value_q;
-    logic [4:0]  norm_lz_q;
-
     logic [31:0] clamp_floor;
-    logic [4:0]  clamp_floor_lz;
-    logic        clamp_taken;
+    logic        clamp_taken_q;
 
-    // Sweep clamp bound max(G_MIN, 1), registered with its leading zeros so the
-    // compare with h and the count of h run side by side. A bound at or below
-    // zero is taken as 1, so G saturates to 0x7FFF.
     always_ff @(posedge clk) begin
-        if ($signed(g_min) < 1) begin
-            clamp_floor    <= 32'd1;
-            clamp_floor_lz <= 5'd31;
-        end else begin
-            clamp_floor    <= g_min;
-            clamp_floor_lz <= leading_zeros(g_min);
-        end
+        clamp_floor <= ($signed(g_min) < 1) ? 32'd1 : g_min;
     end
 
     // The sweep takes each step's input from the multiplier's result register, in
     // the one cycle that it holds it, and writes no register of the file.
     always_ff @(posedge clk) begin
-        norm_input_q <= sweeping ? result_a : regs[R_ACC];
+        norm_input_q  <= sweep_arithmetic ? result_a : regs[R_ACC];
+        clamp_taken_q <= sweep_arithmetic & ($signed(result_a) <= $signed(clamp_floor));
     end
 
-    assign clamp_taken = sweeping & ($signed(norm_input_q) <= $signed(clamp_floor));
+    // Normalizer stage A: clamp and normalize
+    logic [31:0] norm_value;
+    logic [16:0] mantissa_q;
+    logic [4:0]  norm_lz_q;
+
+    assign norm_value = clamp_taken_q ? clamp_floor : norm_input_q;
 
     always_ff @(posedge clk) begin
-        if (norm_start) begin
-            norm_value_q <= clamp_taken ? clamp_floor : norm_input_q;
-            norm_lz_q    <= clamp_taken ? clamp_floor_lz : leading_zeros(norm_input_q);
-        end
+        if (norm_start)
+            {norm_lz_q, mantissa_q} <= normalize(norm_value[30:0]);
     end
 
-    // Normalizer stage B: shift to bit 30 and look up the seed
-    logic [16:0] mantissa;
+    // Normalizer stage B: look up the seed
     logic [31:0] mn_next;
     logic [15:0] seed_next;
 
-    assign mantissa = 17'((norm_value_q << (norm_lz_q - 5'd1)) >> 14);
-    assign mn_next  = {15'd0, mantissa};
+    assign mn_next = {15'd0, mantissa_q};
 
     bge_rls_seed_table u_seed_table (
-        .index (mantissa[15:8]),
+        .index (mantissa_q[15:8]),
         .seed  (seed_next)
     );
 
@@ -714,13 +744,17 @@ module bge_rls_engine
         end
     end
 
-    // Reciprocal scaling of the value registered in the first immediate stage
-    logic [4:0]  recip_lz;
+    // Reciprocal scaling of the value registered in the first immediate stage,
+    // by a shift registered beside it
+    logic [4:0]  recip_lz_q;
     logic [31:0] recip_value;
     logic [4:0]  sweep_lz;
 
-    assign recip_lz    = sweeping ? sweep_lz : lz_q;
-    assign recip_value = recip_scale(imm_first_value[31:0], recip_lz);
+    always_ff @(posedge clk) begin
+        recip_lz_q <= sweep_arithmetic ? sweep_lz : lz_q;
+    end
+
+    assign recip_value = recip_scale(imm_first_value[31:0], recip_lz_q);
 
     // ------------------------------------------------------------------
     // Multipliers
@@ -809,9 +843,11 @@ module bge_rls_engine
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             imm_first_write <= 1'b0;
+            imm_first_scale <= 1'b0;
             imm_write       <= 1'b0;
         end else begin
             imm_first_write <= issue & (instr.op == OP_XMAP || instr.op == OP_RECIP);
+            imm_first_scale <= issue & (instr.op == OP_XMAP);
             imm_write       <= imm_first_write;
         end
     end
@@ -820,21 +856,22 @@ module bge_rls_engine
         imm_first_dst  <= instr.dst;
         imm_first_xmap <= (instr.op == OP_XMAP);
         imm_dst        <= imm_first_dst;
-        if (sweeping)
+        if (sweep_arithmetic)
             imm_first_value <= {1'b0, (RLS_MULTIPLIERS == 2) ? result_b : result_a};
         else if (instr.op == OP_XMAP)
-            imm_first_value <= offset_value;
+            imm_first_value <= acc_offset_value;
         else
             imm_first_value <= {1'b0, regs[R_ACC]};
-        if (sweeping || !imm_first_xmap)
-            imm_value <= recip_value;
-        else
+        // The instruction register holds END through the sweep, so this picks the reciprocal
+        if (imm_first_xmap)
             imm_value <= scale_value;
+        else
+            imm_value <= recip_value;
     end
 
     always_ff @(posedge clk) begin
         for (int index = 1; index <= 20; index++) begin
-            if (mac_tag_valid[3] && mac_tag[3] == 5'(index))
+            if (mac_tag_valid[4] && mac_tag[4] == 5'(index))
                 regs[index] <= result_a;
             else if (load_tag_valid[2] && load_tag[2] == 5'(index))
                 regs[index] <= sram_rdata_q[31:0];
@@ -1092,7 +1129,7 @@ module bge_rls_engine
     always_ff @(posedge clk) begin
         if (intake_accept) begin
             intake_group[intake_write]  <= tap_group_q;
-            intake_offset[intake_write] <= offset_value[19:0];
+            intake_offset[intake_write] <= tap_offset_value;
         end
     end
 
@@ -1179,7 +1216,7 @@ module bge_rls_engine
     assign xb_op1   = xb_ring[32'(step_sequence(OFFSET_OP1, history_sequence)) % XB_DEPTH];
     assign xb_op2   = xb_ring[32'(step_sequence(OFFSET_OP2, history_sequence)) % XB_DEPTH];
     assign seed_op4 = seed_ring[32'(step_sequence(OFFSET_OP4, history_sequence)) % SEED_DEPTH];
-    assign sweep_lz = lz_ring[32'(step_sequence(OFFSET_RECIP, history_sequence)) % LZ_DEPTH];
+    assign sweep_lz = lz_ring[32'(step_sequence(OFFSET_RECIP - 1, history_sequence)) % LZ_DEPTH];
 
     always_ff @(posedge clk) begin
         if (intake_pop)
