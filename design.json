@@ -7,6 +7,7 @@
     "rtl/bge_reset_sync.sv",
     "rtl/bge_sram_2p512x32.sv",
     "rtl/bge_sram_1p64x64.sv",
+    "rtl/bge_prefix_adder.sv",
     "rtl/bge_reciprocal.sv",
     "rtl/bge_normalizer.sv",
     "rtl/bge_charge_tracker.sv",

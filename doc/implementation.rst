@@ -78,8 +78,11 @@ north edge. Every SRAM has its pins on one long edge (bottom in the LEF), so
 lane 0 and lane 2 banks are mirrored (MX) and lane 1 and lane 3 banks are
 placed as drawn (R0), and each pair faces its half of a shared 150 um channel.
 The channel holds the DOUT capture flops and the lane logic. The state store
-lies in the middle row, 20 um above the backs of C1 and G1, with its pins up
-towards the RLS logic. Beside the banks, 431 um of rows remain on each side for
+lies in the middle row, 20 um above the back of C1 and flush with the central
+column, with its pins up towards the RLS logic. An SRAM leaves no vertical
+routing track on Metal2 to Metal4, so the column must stay open: centred on
+it, the 785 um store closed the middle row's shortest way to the lanes 0 and
+1 channel, and global route overflowed there. Beside the banks, 431 um of rows remain on each side for
 the lanes' input and output logic, and the middle row is 443 um high.
 
 The channels were 200 um at first. The RLS engine has about 330,000 um2 of
@@ -92,7 +95,7 @@ channels, the middle row is 100 um higher, and a placement density of 0.70
 lets each unit pack where its connections pull it.
 
 Each SRAM gets a hard placement keep-out of 5 um on its pin edge and 10 um on
-the other edges. The 20 um strip between C1, G1 and the state store is blocked,
+the other edges. The 20 um strip between C1 and the state store is blocked,
 since rows there would only collect stray cells.
 
 Pins are placed by ``flow/place_pins.tcl`` at the floorplan. The 40 sample
@@ -138,8 +141,10 @@ Before the grid is built, ``flow/scan_replace.tcl`` swaps every flop for its
 scan twin (``sg13g2_sdfrbpq_1`` for ``sg13g2_dfrbpq_1``) and ties SCE to
 ``scan_en``. The first stage of each reset synchronizer is left as a plain
 flop and joins no chain. After global placement, ``flow/scan_stitch.tcl``
-orders the flops of each clock along a serpentine over 60 um strips and cuts
-the order into chains. The core_clk flops form chains 0 to 6 and the cfg_clk
+orders the flops of each clock along a serpentine over 60 um strips, strip by
+strip from south to north, and cuts the order into chains. The strip is the
+primary key of that sort: with the keys the other way round, the chains ran
+by x across the whole die height, and their links crossed every bank row. The core_clk flops form chains 0 to 6 and the cfg_clk
 flops chain 7. Each chain runs from ``scan_in[k]`` to ``scan_out[k]``, whose
 tie-low from the RTL is removed. On the first placement the chains hold 729
 flops each (725 in chain 6) and 486 on chain 7. The order is written to

@@ -168,8 +168,11 @@ def main():
                 "pins_face": "north" if facing[lane] == "top" else "south",
             })
 
-    # The state store lies in the middle row, back to back with lane 1's banks
-    state_x = snap(centre_x - state["width"] / 2, GRID)
+    # The state store lies in the middle row, back to back with lane 1's charge
+    # bank and flush with the central column. Centred on the column, it closed
+    # the only passage from the middle row to the lanes 0 and 1 channel, since
+    # an SRAM leaves no vertical track on Metal2 to Metal4.
+    state_x = snap(charge_x + bank["width"] - state["width"], GRID)
     state_y = snap(row_y[1] + bank["height"] + 2 * OTHER_EDGE_HALO, GRID)
     macros.append({
         "instance": "u_rls/u_state/u_macro",
@@ -203,10 +206,10 @@ def main():
         3: [(channel_high[0] + channel_high[1]) / 2, channel_high[1]],
     }
 
-    # The strip between lane 1's backs and the state store is too thin for useful rows
+    # The strip between lane 1's charge bank and the state store is too thin for useful rows
     blockages = [{
         "name": "state_back",
-        "box": [charge_x, row_y[1] + bank["height"], gain_x + bank["width"], state_y],
+        "box": [max(state_x, charge_x), row_y[1] + bank["height"], state_x + state["width"], state_y],
     }]
 
     plan = {

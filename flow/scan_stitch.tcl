@@ -51,7 +51,7 @@ proc serpentine {flops strip_height} {
         lappend keyed [list $strip $along $inst]
     }
     set ordered {}
-    foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
         lappend ordered [lindex $item 2]
     }
     return $ordered

@@ -80,23 +80,112 @@ module bge_normalizer (
         empty_s6 <= empty_s5;
     end
 
+    // Products in carry-save form
+    // Each product below is Booth rows compressed to two and ended by a prefix
+    // adder in a module of its own, because the mapped multipliers ended in
+    // ripple adders that missed 8.4 ns after placement. Rows are taken modulo
+    // 2^32, which holds every product of the lane exactly.
+    function automatic logic [63:0] compress(input logic [31:0] x, input logic [31:0] y, input logic [31:0] z);
+        return {x ^ y ^ z, 32'(((x & y) | (x & z) | (y & z)) << 1)};
+    endfunction
+
+    // Radix-4 Booth digit of b at the given position, negated when asked:
+    // the row is the multiple of a, inverted for a negative digit, and the
+    // negation's carry goes to the position's low bit of a separate row.
+    function automatic logic [32:0] booth_row(input logic [2:0] window, input logic [31:0] a,
+                                              input logic negate, input int position);
+        logic [31:0] multiple;
+        logic        negative;
+        case (window)
+            3'b001, 3'b010, 3'b101, 3'b110: multiple = a;
+            3'b011, 3'b100:                 multiple = a << 1;
+            default:                        multiple = '0;
+        endcase
+        negative = ((window == 3'b100) || (window == 3'b101) || (window == 3'b110)) ^ negate;
+        if (window == 3'b000 || window == 3'b111)
+            negative = 1'b0;
+        return {negative, (negative ? ~multiple : multiple) << position};
+    endfunction
+
     // X = d * R = d * Y0 - d * C
-    // d * Y0 is formed in two halves of d at edge n + 3 and summed at n + 4,
-    // beside d * C; X is their difference at n + 5. In every product of the
-    // lane the narrower operand is written second, because Yosys Booth-recodes
-    // that one, which gives fewer partial products.
-    logic [21:0]        seed_low_s3;
-    logic signed [22:0] seed_high_s3;
-    logic signed [28:0] seed_product_s4;
-    logic signed [20:0] correction_product_s4;
-    logic signed [28:0] product_s5;
+    // The rows of d * Y0 are compressed at n + 3, the rows of -d * C join
+    // them at n + 4, and the prefix adder ends X at n + 5.
+    logic [31:0]  seed_rows [7];
+    logic [63:0]  seed_level1 [2];
+    logic [63:0]  seed_level2;
+    logic [63:0]  seed_level3;
+    logic [63:0]  seed_level4;
+    logic [28:0]  seed_sum_s3;
+    logic [28:0]  seed_carry_s3;
+
+    always_comb begin
+        seed_rows[6] = '0;
+        for (int digit = 0; digit < 6; digit++) begin
+            logic [32:0] row;
+            row = booth_row({diff_s2[2*digit+1], diff_s2[2*digit], (digit == 0) ? 1'b0 : diff_s2[2*digit-1]},
+                            32'(seed_s2), 1'b0, 2 * digit);
+            seed_rows[digit]      = row[31:0];
+            seed_rows[6][2*digit] = row[32];
+        end
+        seed_level1[0] = compress(seed_rows[0], seed_rows[1], seed_rows[2]);
+        seed_level1[1] = compress(seed_rows[3], seed_rows[4], seed_rows[5]);
+        seed_level2    = compress(seed_level1[0][63:32], seed_level1[0][31:0], seed_level1[1][63:32]);
+        seed_level3    = compress(seed_level2[63:32], seed_level2[31:0], seed_level1[1][31:0]);
+        seed_level4    = compress(seed_level3[63:32], seed_level3[31:0], seed_rows[6]);
+    end
 
     always_ff @(posedge clk) begin
-        seed_low_s3           <= seed_s2 * diff_s2[5:0];
-        seed_high_s3          <= signed'({1'b0, seed_s2}) * signed'(diff_s2[11:6]);
-        seed_product_s4       <= (29'(seed_high_s3) <<< 6) + 29'(signed'({1'b0, seed_low_s3}));
-        correction_product_s4 <= 21'(diff_s3) * 21'(correction_s3);
-        product_s5            <= seed_product_s4 - 29'(correction_product_s4);
+        seed_sum_s3   <= seed_level4[60:32];
+        seed_carry_s3 <= seed_level4[28:0];
+    end
+
+    // C is Booth-recoded over ten bits
+    logic [9:0]   correction_wide;
+    logic [31:0]  correction_rows [6];
+    logic [63:0]  product_level1 [2];
+    logic [63:0]  product_level2 [2];
+    logic [63:0]  product_level3;
+    logic [63:0]  product_level4;
+    logic [28:0]  product_sum_s4;
+    logic [28:0]  product_carry_s4;
+
+    assign correction_wide = 10'(correction_s3);
+
+    always_comb begin
+        correction_rows[5] = '0;
+        for (int digit = 0; digit < 5; digit++) begin
+            logic [32:0] row;
+            row = booth_row({correction_wide[2*digit+1], correction_wide[2*digit],
+                             (digit == 0) ? 1'b0 : correction_wide[2*digit-1]},
+                            32'(diff_s3), 1'b1, 2 * digit);
+            correction_rows[digit]      = row[31:0];
+            correction_rows[5][2*digit] = row[32];
+        end
+        product_level1[0] = compress(32'(seed_sum_s3), 32'(seed_carry_s3), correction_rows[0]);
+        product_level1[1] = compress(correction_rows[1], correction_rows[2], correction_rows[3]);
+        product_level2[0] = compress(product_level1[0][63:32], product_level1[0][31:0], product_level1[1][63:32]);
+        product_level2[1] = compress(product_level1[1][31:0], correction_rows[4], correction_rows[5]);
+        product_level3    = compress(product_level2[0][63:32], product_level2[0][31:0], product_level2[1][63:32]);
+        product_level4    = compress(product_level3[63:32], product_level3[31:0], product_level2[1][31:0]);
+    end
+
+    always_ff @(posedge clk) begin
+        product_sum_s4   <= product_level4[60:32];
+        product_carry_s4 <= product_level4[28:0];
+    end
+
+    logic [28:0]        product;
+    logic signed [28:0] product_s5;
+
+    bge_prefix_adder #(.WIDTH(29)) u_product_adder (
+        .x        (product_sum_s4),
+        .y        (product_carry_s4),
+        .carry_in (1'b0),
+        .sum      (product)
+    );
+
+    always_ff @(posedge clk) begin
+        product_s5 <= signed'(product);
     end
 
     // Denormalize, round and saturate
@@ -143,8 +232,41 @@ module bge_normalizer (
     logic signed [18:0] scaled_s7;
     logic signed [15:0] offset_s7;
 
-    assign gain         = gain_word[31:16];
-    assign gain_product = 19'((32'(gain) * 32'(position_s6)) >>> 13);
+    logic [31:0]        gain_rows [9];
+    logic [63:0]        gain_level1 [3];
+    logic [63:0]        gain_level2 [2];
+    logic [63:0]        gain_level3;
+    logic [63:0]        gain_level4;
+    logic [31:0]        gain_full;
+
+    assign gain = gain_word[31:16];
+
+    always_comb begin
+        gain_rows[8] = '0;
+        for (int digit = 0; digit < 8; digit++) begin
+            logic [32:0] row;
+            row = booth_row({position_s6[2*digit+1], position_s6[2*digit],
+                             (digit == 0) ? 1'b0 : position_s6[2*digit-1]},
+                            32'(gain), 1'b0, 2 * digit);
+            gain_rows[digit]      = row[31:0];
+            gain_rows[8][2*digit] = row[32];
+        end
+        for (int group = 0; group < 3; group++)
+            gain_level1[group] = compress(gain_rows[3*group], gain_rows[3*group+1], gain_rows[3*group+2]);
+        gain_level2[0] = compress(gain_level1[0][63:32], gain_level1[0][31:0], gain_level1[1][63:32]);
+        gain_level2[1] = compress(gain_level1[1][31:0], gain_level1[2][63:32], gain_level1[2][31:0]);
+        gain_level3    = compress(gain_level2[0][63:32], gain_level2[0][31:0], gain_level2[1][63:32]);
+        gain_level4    = compress(gain_level3[63:32], gain_level3[31:0], gain_level2[1][31:0]);
+    end
+
+    bge_prefix_adder #(.WIDTH(32)) u_gain_adder (
+        .x        (gain_level4[63:32]),
+        .y        (gain_level4[31:0]),
+        .carry_in (1'b0),
+        .sum      (gain_full)
+    );
+
+    assign gain_product = 19'(signed'(gain_full) >>> 13);
 
     always_ff @(posedge clk) begin
         scaled_s7 <= gain_product;

@@ -668,13 +668,14 @@ module bge_rls_engine
     // The sweep takes the offset of each tap into the intake and scales it as
     // the bucket leaves the intake. XMAP takes the offset of ACC at its issue
     // and scales it a cycle later. The selects here sit at the ends of their
-    // paths, except the scaler's, which comes from a flop of its own.
+    // paths.
     logic [19:0] intake_head_offset;
     logic [32:0] imm_first_value;
     logic        imm_first_scale;
     logic [19:0] tap_offset_value;
     logic [32:0] acc_offset_value;
-    logic [32:0] scale_input;
+    logic [31:0] first_scaled;
+    logic [31:0] sweep_scaled;
     logic [31:0] scale_value;
 
     // The shared arithmetic takes its sweep selects from a flop of its own, which
@@ -689,8 +690,12 @@ module bge_rls_engine
 
     assign tap_offset_value = 20'(charge_offset({13'd0, tap_q_q}, x_ref));
     assign acc_offset_value = charge_offset(regs[R_ACC], x_ref);
-    assign scale_input      = imm_first_scale ? imm_first_value : 33'($signed(intake_head_offset));
-    assign scale_value      = offset_scale(scale_input, x_shift);
+
+    // One shifter for each input, picked after the shift: the select's
+    // fanout in front of a shared shifter missed 8.4 ns after placement
+    assign first_scaled     = offset_scale(imm_first_value, x_shift);
+    assign sweep_scaled     = offset_scale(33'($signed(intake_head_offset)), x_shift);
+    assign scale_value      = imm_first_scale ? first_scaled : sweep_scaled;
 
     logic step_seed;
 

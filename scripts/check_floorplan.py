@@ -105,6 +105,7 @@ def main():
 
     die = core = None
     macros, cells, pins, chains, chain_ends, flops, supply_layers = {}, [], defaultdict(list), defaultdict(list), {}, [], set()
+    forks = []
     for fields in facts:
         kind = fields[0]
         if kind == "die":
@@ -119,9 +120,11 @@ def main():
         elif kind == "pin":
             pins[fields[1]].append((fields[2], [float(v) for v in fields[3:7]]))
         elif kind == "chain":
-            chains[fields[1]].append((fields[2], fields[3], fields[4]))
+            chains[fields[1]].append((fields[2], fields[3], fields[4], float(fields[5]), float(fields[6])))
         elif kind == "chain_end":
             chain_ends[fields[1]] = fields[2]
+        elif kind == "chain_fork":
+            forks.append((fields[1], fields[2]))
         elif kind == "flop":
             flops.append((fields[1], fields[2], fields[3] == "1", fields[4] if len(fields) > 4 else ""))
         elif kind == "supply":
@@ -161,6 +164,12 @@ def main():
             fail(f"{wanted['instance']} is {found['status']}")
         if not inside(found["box"], core):
             fail(f"{wanted['instance']} lies outside the core")
+
+        # An SRAM leaves no vertical track below Metal5, so no macro may close
+        # the central column, the middle row's shortest way to the channels
+        column_box = [plan["column"][0], core[1], plan["column"][1], core[3]]
+        if overlaps(found["box"], column_box):
+            fail(f"{wanted['instance']} lies across the central column {plan['column']}")
         if wanted["lane"] is not None:
             channel = plan["lane_channel"][str(wanted["lane"])]
             pin_y = found["box"][3] if wanted["pins_face"] == "north" else found["box"][1]
@@ -208,8 +217,7 @@ def main():
         fail(f"{len(chains)} scan chains, expected {CHAINS}")
     on_chains = {}
     for chain, members in chains.items():
-        clocks = {clock for _, _, clock in members}
-        for name, _, _ in members:
+        for name, *_ in members:
             if name in on_chains:
                 fail(f"{name} is on {on_chains[name]} and {chain}")
             on_chains[name] = chain
@@ -218,6 +226,8 @@ def main():
             fail(f"{chain} ends on {ports}, not on its scan_out")
         if not members:
             fail(f"{chain} is empty")
+    for chain, net in forks:
+        fail(f"{chain} reaches more than one scan input or port from net {net}")
     plain = [name for name, master, _, _ in flops if "sdfrbp" not in master]
     for name, master, linked, from_pin in flops:
         if "sdfrbp" in master and name not in on_chains:
@@ -229,9 +239,36 @@ def main():
     if len(plain) != 2:
         fail(f"{len(plain)} flops left out of scan, expected the 2 synchronizer first stages")
 
+    # Scan links across the bank rows
+    # The links from scan_in and to scan_out are left out, because every scan
+    # port lies on the south edge whatever the order of the flops.
+    edges = defaultdict(list)
+    for macro in plan["macros"]:
+        if macro["lane"] is not None:
+            edges[macro["lane"]] += [macro["y"], macro["y"] + macro["height"]]
+    rows = {lane: (min(values), max(values)) for lane, values in edges.items()}
+    links = crossed = 0
+    longest = 0.0
+    by_row = defaultdict(int)
+    example = None
+    for chain, members in sorted(chains.items()):
+        for (name, *_, x, y), (next_name, *_, next_x, next_y) in zip(members, members[1:]):
+            links += 1
+            longest = max(longest, abs(next_x - x) + abs(next_y - y))
+            across = [lane for lane, (bottom, top) in rows.items() if min(y, next_y) < bottom and max(y, next_y) > top]
+            for lane in across:
+                by_row[lane] += 1
+            if across:
+                crossed += 1
+                example = example or f"{chain} from {name} at y {y:.1f} to {next_name} at y {next_y:.1f}"
+    print(f"scan links: {links}, longest {longest:.0f} um, {crossed} across a bank row")
+    if crossed:
+        counts = ", ".join(f"lane {lane} {n}" for lane, n in sorted(by_row.items()))
+        fail(f"{crossed} scan links cross a bank row ({counts}), such as {example}")
+
     # Chain clocks: one domain each, cfg on its own chain
     for chain, members in chains.items():
-        roots = {root for _, _, root in members}
+        roots = {root for _, _, root, _, _ in members}
         wanted = "cfg_clk" if chain == f"scan_in[{CFG_CHAIN}]" else "core_clk"
         if roots != {wanted}:
             fail(f"{chain} is clocked from {sorted(roots)}, expected {wanted} alone")

@@ -55,26 +55,56 @@ proc clock_root {iterm} {
     return none
 }
 
-# Scan chains, traced from each scan_in through SCD pins
+# Scan inputs and scan_out ports that a net reaches through buffers
+# Placement repair splits heavily loaded Q nets, scan links among them, with
+# buffers, and hold repair adds delay cells, so the trace passes through both.
+proc scan_loads {net} {
+    set inputs {}
+    set ports {}
+    set pending [list $net]
+    set visited 0
+    while {[llength $pending] > 0 && [incr visited] < 10000} {
+        set pending [lassign $pending net]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { lappend ports [$bterm getName] }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                lappend inputs $iterm
+            } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} { lappend pending $output }
+            }
+        }
+    }
+    if {[llength $pending] > 0} { error "buffer tree behind [$net getName] too large to trace" }
+    return [list $inputs $ports]
+}
+
+# Scan chains, traced from each scan_in to the next SCD pin
 foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]]} continue
     set chain [$bterm getName]
     set net [$bterm getNet]
     set seen 0
     while {$net ne "NULL" && $seen < 100000} {
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                set inst [$iterm getInst]
-                puts $out "chain $chain [$inst getName] [[$inst getMaster] getName] [clock_root [$inst findITerm CLK]]"
-                set next [[$inst findITerm Q] getNet]
-                break
-            }
+        lassign [scan_loads $net] inputs ports
+        if {[llength $inputs] + [llength $ports] > 1} {
+            puts $out "chain_fork $chain [$net getName] [llength $inputs] [llength $ports]"
+            break
         }
-        if {$next eq "NULL"} {
-            foreach out_term [$net getBTerms] { puts $out "chain_end $chain [$out_term getName]" }
+        set net "NULL"
+        foreach iterm $inputs {
+            set inst [$iterm getInst]
+            set box [$inst getBBox]
+            set centre "[um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]"
+            puts $out "chain $chain [$inst getName] [[$inst getMaster] getName] [clock_root [$inst findITerm CLK]] $centre"
+            set net [[$inst findITerm Q] getNet]
         }
-        set net $next
+        foreach port $ports { puts $out "chain_end $chain $port" }
         incr seen
     }
 }

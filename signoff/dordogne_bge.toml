@@ -57,7 +57,7 @@ reason = "the round sequencer has nine states in a four-bit code and only ever l
 
 [[coverage.exclude]]
 module = "bge_rls_engine"
-text = ["if ($signed(g_min) < 1) begin"]
+text = ["clamp_floor <= ($signed(g_min) < 1) ? 32'd1 : g_min;"]
 reason = "g_min comes from RLS_G_MIN, which stores bit 31 as 0 and a written 0 as 1, so the bound is never below 1"
 
 [[coverage.exclude]]
