@@ -153,3 +153,14 @@ ABC inserts, which the flow removes at the floorplan.
      - 64,734
      - core 2,436.00 x 1,625.40 um
      - :doc:`route-3`
+   * - place-6
+     - e6ea451
+     - placement (scratch global route on the frozen RTL, see the record)
+     - -0.101 (cfg_clk to core_clk), +0.217 worst core_clk path
+     - -0.88
+     - -0.700 (before the tree)
+     - 0 in 5 iterations (frozen RTL, no tree)
+     - not run
+     - 69,714
+     - core 2,464.80 x 1,644.30 um
+     - :doc:`place-6`
