@@ -182,6 +182,25 @@ def inline_array_functions(text):
     return text, count
 
 
+def selected_calls(text):
+    """Bit and part selects of a function's result, made casts of the shifted result.
+
+    Icarus cannot select bits of a call, as in prefix_add(x, y, 1'b1)[20].
+    """
+    names = set(re.findall(r"^\s*function\s+automatic\s+[^;(]*?(\w+)\s*\(", text, re.M))
+    count = 0
+    for name in names:
+        def cast(found):
+            high, low = found.group(2), found.group(3) if found.group(3) is not None else found.group(2)
+            width = int(high) - int(low) + 1
+            return f"{width}'({name}({found.group(1)}) >> {low})"
+
+        text, calls = re.subn(rf"\b{name}\s*\(((?:[^()]|\([^()]*\))*)\)\s*\[\s*(\d+)\s*(?::\s*(\d+)\s*)?\]",
+                              cast, text)
+        count += calls
+    return text, count
+
+
 def icarus_copy(files, target):
     target.mkdir(parents=True, exist_ok=True)
     texts = {path: path.read_text() for path in files}
@@ -192,10 +211,11 @@ def icarus_copy(files, target):
         text, defaults = default_patterns(text)
         text, tables = table_functions(text)
         text, inlined = inline_array_functions(text)
-        if named or defaults or tables or inlined:
+        text, selects = selected_calls(text)
+        if named or defaults or tables or inlined or selects:
             print(f"Icarus copy of {path.name}: {named} named struct patterns made positional,"
                   f" {defaults} default array patterns made foreach loops, {tables} table functions made initial"
-                  f" blocks, {inlined} calls with array arguments inlined")
+                  f" blocks, {inlined} calls with array arguments inlined, {selects} selects of a call made casts")
         copy = target / path.name
         copy.write_text(text)
         copies.append(copy)
