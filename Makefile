@@ -36,6 +36,13 @@ GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_grt.tcl flow/report_timing.tcl
 ROUTE_INPUTS = $(STAMPS)/grt
 FINISH_INPUTS = $(STAMPS)/route
 
+# The ECO variant starts from another variant's final database and its
+# sign-off extraction
+ECO_FROM ?= base
+FROM_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dordogne_bge/$(ECO_FROM)
+ECO_INPUTS = $(WORK_HOME)/stamps/$(ECO_FROM)/finish flow/eco.tcl flow/fastroute.tcl flow/pre_grt.tcl flow/route.mk
+FINAL_STAGE = $(if $(filter eco%,$(FLOW_VARIANT)),eco,finish)
+
 # Settings given on the command line that change a stage's result
 GRT_SETTINGS = SKIP_INCREMENTAL_REPAIR=$(SKIP_INCREMENTAL_REPAIR)
 
@@ -52,7 +59,7 @@ define staged
 endef
 
 .PHONY: synth floorplan global_place place cts grt route finish ci-flow clean-flow
-.PHONY: run-synth run-floorplan run-global_place run-place run-cts run-grt run-route run-finish
+.PHONY: run-synth run-floorplan run-global_place run-place run-cts run-grt run-route run-finish eco run-eco
 
 synth:
 	$(call staged,synth,$(SYNTH_INPUTS))
@@ -77,6 +84,11 @@ route: grt
 
 finish: route
 	$(call staged,finish,$(FINISH_INPUTS))
+
+eco:
+	@test "$(FINAL_STAGE)" = eco || { echo "make eco writes the variant named by FLOW_VARIANT, which must begin with eco"; exit 1; }
+	$(MAKE) --no-print-directory finish FLOW_VARIANT=$(ECO_FROM)
+	$(call staged,eco,$(ECO_INPUTS))
 
 run-synth:
 	$(ORFS) clean_synth
@@ -117,6 +129,17 @@ run-finish:
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	test -s $(RESULTS)/6_final.odb && test -s $(RESULTS)/6_final.gds
 
+run-eco:
+	signoff run signoff/dordogne_bge.toml -D variant=$(ECO_FROM) --only parasitics -j $(NUM_CORES) \
+		--out build/signoff/parasitics_$(ECO_FROM)
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS)
+	mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
+	cp $(addprefix $(FROM_RESULTS)/,6_final.odb 6_final.sdc 5_route.sdc 1_2_yosys.v 2_floorplan.odb) $(RESULTS)/
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		BGE_SPEF_DIR=$(ROOT)/build/signoff/parasitics_$(ECO_FROM)/parasitics
+	$(ORFS) do-6_final.sdc do-6_report do-gds
+	test -s $(RESULTS)/6_final.odb && test -s $(RESULTS)/6_final.gds
+
 # CI: through global placement, then the constraint, legality and supply checks
 ci-flow: global_place
 	for sdc in dordogne_bge_func.sdc dordogne_bge_shift.sdc; do \
@@ -150,27 +173,27 @@ ci-floorplan-check: global_place
 # Sign-off: the full command on the routed GDS, then the project's own scripts
 .PHONY: signoff power-sources scan-flush reset-xcheck clock-check
 
-power-sources: floorplan
+power-sources: $(if $(filter eco%,$(FLOW_VARIANT)),eco,floorplan)
 	BGE_ODB=$(RESULTS)/2_floorplan.odb BGE_OUT=$(WORK_HOME)/power_sources.toml \
 		openroad -exit -no_init scripts/power_sources.tcl
 	cmp $(WORK_HOME)/power_sources.toml signoff/power_sources.toml
 
 # The command's verdict is kept while the own scripts run, so that every miss is seen
-signoff: finish power-sources
+signoff: $(FINAL_STAGE) power-sources
 	rc=0; \
 	signoff run signoff/dordogne_bge.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) \
 		--out build/signoff/full_$(FLOW_VARIANT) || rc=1; \
 	$(MAKE) --no-print-directory scan-flush reset-xcheck clock-check || rc=1; \
 	exit $$rc
 
-scan-flush: finish
+scan-flush: $(FINAL_STAGE)
 	python3 scripts/scan_flush.py --odb $(RESULTS)/6_final.odb --work $(WORK_HOME)/scan_flush
 
 reset-xcheck:
 	python3 scripts/reset_xcheck.py --work build/reset_xcheck
 
 # Clock targets on the final database (insertion, skew, gate inputs, gated share)
-clock-check: finish
+clock-check: $(FINAL_STAGE)
 	RESULTS_DIR=$(RESULTS) BGE_ROOT=$(ROOT) STAGE_DB=6_final.odb \
 		$(OPENROAD) -log $(REPORTS)/clock_report_final.log scripts/clock_report.tcl
 

@@ -299,3 +299,24 @@ WNS of -1.51 ns on the RLS engine's long paths, which missed by 2.88 ns at
 placement with ideal clocks, and met hold with 891 hold buffers. In the functional mode,
 setup is -1.62 ns at the slow corner, and hold slack is 0.034 ns at the slow
 and 0.014 ns at the fast corner.
+
+Routing and timing ECO
+----------------------
+
+Global route uses the stock stage. ``flow/pre_grt.tcl`` sets the layer
+adjustments (0.3, 0.25, 0.1 and 0.1 on Metal2 to Metal5), and the router then
+repairs design and timing on its own parasitics, repairs antennas with up to
+five rounds of diodes, and hands over to the detailed router, which runs to
+convergence and repairs antennas again after it. Fill uses the plain fill
+cells only, because the kit's decap cells break rule M1.b beside some cells.
+
+The last setup and hold misses are repaired by a scripted ECO on the routed
+database (``make eco FLOW_VARIANT=eco``). ``flow/eco.tcl`` reads the final
+database of the variant named by ``ECO_FROM`` (``base`` by default) with the
+sign-off run's own extraction at the slow and fast corners, repairs setup,
+then hold with a 0.03 ns margin, then setup again, and legalizes only the new
+and resized cells, which it does by holding every other cell in place. The
+resizer drops the wires of every net it edits, and the incremental global
+route and the detailed router route those nets again. The ECO variant then
+gets its own fill, report and GDS, and ``make signoff FLOW_VARIANT=eco``
+signs it off.

@@ -74,3 +74,7 @@ reason = "the block answers OKAY or SLVERR only, so the low bit of each AXI resp
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "every register is a 32-bit word, so the two byte-address bits are not decoded"
+
+[[retimed]]
+registers = ["u_rls.mac_tag", "u_rls.load_tag", "u_rls.imm_first_dst"]
+reason = "the engine's MAC and LOAD tag pipelines and the first immediate stage load the same destination field every cycle, so synthesis merges their first stages and names the remaining flops by bit of the flattened array (mac_tag[0][14] and the like), which the register match cannot pair"
