@@ -24,13 +24,28 @@ foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The trunk nets lose their wide rule here. Incremental global route starts
+# from scratch in this session and moves them, and the detailed router then
+# left two of them partly routed with the rule on; read back, the routed
+# variant's guides made every net move and left four open.
 remove_fillers
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
 global_route -start_incremental
 
+# test_mode is held by case analysis, so no repair ever buffered it: its 124
+# loads saw a 4.7 ns slew at the slow corner
+unset_case_analysis [get_ports test_mode]
+repair_design -verbose
+set_case_analysis 0 [get_ports test_mode]
+
 # Repairs
-repair_timing -setup -setup_margin 0.03 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
-repair_timing -setup -setup_margin 0.03 -verbose
+repair_timing -setup -setup_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+repair_timing -setup -setup_margin 0.05 -verbose
 
 # Only new and resized cells move in legalization
 set kept {}
