@@ -164,3 +164,14 @@ ABC inserts, which the flow removes at the floorplan.
      - 69,714
      - core 2,464.80 x 1,644.30 um
      - :doc:`place-6`
+   * - route-4
+     - e6ea451
+     - GDS, full sign-off run (see the record)
+     - -0.101 placed, +0.033 after the tree, -0.398 at global route, -1.358 signed off (slow)
+     - -0.88 placed, -3.2 at global route
+     - met (+0.019 at the fast corner, signed off)
+     - 0
+     - 0 router violations, drc and lvs pass
+     - 69,714
+     - core 2,464.80 x 1,644.30 um
+     - :doc:`route-4`
