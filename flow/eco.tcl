@@ -37,10 +37,17 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # test_mode is held by case analysis, so no repair ever buffered it: its 124
-# loads saw a 4.7 ns slew at the slow corner
+# loads saw a 4.7 ns slew at the slow corner. Only that net is repaired here.
+# New nets have no extracted parasitics in this session, so a general repair
+# added 90 buffers whose nets the timing repair took for ideal, and setup fell
+# to -1.37 ns once they were routed.
+set held [get_nets -hierarchical *]
+set_dont_touch $held
+unset_dont_touch [get_nets test_mode]
 unset_case_analysis [get_ports test_mode]
 repair_design -verbose
 set_case_analysis 0 [get_ports test_mode]
+unset_dont_touch $held
 
 # Repairs
 repair_timing -setup -setup_margin 0.05 -verbose

@@ -1,7 +1,9 @@
 Runs
 ====
 
-Every run that decided something, newest last. Timing is at the slow corner
+Every run that decided something, newest last. ``signoff.csv`` holds the
+figures of the last full sign-off run made with ``--record``; the command
+writes it. Timing is at the slow corner
 (slow_1p08V_125C) in the functional mode with scan flops, clock gates, 5%
 derates and the 3% setup uncertainty, with placement parasitics and ideal
 clocks unless the row says otherwise. Cell counts leave out the buffers that
@@ -166,7 +168,7 @@ ABC inserts, which the flow removes at the floorplan.
      - :doc:`place-6`
    * - route-4
      - e6ea451
-     - GDS, full sign-off run (see the record)
+     - GDS, full sign-off run with --record: SIGNOFF OPEN, 26 passed
      - -0.101 placed, +0.033 after the tree, -0.398 at global route, -1.358 signed off (slow)
      - -0.88 placed, -3.2 at global route
      - met (+0.019 at the fast corner, signed off)

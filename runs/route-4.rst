@@ -89,3 +89,51 @@ input port, never buffered because the flow holds it by case analysis,
 4.7 ns of slew) and a few long flop outputs over 300 fF. The scan flush
 passes on this database (8 chains, 6,558 flops, 2,604 shift cycles), and
 the clock report fails on insertion only (3.24 and 3.23 ns).
+
+Timing ECO
+----------
+
+``make eco FLOW_VARIANT=eco`` repairs route-4's final database against the
+sign-off run's own extraction (slow and fast SPEF) and routes the edited nets
+again. Four forms were run; each was judged by the sign-off's parasitics,
+slack, clocks, electrical and routing checks on its result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - edits
+     - setup, hold after the ECO (sign-off, ns)
+     - trunk nets
+   * - 1: setup, hold (0.03 ns margins)
+     - 42 resized, 42 hold buffers
+     - -0.0015, -0.0046
+     - core_trunk_0_out and core_trunk_1_out partly routed
+   * - 2: as 1 with the routed guides read back, repair_design, 0.05 ns margins
+     - 90 buffers, 40 resized, 84 hold buffers
+     - -1.373, -0.021
+     - four partly routed
+   * - 3: as 2 without the guides, wide rule off the clock nets
+     - as 2
+     - -1.190, -0.027
+     - core_south_2_out open at lane 0's gate
+   * - 4: as 3, repair_design on test_mode alone
+     - 23 buffers on test_mode, 42 resized, 83 hold buffers
+     - met at every corner in both modes
+     - core_south_2_out open at lane 0's gate
+
+Form 1 met timing all but for a few picoseconds, forms 2 and 3 lost it
+again, and form 4, the stage as committed, meets it: the slack check passes
+on every item. Form 4 still fails parasitics and routing on the open trunk
+net, and electrical on 46 slow-corner slews (the worst a bank's B_DIN at
+0.99 ns against 0.595), 67 capacitances (long flop outputs, as on route-4)
+and 7 scan ports that meet logic with no buffer.
+
+The general repair_design of forms 2 and 3 put 90 buffers on long
+nets, whose new wires have no extracted parasitics in the ECO session, so the
+timing repair took them for ideal, and they missed by 1.2 to 1.4 ns once
+routed. In every form the incremental global route, which starts from scratch
+in the ECO session, moved clock trunk nets, and the detailed router left one
+or more of them partly routed (form 3: ``core_south_2_out (u_lane0/u_gate/
+u_cell/CLK on Metal1 ... does not reach core_south_2/X)``). No ECO database
+is signed off; route-4's own database is the one of record.
