@@ -129,6 +129,10 @@ net, and electrical on 46 slow-corner slews (the worst a bank's B_DIN at
 0.99 ns against 0.595), 67 capacitances (long flop outputs, as on route-4)
 and 7 scan ports that meet logic with no buffer.
 
+A fifth form kept new cells 6 um away from the trunk's cells (two test_mode
+buffers had been legalized 13 um from lane 0's gate), and left the same net
+open, so the cause is not the new cells' places; it was not kept.
+
 The general repair_design of forms 2 and 3 put 90 buffers on long
 nets, whose new wires have no extracted parasitics in the ECO session, so the
 timing repair took them for ideal, and they missed by 1.2 to 1.4 ns once
