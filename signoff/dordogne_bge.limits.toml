@@ -75,3 +75,10 @@ min = 476.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# Outline at RTL freeze: 1.5:1 at 53% starting utilization of the frozen
+# netlist gives a die of 4,142,379 um2 (2,484.96 x 1,666.98 um); held within 2%
+[[goal]]
+figure = "die_area_um2"
+min = 4060000
+max = 4225000
