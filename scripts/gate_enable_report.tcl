@@ -8,7 +8,7 @@ set corners {slow fast}
 set failures {}
 proc fail {message} {
     lappend ::failures $message
-    puts "FAIL: $message"
+    if {$::step ne "table"} { puts "FAIL: $message" }
 }
 
 proc ns {value} {
@@ -85,8 +85,10 @@ if {$step eq "table"} {
         }
     }
     set verdict [expr {[llength $failures] ? "GATE ENABLES FAIL ([llength $failures])" : "GATE ENABLES PASS"}]
-    foreach message $failures { puts $out "FAIL: $message" }
-    foreach channel [list stdout $out] { puts $channel $verdict }
+    foreach channel [list stdout $out] {
+        foreach message $failures { puts $channel "FAIL: $message" }
+        puts $channel $verdict
+    }
     close $out
     exit [expr {[llength $failures] ? 1 : 0}]
 }
@@ -142,7 +144,7 @@ read_sdc $::env(BGE_ROOT)/constraints/dordogne_bge_func.sdc
 set period [format %.3f [get_property [get_clocks core_clk] period]]
 set trial ""
 if {[info exists ::env(BGE_CORE_PERIOD)] && $::env(BGE_CORE_PERIOD) ne ""} {
-    set period $::env(BGE_CORE_PERIOD)
+    set period [format %.3f $::env(BGE_CORE_PERIOD)]
     create_clock -name core_clk -period $period [get_ports core_clk]
     set trial " (trial period)"
 }
