@@ -7,5 +7,6 @@ Dordogne-BGE
    specification
    microarchitecture
    implementation
+   clock_plan
    interface
    design_review
