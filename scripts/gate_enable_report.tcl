@@ -229,9 +229,11 @@ proc enable_path {gate_name delay} {
     if {[$path_end is_unconstrained] || ![$path_end is_check]} { return "" }
     set start_clock [get_property $path_end startpoint_clock]
     set end_clock [get_property $path_end endpoint_clock]
+    set launch ""
+    catch { set launch [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]] }
     return [dict create \
         slack [get_property $path_end slack] \
-        launch [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]] \
+        launch $launch \
         start_clock [expr {$start_clock eq "" || $start_clock eq "NULL" ? "" : [get_name $start_clock]}] \
         end_clock [expr {$end_clock eq "" || $end_clock eq "NULL" ? "" : [get_name $end_clock]}]]
 }
@@ -264,7 +266,7 @@ proc gate_timing {region} {
         return ""
     }
     set launch [dict get $setup_end launch]
-    if {[dict get $setup_end start_clock] ne "core_clk" || [dict get $setup_end end_clock] ne "core_clk"
+    if {$launch eq "" || [dict get $setup_end start_clock] ne "core_clk" || [dict get $setup_end end_clock] ne "core_clk"
         || [dict get $hold_end launch] ne $launch} {
         fail "$region: the enable of $gate_name is not launched by a core_clk flop"
         return ""
