@@ -128,10 +128,22 @@ run-finish:
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	test -s $(RESULTS)/6_final.odb && test -s $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory final-timing
+
+# The final database's timing with the sign-off run's own extraction, which
+# the ECO stage reads too
+.PHONY: final-timing
+final-timing:
+	signoff run signoff/dordogne_bge.toml -D variant=$(FLOW_VARIANT) --only parasitics -j $(NUM_CORES) \
+		--out build/signoff/parasitics_$(FLOW_VARIANT)
+	for corner in slow fast; do \
+		spef=$$(ls $(ROOT)/build/signoff/parasitics_$(FLOW_VARIANT)/parasitics/$${corner}_*.spef) || exit 1; \
+		BGE_CORNER=$$corner BGE_SPEF=$$spef RESULTS_DIR=$(RESULTS) BGE_ROOT=$(ROOT) STAGE_DB=6_final.odb \
+			$(OPENROAD) flow/final_timing.tcl > $(REPORTS)/final_timing_$$corner.log 2>&1 || exit 1; \
+		grep -A6 "== Summary" $(REPORTS)/final_timing_$$corner.log; \
+	done
 
 run-eco:
-	signoff run signoff/dordogne_bge.toml -D variant=$(ECO_FROM) --only parasitics -j $(NUM_CORES) \
-		--out build/signoff/parasitics_$(ECO_FROM)
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS)
 	mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
 	cp $(addprefix $(FROM_RESULTS)/,6_final.odb 6_final.sdc 5_route.sdc 1_2_yosys.v 2_floorplan.odb) $(RESULTS)/
@@ -139,6 +151,7 @@ run-eco:
 		BGE_SPEF_DIR=$(ROOT)/build/signoff/parasitics_$(ECO_FROM)/parasitics
 	$(ORFS) do-6_final.sdc do-6_report do-gds
 	test -s $(RESULTS)/6_final.odb && test -s $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory final-timing
 
 # CI: through global placement, then the constraint, legality and supply checks
 ci-flow: global_place
@@ -199,3 +212,5 @@ clock-check: $(FINAL_STAGE)
 
 print-%:
 	@echo $($*)
+
+include flow/gates.mk

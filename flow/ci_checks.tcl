@@ -16,7 +16,7 @@ proc fail {message} {
 set sdc $::env(CI_SDC)
 puts "== $sdc"
 read_sdc $::env(BGE_ROOT)/constraints/$sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(BGE_ROOT)/flow/set_rc.tcl
 estimate_parasitics -placement
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set count 0

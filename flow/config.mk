@@ -56,6 +56,16 @@ export MAKE_TRACKS = $(BGE_FLOW)/make_tracks.tcl
 export FASTROUTE_TCL = $(BGE_FLOW)/fastroute.tcl
 export PDN_TCL = $(BGE_FLOW)/pdn.tcl
 
+# Estimates with the sign-off extraction's cut resistances and capacitance
+# spread, and the sign-off's reference rules for the flow's own extraction
+export LAYER_PARASITICS_FILE = $(BGE_FLOW)/set_rc.tcl
+export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# Repair holds every net 20% inside the Liberty's slew and capacitance limits,
+# which sign-off judges, and the flow SDC sets the kit's fanout limit of 8
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Placement
 # The RLS engine needs most of the middle row, while the lanes' bands stay
 # near a third full. At 0.60 the engine spilled into the lanes 0 and 1 channel

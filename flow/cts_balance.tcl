@@ -115,6 +115,45 @@ set ::dbu [expr {double([$block getDbUnitsPerMicron])}]
 set ::pads_inserted 0
 refresh_timing
 
+# Clock buffers over the kit's fanout limit of 8
+# The tree builder's root below a tap can drive every cluster buffer of the
+# tap (up to 16). Its loads are split between new buffers of eight each.
+proc split_groups {points size} {
+    if {[llength $points] <= $size} { return [list $points] }
+    set xs [lsort -real [lmap point $points {lindex $point 1}]]
+    set ys [lsort -real [lmap point $points {lindex $point 2}]]
+    set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+    set sorted [lsort -real -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                   [split_groups [lrange $sorted $half end] $size]]
+}
+set fanout_splits 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [expr {$x / $::dbu}] [expr {$y / $::dbu}]]
+    }
+    if {[llength $points] <= 8} continue
+    set groups [split_groups $points 8]
+    if {[llength $groups] > 8} { error "clock net [$net getName] has [llength $points] loads, more than two levels of eight" }
+    foreach group $groups {
+        set pins [lmap point $group {sta::find_pin [lindex $point 0]}]
+        set cx [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
+        set cy [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $cx $cy] \
+            -buffer_name clock_fanout -net_name clock_fanout_net
+        incr fanout_splits
+    }
+}
+puts "Clock balance: $fanout_splits buffers added under drivers over a fanout of 8"
+refresh_timing
+
 # SRAM clock pins get a buffer of their own, so that each can be padded alone
 set sram_drives 0
 dict for {driver_name sinks} [leaf_groups] {
@@ -150,7 +189,7 @@ refresh_timing
 # Each tree's root is raised until its earliest leaf reaches the window
 set roots {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(core_gate_.*_drive|core_ungated_tap|cfg_root)$} [$inst getName]]} { lappend roots $inst }
+    if {[regexp {^(core_gate_.*_drive|core_ungated_tap|cfg_root)(_east|_west)?$} [$inst getName]]} { lappend roots $inst }
 }
 for {set round 1} {$round <= 3} {incr round} {
     set groups [leaf_groups]
@@ -222,4 +261,4 @@ for {set round 1} {$round <= 6} {incr round} {
     refresh_timing
     if {!$padded} break
 }
-puts [format "Clock balance: latest leaf %.3f ns, %d SRAM drivers, %d split leaves and %d pads added" $latest $sram_drives $split_leaves $::pads_inserted]
+puts [format "Clock balance: latest leaf %.3f ns, %d fanout splits, %d SRAM drivers, %d split leaves and %d pads added" $latest $fanout_splits $sram_drives $split_leaves $::pads_inserted]

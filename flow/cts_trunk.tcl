@@ -48,17 +48,6 @@ proc trunk_buffer {name cell in_net x y} {
     return $out_net
 }
 
-# Buffers spaced evenly from (x, y0) to (x, y1), the last at y1
-proc trunk_run {prefix cell in_net x y0 y1 step} {
-    set stages [expr {max(1, int(ceil(abs($y1 - $y0) / $step)))}]
-    set net $in_net
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-        set y [expr {$y0 + ($y1 - $y0) * $stage / double($stages)}]
-        set net [trunk_buffer ${prefix}_$stage $cell $net $x $y]
-    }
-    return $net
-}
-
 # A chain of buffers clumped around (x, y), used as a matched delay
 proc trunk_pad {prefix cell in_net stages x y} {
     set net $in_net
@@ -167,48 +156,49 @@ dict for {name root} $roots {
     lappend ::clock_trunk_insts $mux
 }
 
-# Core trunk: mux down the column to the centre
+# Core trunk
+# A root buffer below the mux feeds three buffers, each driving one run down
+# the column: to the south channel's gates, to the RLS gate and the ungated
+# tap at the centre, and to a buffer at the north channel for its gates. The
+# north run gets that buffer for the wire delay that the long south run has.
+# route-4's trunk went to the centre first and back up to the north channel,
+# five stages in all. With the centre and the south on one run, the mux
+# driving the three run buffers, and a buffer at each end, the south gates came
+# 0.21 ns after the north ones and 0.95 ns after the port.
 set core_mux [lindex [dict get $roots core_clk] 1]
 set ungated_net [[$core_mux findITerm X] getNet]
 [$core_mux findITerm X] disconnect
 set mux_net [clock_net core_trunk_root]
 [$core_mux findITerm X] connect $mux_net
 set trunk_top [expr {$core_top - 12.0}]
-set trunk_net [trunk_buffer core_trunk_0 $trunk_cell $mux_net $column_x $trunk_top]
-set trunk_step 500.0
-set centre_net [trunk_run core_trunk $trunk_cell $trunk_net $column_x $trunk_top $die_y $trunk_step]
+set root_net [trunk_buffer core_trunk_root $trunk_cell $mux_net $column_x $trunk_top]
+set north_run [trunk_buffer core_trunk_0 $trunk_cell $root_net [expr {$column_x - 12.0}] [expr {$trunk_top - 4.0}]]
+set centre_run [trunk_buffer core_trunk_1 $trunk_cell $root_net $column_x [expr {$trunk_top - 4.0}]]
+set south_run [trunk_buffer core_trunk_2 $trunk_cell $root_net [expr {$column_x + 12.0}] [expr {$trunk_top - 4.0}]]
 
-# Equal branches to the channels, each ending on the midline between its two lanes
 set channel_mid [dict create]
 dict set channel_mid north [expr {([dict get $lane_edge 2] + [dict get $lane_edge 3]) / 2.0}]
 dict set channel_mid south [expr {([dict get $lane_edge 0] + [dict get $lane_edge 1]) / 2.0}]
-set branch_lanes [dict create north {2 3} south {0 1}]
-set branch_end [dict create]
-foreach branch {north south} {
-    set end_y [dict get $channel_mid $branch]
-    dict set branch_end $branch [trunk_run core_${branch} $trunk_cell $centre_net $column_x $die_y $end_y $trunk_step]
-}
-set branch_stages [expr {int(ceil(abs([dict get $channel_mid north] - $die_y) / $trunk_step))}]
+set region_net [dict create]
+dict set region_net north [trunk_buffer core_north $trunk_cell $north_run $column_x [dict get $channel_mid north]]
+dict set region_net south $south_run
+dict set region_net centre $centre_run
 
-# Each lane gate sits in the middle of its lane's half of the channel
+# Each lane gate sits in the middle of its lane's half of the channel, and
+# the RLS gate at the centre
 set gate_place [dict create]
-foreach branch {north south} {
-    foreach lane [dict get $branch_lanes $branch] {
+foreach {branch lanes} {north {2 3} south {0 1}} {
+    foreach lane $lanes {
         set gate_y [expr {([dict get $lane_edge $lane] + [dict get $channel_mid $branch]) / 2.0}]
-        dict set gate_place $lane [list [dict get $branch_end $branch] $column_x $gate_y]
+        dict set gate_place $lane [list [dict get $region_net $branch] $column_x $gate_y]
     }
 }
-
-# The RLS branch is padded at the centre to match the lane branches: one stage
-# for each branch stage, and one more for the wire that the branches drive.
-set rls_pad_stages [expr {$branch_stages + 1}]
-set rls_net [trunk_pad core_rls_pad $trunk_cell $centre_net $rls_pad_stages [expr {$column_x + 20.0}] [expr {$die_y + 8.0}]]
-dict set gate_place rls [list $rls_net [expr {$column_x + 20.0}] [expr {$die_y - 8.0}]]
+dict set gate_place rls [list [dict get $region_net centre] [expr {$column_x + 20.0}] [expr {$die_y - 8.0}]]
 
 # Gates, their drivers and enable flops
-# The gate cell is too weak for the leaf tree's root wire, so a strong buffer
-# beside it drives the leaf net.
-set gated_leaf_nets {}
+# The gate cell is too weak for the leaf spine, so a strong buffer beside it
+# drives the region's taps.
+set region_roots [dict create]
 dict for {region place} $gate_place {
     lassign $place trunk_net x y
     set gate [dict get $gates $region]
@@ -224,48 +214,161 @@ dict for {region place} $gate_place {
     set drive [odb::dbInst_create $block [$db findMaster $trunk_cell] core_gate_${region}_drive]
     [$drive findITerm A] connect $gate_net
     [$drive findITerm X] connect $leaf_net
-    lappend gated_leaf_nets [$leaf_net getName]
     place_near $drive [expr {$x + 12.0}] $y
     lappend ::clock_trunk_insts $drive
+    dict set region_roots $region $drive
     set enable [driver_of [[$gate findITerm GATE] getNet]]
     set flop [$enable getInst]
     place_near $flop [expr {$x - 16.0}] $y
     lappend ::clock_trunk_insts $flop
 }
 
-# Ungated tap at the centre, behind the RLS pad so that it lands with the gates
+# Ungated tap at the centre, in place of a gate and its driver
+set tap_pad [trunk_buffer core_ungated_pad $trunk_cell [dict get $region_net centre] [expr {$column_x - 20.0}] [expr {$die_y + 4.0}]]
 set tap [odb::dbInst_create $block [$db findMaster $trunk_cell] core_ungated_tap]
-[$tap findITerm A] connect $rls_net
+[$tap findITerm A] connect $tap_pad
 [$tap findITerm X] connect $ungated_net
 place_near $tap [expr {$column_x - 20.0}] [expr {$die_y - 8.0}]
 lappend ::clock_trunk_insts $tap
+dict set region_roots ungated $tap
 
 # cfg root delay
-# The cfg tree is short, so its root gets one stage for each stage of the core
-# path from mux to gate driver, and two more for the shorter leaf tree. The
-# balance after the tree trims the rest.
+# One stage for each core stage from the mux to a region's root driver
+# (trunk buffer, region buffer, gate); the balance after the tree trims the
+# rest.
 lassign [dict get $roots cfg_clk] cfg_x cfg_mux
 set cfg_leaf_net [[$cfg_mux findITerm X] getNet]
 [$cfg_mux findITerm X] disconnect
 set cfg_net [clock_net cfg_trunk_root]
 [$cfg_mux findITerm X] connect $cfg_net
-set core_stages [expr {1 + int(ceil(($trunk_top - $die_y) / $trunk_step)) + $branch_stages + 2}]
-set cfg_stages [expr {$core_stages + 2}]
-set cfg_net [trunk_pad cfg_pad $trunk_cell $cfg_net [expr {$cfg_stages - 1}] [expr {$cfg_x - 30.0}] [expr {$core_top - 80.0}]]
+set cfg_net [trunk_pad cfg_pad $trunk_cell $cfg_net 3 [expr {$cfg_x - 30.0}] [expr {$core_top - 80.0}]]
 set cfg_root [odb::dbInst_create $block [$db findMaster $trunk_cell] cfg_root]
 [$cfg_root findITerm A] connect $cfg_net
 [$cfg_root findITerm X] connect $cfg_leaf_net
 place_near $cfg_root [expr {$cfg_x - 30.0}] [expr {$core_top - 84.0}]
 lappend ::clock_trunk_insts $cfg_root
+dict set region_roots cfg $cfg_root
 
-# Legalize the new cells, then hold the trunk where it is
+# Spine taps
+# Each region's root drives two half drivers, and each of those eight taps,
+# one for each sixteenth of the region's sinks cut by halving along the wider
+# side. The tree builder builds only the local tree below each tap. Left to the builder, a lane's tree spread over its
+# 2.5 mm band with a repeater every 400 um and six to eight levels (route-4:
+# 1.9 to 2.1 ns below the gate). A root with eight taps on its spine is one
+# strong stage whatever the band's width. With eight taps a region, the
+# builder's root below each lane tap drove 16 cluster buffers, over the kit's
+# fanout limit.
+set taps_per_root 16
+
+proc split_sinks {points parts} {
+    if {$parts <= 1 || [llength $points] < 2} { return [list $points] }
+    set xs [lsort -real [lmap point $points {lindex $point 1}]]
+    set ys [lsort -real [lmap point $points {lindex $point 2}]]
+    set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
+    set sorted [lsort -real -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] [expr {$parts / 2}]] \
+                   [split_sinks [lrange $sorted $half end] [expr {$parts / 2}]]]
+}
+
+set tap_nets {}
+dict for {region root} $region_roots {
+    set root_net [[$root findITerm X] getNet]
+
+    set points {}
+    set sram_pins [dict create]
+    lassign [pin_xy [$root findITerm X]] root_x root_y
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [pin_xy $iterm] x y
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            dict lappend sram_pins [expr {$x < $root_x ? "west" : "east"}] [list $iterm $x $y]
+        } else {
+            lappend points [list $iterm $x $y]
+        }
+    }
+
+    # SRAM clock pins hang on a buffer of their own off the root, so that
+    # they lead the flops that capture their DOUT. In the taps they shared
+    # the flops' local trees, with a level of their own in each, and came up
+    # to 0.06 ns after some of those flops.
+    dict for {side pins} $sram_pins {
+        set sx 0.0
+        set sy 0.0
+        foreach pin $pins {
+            set sx [expr {$sx + [lindex $pin 1]}]
+            set sy [expr {$sy + [lindex $pin 2]}]
+        }
+        set name [string map {/ _} [$root getName]]_sram_$side
+        set sram_tap [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
+        [$sram_tap findITerm A] connect $root_net
+        set sram_net [clock_net ${name}_out]
+        [$sram_tap findITerm X] connect $sram_net
+        foreach pin $pins {
+            [lindex $pin 0] disconnect
+            [lindex $pin 0] connect $sram_net
+        }
+        place_near $sram_tap [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]
+        lappend ::clock_trunk_insts $sram_tap
+    }
+    # A half driver at the middle of each half's sinks drives its eight taps,
+    # so that no spine is longer than half the band. With the root driving
+    # all taps from the column, the far taps' wire took 0.45 ns.
+    set halves {}
+    foreach half [split_sinks $points 2] side {west east} {
+        set sx 0.0
+        set sy 0.0
+        foreach point $half {
+            set sx [expr {$sx + [lindex $point 1]}]
+            set sy [expr {$sy + [lindex $point 2]}]
+        }
+        set driver [odb::dbInst_create $block [$db findMaster $trunk_cell] [$root getName]_$side]
+        [$driver findITerm A] connect $root_net
+        set half_net [clock_net [$root getName]_${side}_out]
+        [$driver findITerm X] connect $half_net
+        place_near $driver [expr {$sx / max(1, [llength $half])}] [expr {$sy / max(1, [llength $half])}]
+        lappend ::clock_trunk_insts $driver
+        lappend halves $half_net
+    }
+
+    set index 0
+    foreach group [split_sinks $points $taps_per_root] {
+        if {![llength $group]} continue
+        set sx 0.0
+        set sy 0.0
+        foreach point $group {
+            set sx [expr {$sx + [lindex $point 1]}]
+            set sy [expr {$sy + [lindex $point 2]}]
+        }
+        set name [string map {/ _} [$root getName]]_tap_$index
+        set tap_inst [odb::dbInst_create $block [$db findMaster $trunk_cell] $name]
+        [$tap_inst findITerm A] connect [lindex $halves [expr {$index < $taps_per_root / 2 ? 0 : 1}]]
+        set tap_net [odb::dbNet_create $block ${name}_out]
+        $tap_net setSigType CLOCK
+        [$tap_inst findITerm X] connect $tap_net
+        foreach point $group {
+            set iterm [lindex $point 0]
+            $iterm disconnect
+            $iterm connect $tap_net
+        }
+        place_near $tap_inst [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+        lappend ::clock_trunk_insts $tap_inst
+        lappend tap_nets [$tap_net getName]
+        incr index
+    }
+    $root_net setSigType CLOCK
+    lappend ::clock_trunk_nets $root_net
+    puts [format "Clock trunk: %s and its half drivers drive %d taps over %d sinks" [$root getName] $index [llength $points]]
+}
+
+# Legalize the new cells, then hold the trunk and the taps where they are
 detailed_placement
 foreach inst $::clock_trunk_insts {
     $inst setPlacementStatus FIRM
 }
 puts "Clock trunk: [llength $::clock_trunk_insts] cells placed and held"
 
-# Trunk wiring at double width and spacing on Metal4 and Metal5
+# Trunk and spine wiring at double width and spacing on Metal4 and Metal5
 set tech [$db getTech]
 set ndr_width {}
 set ndr_spacing {}
@@ -279,14 +382,13 @@ foreach net $::clock_trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# Leaf trees below the gates, the ungated tap and the cfg root
+# Local trees below the taps
 # The stage passes these arguments to clock_tree_synthesis right after this
-# hook. Only the listed nets get a tree, so the trunk is kept as built.
-set leaf_nets [list [$ungated_net getName] [$cfg_leaf_net getName] {*}$gated_leaf_nets]
-set ::env(CTS_ARGS) [list -clk_nets $leaf_nets \
+# hook. Only the listed nets get a tree, so the trunk and spines are kept as
+# built.
+set ::env(CTS_ARGS) [list -clk_nets $tap_nets \
     -sink_clustering_enable \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-    -repair_clock_nets]
-puts "Clock trunk: leaf nets $leaf_nets"
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE)]
+puts "Clock trunk: [llength $tap_nets] tap nets for the tree builder"

@@ -12,7 +12,7 @@ if {[info exists ::env(BGE_PARASITICS)]} {
 }
 set ::clock_tree_built [expr {$parasitics ne "placement"}]
 read_sdc $::env(BGE_ROOT)/constraints/dordogne_bge_func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(BGE_ROOT)/flow/set_rc.tcl
 estimate_parasitics -$parasitics
 
 puts "\n== Summary"

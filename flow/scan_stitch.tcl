@@ -107,5 +107,8 @@ stitch 7 [serpentine $cfg_flops $strip_height] $report
 close $report
 puts "Scan stitch: [llength $core_flops] core_clk flops on chains 0-6 of up to $length, [llength $cfg_flops] cfg_clk flops on chain 7"
 
-# Supplies of the cells that placement's repair has added
+# Buffers at the scan ports that the stitch has joined, and at test_mode
+source $::env(BGE_FLOW)/port_buffers.tcl
+
+# Supplies of the cells that placement's repair and this script have added
 global_connect

@@ -7,15 +7,32 @@ set max_gate_spread 0.15
 set min_gated_share 0.90
 set stage_db [expr {[info exists ::env(STAGE_DB)] ? $::env(STAGE_DB) : "4_cts.odb"}]
 
+# Insertion is judged at the slow corner; skew at both
+set corner [expr {[info exists ::env(BGE_CORNER)] ? $::env(BGE_CORNER) : "slow"}]
+switch $corner {
+    slow { set cell_corner slow_1p08V_125C; set sram_corner slow_1p08V_125C }
+    fast { set cell_corner fast_1p32V_m40C; set sram_corner fast_1p32V_m55C }
+    default { error "unknown corner $corner" }
+}
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $pdk/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_${cell_corner}.lib
+read_liberty $pdk/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_${sram_corner}.lib
+read_liberty $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_${sram_corner}.lib
 read_db $::env(RESULTS_DIR)/$stage_db
 set ::clock_tree_built 1
 read_sdc $::env(BGE_ROOT)/constraints/dordogne_bge_func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+
+# The sign-off extraction where it is given, else placement estimates
+if {[info exists ::env(BGE_SPEF)] && $::env(BGE_SPEF) ne ""} {
+    read_spef $::env(BGE_SPEF)
+    set parasitics "extracted ([file tail $::env(BGE_SPEF)])"
+} else {
+    set ::env(BGE_RC_CORNER) $corner
+    source $::env(BGE_ROOT)/flow/set_rc.tcl
+    estimate_parasitics -placement
+    set parasitics "placement estimates"
+}
+puts "Clock report: $stage_db, corner $corner, $parasitics"
 sta::worst_slack_cmd max
 
 set failures {}
@@ -119,7 +136,19 @@ foreach sink $sinks {
     dict lappend latency $region [list $arrival $kind $root $pin]
 }
 
-puts [format "\n%-12s %7s %6s %5s %9s %9s %9s %9s %9s" region sinks flops srams flop_min flop_max skew_ns sram_min sram_max]
+# Trunk latency: the arrival at the region's gate or root driver input
+proc region_entry {region} {
+    switch -glob $region {
+        u_* { set pin "$region/u_gate/u_cell/CLK" }
+        ungated { set pin core_ungated_tap/A }
+        cfg { set pin cfg_root/A }
+        default { return "" }
+    }
+    if {[sta::find_pin $pin] eq "NULL" || [sta::find_pin $pin] eq ""} { return "" }
+    return [late_arrival $pin]
+}
+
+puts [format "\n%-12s %7s %6s %5s %9s %9s %9s %9s %9s %7s %9s %9s" region sinks flops srams flop_min flop_max skew_ns sram_min sram_max trunk leaf_min leaf_max]
 set all_core {}
 set all_cfg {}
 set gated_flops 0
@@ -152,8 +181,16 @@ dict for {region entries} $latency {
     if {[llength $sram_times]} {
         set sram_range [list [format %.3f [tcl::mathfunc::min {*}$sram_times]] [format %.3f [tcl::mathfunc::max {*}$sram_times]]]
     }
-    puts [format "%-12s %7d %6d %5d %9s %9s %9.3f %9s %9s" $region [llength $entries] [llength $flop_times] [llength $sram_times] \
-        {*}$flop_range [expr {$high - $low}] {*}$sram_range]
+    set trunk [region_entry $region]
+    set leaf [list - -]
+    if {$trunk ne ""} {
+        set leaf [list [format %.3f [expr {$low - $trunk}]] [format %.3f [expr {$high - $trunk}]]]
+        set trunk [format %.3f $trunk]
+    } else {
+        set trunk -
+    }
+    puts [format "%-12s %7d %6d %5d %9s %9s %9.3f %9s %9s %7s %9s %9s" $region [llength $entries] [llength $flop_times] [llength $sram_times] \
+        {*}$flop_range [expr {$high - $low}] {*}$sram_range $trunk {*}$leaf]
 }
 
 # Regional gate inputs
@@ -233,7 +270,7 @@ foreach {label times} [list core_clk $all_core cfg_clk $all_cfg] {
     set high [tcl::mathfunc::max {*}$times]
     set low [tcl::mathfunc::min {*}$times]
     puts [format "%-8s insertion %.3f ns (target %.2f), skew %.3f ns" $label $high $max_insertion [expr {$high - $low}]]
-    if {$high > $max_insertion} { fail [format "%s insertion %.3f ns over %.2f ns" $label $high $max_insertion] }
+    if {$corner eq "slow" && $high > $max_insertion} { fail [format "%s insertion %.3f ns over %.2f ns" $label $high $max_insertion] }
 }
 if {[llength $all_core]} {
     set skew [expr {[tcl::mathfunc::max {*}$all_core] - [tcl::mathfunc::min {*}$all_core]}]
