@@ -1,6 +1,9 @@
 # Timing ECO on the routed database
 # Setup and hold are repaired against the sign-off run's own extraction, and
 # only the nets whose pins were added, resized or moved are routed again.
+# Clock nets, clock cells and the trunk are never edited. The stage counts the
+# untouched nets whose wiring the router changed, and fails if any is a clock
+# net.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
@@ -16,43 +19,57 @@ puts "ECO start"
 report_wns -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
+set block [ord::get_db_block]
+
+# Nothing to mend: the routed database is written out unchanged
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+set margin 0.005
+if {$setup_slack >= $margin && $hold_slack >= $margin} {
+    puts [format "ECO: setup %.3f ns and hold %.3f ns met, no edits" $setup_slack $hold_slack]
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit 0
+}
+
+# Wiring of every routed net, to compare after the route
+proc wire_print {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return "" }
+    set box [$wire getBBox]
+    return [list [$wire getLength] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+array set wiring {}
+foreach net [$block getNets] {
+    set wiring([$net getName]) [wire_print $net]
+}
 
 # Cells before the edits
-set block [ord::get_db_block]
 array set before {}
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# The trunk nets lose their wide rule here. Incremental global route starts
-# from scratch in this session and moves them, and the detailed router then
-# left two of them partly routed with the rule on; read back, the routed
-# variant's guides made every net move and left four open.
-remove_fillers
+# Clock nets and the cells on them stay as they are
+set clock_nets {}
+set clock_cells {}
 foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
+    if {[$net getSigType] ne "CLOCK"} continue
+    lappend clock_nets [$net getName]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend clock_cells [[$iterm getInst] getName] }
     }
 }
+set_dont_touch [get_nets $clock_nets]
+set_dont_touch [get_cells $clock_cells]
+
+remove_fillers
 global_route -start_incremental
 
-# test_mode is held by case analysis, so no repair ever buffered it: its 124
-# loads saw a 4.7 ns slew at the slow corner. Only that net is repaired here.
-# New nets have no extracted parasitics in this session, so a general repair
-# added 90 buffers whose nets the timing repair took for ideal, and setup fell
-# to -1.37 ns once they were routed.
-set held [get_nets -hierarchical *]
-set_dont_touch $held
-unset_dont_touch [get_nets test_mode]
-unset_case_analysis [get_ports test_mode]
-repair_design -verbose
-set_case_analysis 0 [get_ports test_mode]
-unset_dont_touch $held
-
 # Repairs
-repair_timing -setup -setup_margin 0.05 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
-repair_timing -setup -setup_margin 0.05 -verbose
+repair_timing -setup -setup_margin 0.03 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -setup -setup_margin 0.03 -verbose
 
 # Only new and resized cells move in legalization
 set kept {}
@@ -91,11 +108,24 @@ dict for {name net} $touched {
         incr rewired
     }
 }
-puts "ECO: [dict size $touched] nets touched, $rewired wires removed (repair drops the wires of the nets it edits)"
+puts "ECO: [dict size $touched] nets touched, $rewired wires removed"
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Untouched nets must keep their wiring
+set moved {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $touched $name] || ![info exists wiring($name)]} continue
+    if {[wire_print $net] ne $wiring($name)} { lappend moved $name }
+}
+set moved_clocks [lmap name $moved {expr {[lsearch -exact $clock_nets $name] >= 0 ? $name : [continue]}}]
+puts "ECO: [llength $moved] untouched nets rerouted, [llength $moved_clocks] of them clock nets"
+if {[llength $moved]} {
+    puts "ECO: rerouted: [lrange $moved 0 19]"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -103,3 +133,7 @@ check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+if {[llength $moved_clocks]} {
+    puts "ECO FAIL: the router moved clock nets the ECO did not edit: $moved_clocks"
+    exit 1
+}
