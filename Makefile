@@ -199,3 +199,4 @@ clock-check: $(FINAL_STAGE)
 
 print-%:
 	@echo $($*)
+include flow/handoff.mk
