@@ -225,7 +225,7 @@ def break_liberty(source, target, flat):
     text = source.read_text()
     start = text.find(f'pin("{victim}")')
     setup = text.find("timing_type : setup_rising;", start)
-    end = text.find("    }\n", setup)
+    end = text.find("\n      }\n", setup)
     if start < 0 or setup < 0:
         stop(f"could not find the setup arc of {victim}")
 
