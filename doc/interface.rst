@@ -101,6 +101,12 @@ ADC channel k. In the table, lane k of a wide port is the slice shown, so lane
      - cfg_clk
      - north
      - byte address, bits [1:0] ignored
+   * - s_axi_awprot, s_axi_arprot
+     - in
+     - 3 each
+     - cfg_clk
+     - north
+     - protection type, not read
    * - s_axi_awvalid, s_axi_wvalid, s_axi_arvalid
      - in
      - 1 each
@@ -187,8 +193,8 @@ ADC channel k. In the table, lane k of a wide port is the slice shown, so lane
      - one bit per scan chain; scan_out is tied low in the RTL and driven by
        the chains after scan insertion
 
-The AXI4-Lite port has no AWPROT or ARPROT, because the block makes no
-distinction by protection type. Its reset is cfg_rst_n.
+The block makes no distinction by protection type, so ``s_axi_awprot`` and
+``s_axi_arprot`` are not read. The AXI4-Lite port's reset is cfg_rst_n.
 
 The external timing that the block is built for is the specification's port
 budget, measured from the rising edge of the clock in the table.
@@ -551,75 +557,182 @@ makes the next round of the channel restart it (IRQ bit RLS_RESTART).
 Requests that meet
 ------------------
 
-The table gives the outcome wherever two requests can meet on one address or
-resource. Where it says the order is free, either order may be seen, and a
-testbench must accept both.
+This section gives the outcome wherever two requests can meet on one address
+or resource, as the RTL resolves it. Where it says the order is free, either
+outcome may be seen and a testbench must accept both. Cycles are core_clk
+cycles at the lane or the engine, counted from the cycle in which the request
+is there.
+
+Gain bank, port B
+~~~~~~~~~~~~~~~~~
+
+Port B of a gain bank serves AXI gain-word accesses and the RLS sweep's gain
+writes. The sweep writes bits [31:16] only, with the bit mask, and never
+changes an offset.
 
 .. list-table::
    :header-rows: 1
 
    * - requests
      - outcome
-   * - AXI and the RLS sweep on port B of one gain bank in one cycle
-     - AXI goes first and the sweep retries in the next free cycle. On the
-       same word, an AXI read returns the word before the sweep write, and
-       an AXI write is followed by the sweep's G in [31:16], with the AXI
-       offset kept. To keep gains of its own, software clears RLS_ENABLE and
-       waits for STATUS.RLS_BUSY to fall before writing them.
-   * - AXI gain-word access and the sweep on one word in different cycles
-     - in request order. The sweep writes [31:16] only, so an offset written
-       by AXI is never changed by the RLS. Because the sweep's request is not
-       visible at the ports, a write whose WSTRB covers [31:16] while a sweep
-       of that lane runs leaves either its own G or the sweep's, and a later
-       read tells which.
-   * - AXI charge-word read and a running lane
-     - answered from the lane's own port-A read when the bucket next passes,
-       so it returns the word that the previous turn's update wrote
-   * - AXI charge-word read waiting when the lane stops
-     - completed through port A during the 12-cycle drain with OKAY, and it
-       returns the word as it stands then
-   * - AXI access in progress at a stopped lane when the lane starts
-     - the access completes as a stopped-lane access with OKAY. A charge word
-       written this way is overwritten in the load turn.
-   * - AXI state access and an RLS update
-     - AXI waits for the end of the current microcode step. A read returns
-       the word from before or after the update's write-back (order free). A
-       write that lands between the update's read of the word and its
-       write-back is overwritten, and otherwise the next update uses it. For
-       a consistent state, software clears RLS_ENABLE and waits for
-       STATUS.RLS_BUSY to fall.
-   * - port-A read and port-B access of one bank word in one cycle
-     - the port-B access is held one cycle, so port A reads the old word.
-       The hold is inside the 8-cycle bound of a gain-word access.
+   * - AXI access and sweep write in the same cycle, any words
+     - AXI is issued and the sweep write waits. It goes in the next cycle,
+       after a read as after a write, so each AXI access delays the sweep by
+       one cycle.
+   * - the same, on one word
+     - An AXI read returns the word before the sweep's write. After an AXI
+       write the word holds the sweep's G in [31:16] and the AXI bytes of
+       [15:0].
+   * - AXI access and sweep write on one word in different cycles
+     - In the order in which they reach port B. Because the sweep's requests
+       are not visible at the ports, a write whose WSTRB covers [31:16] while
+       the lane's channel is being swept leaves either its own G or the
+       sweep's, and a later read tells which (order free). The sweep computes
+       G from the bucket's charge and the fitted cubic, never from the word in
+       the bank.
+   * - port-A read of the gain multiply and a port-B access of the same word
+       at the same edge
+     - The port-B access, AXI or sweep, is held one cycle, so port A reads
+       the word before the access. A held AXI access still blocks the sweep.
+       The hold lies inside the 8-cycle bound of a gain-word access.
+   * - port-A read and port-B access of different words at the same edge
+     - both go ahead
+
+To keep gains of its own, software clears RLS_ENABLE, waits for STATUS
+RLS_BUSY to fall and then writes them. A round already running finishes
+first, including its sweep, and no new one starts.
+
+Charge bank
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - AXI charge-word read of a running lane, group below TURN_GROUPS
+     - Answered from the lane's own port-A read when the bucket next passes,
+       with OKAY. It returns the word as stored before this turn's update of
+       the bucket, which is the word that the bucket's previous update wrote.
+   * - the same, group at or beyond the active TURN_GROUPS, or any charge-word
+       write of a running lane
+     - SLVERR, nothing written
+   * - AXI charge-word read waiting for its bucket when the lane stops
+     - Completed through port A as a stopped-lane read with OKAY. The lane's
+       charge writes stop in the cycle it stops, so the read returns the word
+       as the last update left it.
+   * - AXI charge-word access of a stopped lane and the lane starting
+     - Whether the lane runs is decided in the cycle the request reaches it.
+       An access decided as stopped completes as such with OKAY, even if the
+       lane starts before the answer. A word written this way is overwritten
+       in the load turn, which loads every bucket below TURN_GROUPS.
    * - charge tracker read (port A) and write (port B) of one charge word
      - cannot meet, because a bucket is visited once a turn and a turn is at
        least 16 groups
+
+RLS state store
+~~~~~~~~~~~~~~~
+
+The engine runs four microcode programs: the status check, the restart, the
+observation (which reads t and P and forms den) and the update (which marks
+the status word uncommitted, writes t, P and the last observation, and then
+commits). A program always runs to its end. An AXI access to the state store
+waits for the running program to end and goes ahead of the next one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - AXI read and a program's writes
+     - The read returns the word as it stands between programs, so no read
+       sees a half-written word. A read of several words can straddle an
+       update (order free), for example t0 from before it and t1 from after.
+   * - AXI low-half read and high-half read of one word with an engine write
+       between them
+     - The high half comes from the latch, so the two halves form the word as
+       it was at the low-half read.
+   * - AXI write between a round's observation and its update
+     - A write to t0 to t3, to the last observation (word 16c + 14) or to the
+       status word is overwritten by the update. A write to a P entry is read
+       again by the update and used, with v and k from the P before the
+       write, and stays in the updated P.
+   * - AXI write between a round's status check and the restart it calls for
+     - overwritten by the restart
+   * - AXI write at any other time
+     - The next program that reads the word uses it. A status word written
+       after the round's status check is overwritten if the round goes on to
+       an update.
+   * - core reset during the update or the restart program
+     - The status word is left without the signature, so the channel's next
+       round restarts it from its initial state (IRQ bit RLS_RESTART). A core
+       reset before the update program starts leaves the channel as it was.
+
+For a consistent set of words, software clears RLS_ENABLE and waits for
+STATUS RLS_BUSY to fall before it reads or loads a channel.
+
+Resets against transfers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - core reset and a core-backed transfer not yet accepted
+     - Not accepted while the core reset lasts (AWREADY, WREADY or ARREADY
+       stays low), and accepted normally afterwards. A waiting write also
+       holds back reads.
+   * - core reset and an accepted core-backed transfer
+     - SLVERR as soon as the register block sees the core reset, also when
+       the lane or engine acknowledged in that same cycle. A transfer
+       acknowledged in an earlier cycle is answered OKAY. Which of the two a
+       transfer at the boundary gets is free, and a write answered SLVERR may
+       or may not have taken place.
+   * - core reset and a staged low half of a state word
+     - The held low half is dropped, with the OKAY already given. A later
+       high-half write of that word writes the high half alone.
+   * - core reset during a sweep
+     - The gain queue is cleared. Buckets written so far keep their new G and
+       the others their old one. The channel's state is committed, so its
+       next round starts normally.
+   * - cfg reset and any transfer
+     - Abandoned without a response. A bank or state write already sent to
+       the core may or may not take place, and the core-side handshake flops
+       are cleared so that no access is repeated.
+   * - register transfer during a core reset
+     - served normally
+
+Other meetings
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
    * - IRQ event and a W1C write of the same bit in one cfg_clk cycle
      - the bit stays set
    * - top-up event and the lane's load turn
-     - both ask for a load, the bucket is loaded once, and that load clears
-       the pending mark. An event that arrives after its bucket has passed
-       waits for the bucket's next update.
+     - Both ask for a load. The bucket is loaded once and the pending mark is
+       cleared. An event that arrives after its bucket has passed waits for
+       the bucket's next update.
    * - top-up event and the update of its bucket in the same cycle
-     - order free: the event loads that update or the next one, and is never
-       lost
-   * - core reset and a pending core-backed transfer
-     - SLVERR. A transfer acknowledged by the core before the reset took
-       effect is answered OKAY (order free at the boundary).
-   * - cfg reset and any pending transfer
-     - abandoned without a response. A bank or state write already sent to
-       the core may or may not take place.
-   * - core reset during an RLS write-back
-     - the channel's status is left uncommitted, so its next round restarts
-       it from its initial state
+     - The event loads that update or the next one (order free) and is never
+       lost. A later event for the same lane replaces a pending one.
+   * - top-up event for a stopped lane
+     - It sets the lane's beam flag. Since a lane always starts with a load
+       turn, the bucket's next update is a load in any case.
    * - TURN_GROUPS write and a running turn
-     - taken at the next marker. A change causes a relock, and the lanes stop
+     - Taken at the next marker. A change causes a relock, and the lanes stop
        until the tracker is LOCKED again.
    * - LANE_ENABLE cleared, or the beam flag lost, during the lane's RLS round
-     - while the round waits for its observation, it ends as skipped. Once the
-       update has started it is completed and written back, and the round
-       then ends instead of sweeping, or at once if the sweep is under way.
-       The next channel follows.
+     - While the round waits for its observation, it ends as skipped. Once
+       the observation is taken, the update is completed and written back and
+       the round counts as an update. The sweep then takes no further bucket
+       from the charge tap. Buckets already taken are finished and written to
+       the gain bank, whose clock runs for them, and the round then ends. The
+       next channel follows.
    * - counter or STATUS read and a change of the same value
      - order free, the value from before or after the change
 
