@@ -8,4 +8,5 @@ Dordogne-BGE
    microarchitecture
    implementation
    interface
+   integration
    design_review

@@ -1,0 +1,415 @@
+Dordogne-BGE integration
+========================
+
+Dordogne-BGE is delivered to the chip as a hard block of 2,484.96 x
+1,666.98 um in IHP SG13G2. Its signals are routed on Metal2 to Metal5 and its
+power grid is built on Metal1, Metal5 and TopMetal1, so the chip has TopMetal2
+over the block for its own supply straps. The sample bus enters at the west
+edge, the feedback stream leaves at the east edge, and the AXI4-Lite port,
+clocks and resets are on the north edge. The test ports are on the south
+edge.
+
+Every figure here names the run it comes from. The views are taken from
+route-4's routed database, which is not signed off yet (Dordogne-BGE README,
+Status), so they serve for floorplanning and a first chip-level timing run,
+not for tape-out.
+
+Views
+-----
+
+``make handoff FLOW_VARIANT=<variant>`` writes the views of that variant's
+final database into ``build/handoff`` without running the flow again. Any
+database can be named with ``HANDOFF_RESULTS`` and its sign-off extraction
+with ``HANDOFF_PARASITICS``. Otherwise the sign-off's parasitics group is run
+on the variant first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``gds/dordogne_bge.gds``
+     - the layout, a copy of the final GDS
+   * - ``lef/dordogne_bge.lef``
+     - abstract with pins, supply pins on TopMetal1 and obstructions on
+       Metal1 to TopMetal1
+   * - ``lib/dordogne_bge_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib``
+     - timing abstract of the functional mode at each corner
+   * - ``verilog/dordogne_bge.v``, ``verilog/dordogne_bge.pg.v``
+     - netlist without and with supply pins, fill cells left out
+   * - ``spef/dordogne_bge_<corner>.spef``
+     - the sign-off extraction at each corner
+   * - ``sdc/dordogne_bge_{func,shift}.sdc``
+     - the block's constraints of each mode, as committed
+   * - ``SHA256SUMS``
+     - checksums of the above
+
+The Liberty abstracts are written with ``write_timing_model``, one OpenROAD
+session a corner, from the routed database with the sign-off extraction of
+that corner and the functional SDC without its ``set_driving_cell`` lines
+(a driving cell on the clock port would be counted into every arc). They
+carry no derates, so the chip applies its own. The supplies are ``pg_pin``
+groups and the area is the outline.
+``scripts/check_liberty_abstract.py`` times the slow-corner abstract in a
+wrapper and compares the slack at every port, and the insertion of both
+clocks, with the flat timing of the block. ``make handoff`` fails when they
+differ by more than 10 ps (setup, hold, insertion) or 20 ps (clock to
+output). On route-4 the largest differences were 0.1 ps for setup and hold
+and 11.8 ps for clock to output (``scan_out[4]``, where the abstract is the
+more optimistic).
+
+A clock-to-output arc holds the latest path only, so a hold check at the
+chip against a block output reads the latest path too. At the fast corner
+the earliest flat clock to output on ``fb_*`` is 1.40 ns, against the
+abstract's smallest 1.47 ns (route-4). The chip should keep 0.1 ns of hold
+margin on paths from the block's outputs or check them flat.
+
+The abstracts cover the functional mode only. The committed SDC files source
+the sign-off's helper (``/opt/signoff/sdc.tcl``), which places the port
+budgets at the mean clock arrival of the block's registers, so a chip-level
+run that reads them needs that file too.
+
+The SPEF files keep the sign-off's own conventions. Instance names contain
+``/``, so the hierarchy divider is ``|`` (``*DIVIDER |``) and must be set so
+in the reader (in OpenSTA: ``sta::set_path_divider |`` before ``read_spef
+-path``). The corner's capacitance scale is in ``*C_UNIT`` (1.12, 1.00 and
+0.88 pF). The netlists carry the same names as escaped identifiers.
+
+Placement
+---------
+
+The block must be placed unrotated (R0). Each lane's sample pins face the
+capture block on the west edge and its feedback pins face the filter on the
+east edge at the same height, and a mirror would swap either pair of edges.
+
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, apart from
+an opening of one routing pitch around each pin, so the chip routes across
+the block only on TopMetal2. The Metal5 straps of the block end at the west
+and east die edges, under the obstruction. The block keeps its own margin of
+10.08 um (x) and 11.34 um (y) between its outline and its rows, so chip cells
+may be placed up to the outline. We suggest a placement halo of 10 um all the
+same, so that the rows of pins (40 pins in 66 um for each lane, 138 pins in
+211 um on the north edge) can be reached straight on their own layer and the
+antenna diodes below fit beside them.
+
+Pins
+----
+
+The pins are 0.3 um wide and 1.0 um deep, and sit on the die edge on the
+layer of their edge (route-4 abstract). Positions are from the block's lower
+left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - pitch
+     - extent
+   * - west
+     - ``smp_diff``, ``smp_sum``, ``smp_pilot`` of lane k (40 pins)
+     - Metal3
+     - 1.68 um (four tracks)
+     - lane 0: y = 236.0 to 301.6 um, lane 1: 310.8 to 376.3, lane 2: 1,290.7
+       to 1,356.2, lane 3: 1,365.4 to 1,430.9
+   * - west
+     - ``smp_valid``, ``smp_turn``
+     - Metal3
+     - 2.52 um
+     - y = 832.4 and 835.0 um
+   * - east
+     - ``fb_pos``, ``fb_scale`` of lane k (24 pins)
+     - Metal3
+     - 1.68 um
+     - lane 0: y = 249.5 to 288.1 um, lane 1: 324.2 to 362.9, lane 2: 1,304.1
+       to 1,342.7, lane 3: 1,378.9 to 1,417.5
+   * - east
+     - ``fb_valid``, ``fb_turn``
+     - Metal3
+     - 2.52 um
+     - y = 832.4 and 835.0 um
+   * - north
+     - ``tmg_*``, resets, AXI write side, then ``cfg_clk``, ``core_clk``,
+       ``scan_clk``, then AXI read side and ``cfg_irq``
+     - Metal2
+     - 1.44 um (three tracks), 4.8 um between the clocks
+     - x = 1,123.7 to 1,334.4 um, clocks at 1,237.9, 1,242.7 and 1,247.5
+   * - south
+     - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+     - Metal2
+     - 2.4 and 2.88 um alternately
+     - x = 1,221.1 to 1,263.8 um
+   * - TopMetal1
+     - ``VDD``, ``VSS``
+     - TopMetal1
+     - see Supply
+     - full height
+
+Clocks
+------
+
+core_clk (8.4 ns) and cfg_clk (16.8 ns) come from the chip's divider. The
+rising edges of cfg_clk must fall on rising edges of core_clk at the block's
+pins, because every transfer between the two clocks is timed inside the block
+as a single-cycle path of one core period, with no synchronizer. The block
+balances both trees to the same insertion. Any skew that the chip adds
+between the two pins counts fully against those paths, and on route-4 the
+cfg-to-core paths have no setup margin left at the slow corner (-0.77 ns with
+the sign-off extraction, into the lanes' gain-bank controls). The chip must
+therefore deliver both edges at the same time. scan_clk (40 ns) is used only
+in shift mode.
+
+The block was built for a ``sg13g2_buf_8`` on each clock port and a
+``sg13g2_buf_2`` on every other input, with 20 fF on every output. Each clock
+port drives one ``sg13g2_buf_8`` below the pin and then the clock mux.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock port
+     - pin load
+     - insertion to the registers, slow
+     - typical
+     - fast
+   * - core_clk
+     - 10.2 fF
+     - 2.40 to 2.97 ns
+     - 1.60 to 1.93 ns
+     - 1.13 to 1.36 ns
+   * - cfg_clk
+     - 12.4 fF
+     - 2.87 to 3.00 ns
+     - 1.82 to 1.94 ns
+     - 1.26 to 1.35 ns
+   * - scan_clk
+     - 3.8 fF
+     - not in the functional abstract
+     -
+     -
+
+The insertion is the abstract's ``min_clock_tree_path`` and
+``max_clock_tree_path`` (route-4, no derate). The block's port budgets count
+from the mean clock arrival at its registers, so the chip's flops that talk to
+the block should be clocked about as late as the block's own. The abstract
+then gives the remaining windows at the pins, each measured from the edge of
+the port's own clock at its clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup, slow (ns)
+     - hold, slow (ns)
+     - setup, fast (ns)
+     - hold, fast (ns)
+     - clock to output, slow (ns)
+     - clock to output, fast (ns)
+   * - ``smp_*``
+     - -1.75 to -0.70
+     - 0.83 to 1.85
+     - -0.84 to -0.45
+     - 0.50 to 0.88
+     -
+     -
+   * - ``tmg_*``
+     - -2.09 to -1.68
+     - 1.78 to 2.23
+     - -0.97 to -0.84
+     - 0.88 to 1.02
+     -
+     -
+   * - ``s_axi_*`` inputs
+     - -1.94 to 0.25
+     - 1.12 to 2.04
+     - -0.93 to -0.03
+     - 0.56 to 0.97
+     -
+     -
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - -2.04 to -1.91
+     - 2.04 to 2.19
+     - -0.94 to -0.86
+     - 0.91 to 1.00
+     -
+     -
+   * - ``fb_*``
+     -
+     -
+     -
+     -
+     - 3.40 to 4.63
+     - 1.47 to 2.00
+   * - ``s_axi_*`` outputs, ``cfg_irq``
+     -
+     -
+     -
+     -
+     - 3.47 to 3.76
+     - 1.51 to 1.62
+
+A negative setup means that data may arrive after the clock edge at the pin.
+For example ``smp_*`` must be stable from 0.70 ns after the core_clk edge at
+the pin (its latest bit) until 1.85 ns after it at the slow corner. The
+clock-to-output figures are at a load of 20 fF.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous to the block.
+Each passes a two-flop synchronizer in its own domain, for assertion and
+release. The specification sets their minimum lengths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+   * - core_rst_n
+     - 16 core_clk cycles (134.4 ns)
+   * - cfg_rst_n
+     - 8 cfg_clk cycles (134.4 ns)
+
+Both clocks must run during either reset, since every flop is reset
+synchronously and the regional clock gates are held open for the reset to
+reach the flops behind them. With ``test_mode`` at 1 the synchronizers pass
+the reset pins straight through, so that the test controller controls the
+resets in capture cycles.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are 0 in functional operation and 1 in shift
+mode, and ``test_mode`` stays 1 through a whole scan test. With ``test_mode`` at 1, both clock
+muxes pass scan_clk, every regional clock gate is open and every SRAM enable
+is held off.
+
+``test_mode`` reaches 124 loads with no buffer and presents 1.27 pF at the
+pin (route-4), so it needs a strong driver. With a ``sg13g2_buf_2`` the
+sign-off measured 4.7 ns of slew, one of the open electrical items. Since it
+is static, the slew matters only for the electrical check.
+
+Every flop except the first stage of each reset synchronizer is on one of
+eight chains, from ``scan_in[k]`` to ``scan_out[k]``. The chains are
+stitched by place, so their order changes with each placement and is listed
+in ``scan_chains.txt`` beside the database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock domain
+     - flops each (route-4)
+   * - 0 to 5
+     - core_clk
+     - 868
+   * - 6
+     - core_clk
+     - 865
+   * - 7
+     - cfg_clk
+     - 485
+
+A full load or unload takes 868 shift cycles of scan_clk. The shift-mode SDC
+gives every port 40% of the 40 ns period (16 ns) outside the block. The flush
+of all eight chains on route-4's netlist passes (``scripts/scan_flush.py``,
+zero-delay).
+
+Supply
+------
+
+The block's supply pins are its vertical TopMetal1 straps, 2.2 um wide over
+the full height, 33 for VSS and 32 for VDD at a pitch of 75.6 um for each
+net (``flow/pdn.tcl``). Their left edges are at x = 22.58 + 75.6 k um for VSS
+and x = 60.38 + 75.6 k um for VDD. There is no ring.
+
+The chip feeds the block from horizontal TopMetal2 straps across it, each at
+least 10 um wide: VDD every 150 um from y = 50 um and VSS every 150 um from
+y = 125 um, measured from the block's lower edge, eleven of each. Where a
+chip strap crosses a block strap of its net, the chip places a TopVia2 array.
+That gives 352 feed points on VDD and 363 on VSS, and the IR analysis of the
+block assumes exactly those points (``signoff/power_sources.toml``, written by
+``scripts/power_sources.tcl``). If the chip's straps move, the file must be
+written again and the sign-off's ir check run again.
+
+The chip's budget for static IR drop is 3% of the supply for each rail, and
+the drops of the chip grid and of the block grid add. We ask for 0.5% of it
+for the block, which leaves 2.5% for the chip's grid from its pads to the
+TopVia2 arrays over the block. Route-4 uses a third of the block's share on
+VDD and a fifth on VSS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block drop (route-4)
+     - block share
+     - left to the chip
+   * - VDD
+     - 0.163% (1.96 mV)
+     - 0.5%
+     - 2.5%
+   * - VSS
+     - 0.104% (1.24 mV)
+     - 0.5%
+     - 2.5%
+
+The block drop is the sign-off's static analysis with ideal supplies at the
+feed points, at 107.7 mW (the bench workload at the typical corner).
+
+What the chip drives or ties
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - chip connection
+   * - ``core_clk``, ``cfg_clk``
+     - the divider's outputs, with edges aligned at the pins (see Clocks)
+   * - ``scan_clk``
+     - the test clock, or tied low on a chip without scan
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - the chip's reset, held low for at least 134.4 ns with both clocks
+       running, and the test controller's in test mode
+   * - ``test_mode``, ``scan_en``
+     - the test controller, 0 in functional operation, or tied low on a chip
+       without scan; ``test_mode`` from a strong driver
+   * - ``scan_in[7:0]``
+     - the scan sources, or tied low
+   * - ``scan_out[7:0]``
+     - the scan sinks, or left open
+   * - ``s_axi_awprot``, ``s_axi_arprot``
+     - not read by the block, tied low
+   * - ``smp_*``, ``tmg_*``
+     - flops of the capture block and the timing system on core_clk
+   * - ``fb_*``
+     - flops of the feedback filter on core_clk
+   * - other ``s_axi_*``, ``cfg_irq``
+     - the AXI4-Lite interconnect and the interrupt controller on cfg_clk
+   * - ``VDD``, ``VSS``
+     - TopMetal2 straps with TopVia2 at every crossing (see Supply)
+
+Antennas
+--------
+
+The LEF abstract has no antenna figures, so the chip's router cannot see the
+gate area behind the block's inputs or the diffusion of its outputs, and a
+chip net that reaches a block pin can break the antenna rule in the GDS while
+the router's own check passes. The chip should put an ``sg13g2_antennanp``
+beside each driver of a block input and beside each gate that a block output
+drives, before global routing, and check its GDS with the kit's antenna deck.
+
+What was checked
+----------------
+
+``make handoff`` ran on route-4's routed database (sign-off extraction run
+afresh, identical to the recorded one) in 9 minutes and wrote every view
+above. The LEF passed its check against the pin plan (416 signal pins on
+their planned edges and layers, supplies on TopMetal1 alone, TopMetal2 free)
+and was read back by OpenROAD. The Liberty abstract check passed at the slow
+corner, and failed as it should on a copy with one setup arc lowered by
+100 ps (``--break``). The typical and fast abstracts were written the same way
+but not compared with the flat timing. No chip-level run has used the views
+yet, so the pin openings have not been tried by a router, and the abstract
+has not been timed against the block's own sign-off at chip level.
