@@ -214,3 +214,4 @@ print-%:
 	@echo $($*)
 
 include flow/gates.mk
+include flow/handoff.mk

@@ -9,4 +9,5 @@ Dordogne-BGE
    implementation
    clock_plan
    interface
+   integration
    design_review
