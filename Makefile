@@ -40,7 +40,7 @@ FINISH_INPUTS = $(STAMPS)/route
 # sign-off extraction
 ECO_FROM ?= base
 FROM_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dordogne_bge/$(ECO_FROM)
-ECO_INPUTS = $(WORK_HOME)/stamps/$(ECO_FROM)/finish flow/eco.tcl flow/fastroute.tcl flow/pre_grt.tcl flow/route.mk
+ECO_INPUTS = $(WORK_HOME)/stamps/$(ECO_FROM)/finish flow/eco.tcl flow/scan_rethread.tcl flow/fastroute.tcl flow/pre_grt.tcl flow/route.mk
 FINAL_STAGE = $(if $(filter eco%,$(FLOW_VARIANT)),eco,finish)
 
 # Settings given on the command line that change a stage's result
@@ -146,7 +146,7 @@ final-timing:
 run-eco:
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS)
 	mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
-	cp $(addprefix $(FROM_RESULTS)/,6_final.odb 6_final.sdc 5_route.sdc 1_2_yosys.v 2_floorplan.odb) $(RESULTS)/
+	cp $(addprefix $(FROM_RESULTS)/,6_final.odb 6_final.sdc 5_route.sdc 1_2_yosys.v 2_floorplan.odb scan_chains.txt) $(RESULTS)/
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		BGE_SPEF_DIR=$(ROOT)/build/signoff/parasitics_$(ECO_FROM)/parasitics
 	$(ORFS) do-6_final.sdc do-6_report do-gds
@@ -191,12 +191,19 @@ power-sources: $(if $(filter eco%,$(FLOW_VARIANT)),eco,floorplan)
 		openroad -exit -no_init scripts/power_sources.tcl
 	cmp $(WORK_HOME)/power_sources.toml signoff/power_sources.toml
 
-# The command's verdict is kept while the own scripts run, so that every miss is seen
-signoff: $(FINAL_STAGE) power-sources
+# The database of record is the ECO variant's, made from the base variant's
+# routed database. The command's verdict is kept while the own scripts run,
+# so that every miss is seen.
+SIGNOFF_VARIANT ?= eco
+signoff:
+	$(MAKE) --no-print-directory signoff-variant FLOW_VARIANT=$(SIGNOFF_VARIANT)
+
+.PHONY: signoff-variant floorplan-check
+signoff-variant: $(FINAL_STAGE) power-sources
 	rc=0; \
-	signoff run signoff/dordogne_bge.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) \
+	signoff run signoff/dordogne_bge.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --record \
 		--out build/signoff/full_$(FLOW_VARIANT) || rc=1; \
-	$(MAKE) --no-print-directory scan-flush reset-xcheck clock-check || rc=1; \
+	$(MAKE) --no-print-directory -k scan-flush reset-xcheck clock-check gate-enable-report floorplan-check || rc=1; \
 	exit $$rc
 
 scan-flush: $(FINAL_STAGE)
@@ -205,10 +212,21 @@ scan-flush: $(FINAL_STAGE)
 reset-xcheck:
 	python3 scripts/reset_xcheck.py --work build/reset_xcheck
 
-# Clock targets on the final database (insertion, skew, gate inputs, gated share)
+# Clock targets on the final database with the sign-off extraction: insertion,
+# skew, gate inputs and gated share at the slow corner, skew at the fast one
 clock-check: $(FINAL_STAGE)
-	RESULTS_DIR=$(RESULTS) BGE_ROOT=$(ROOT) STAGE_DB=6_final.odb \
-		$(OPENROAD) -log $(REPORTS)/clock_report_final.log scripts/clock_report.tcl
+	rc=0; \
+	for corner in slow fast; do \
+		spef=$$(ls $(ROOT)/build/signoff/parasitics_$(FLOW_VARIANT)/parasitics/$${corner}_*.spef) || exit 1; \
+		BGE_CORNER=$$corner BGE_SPEF=$$spef RESULTS_DIR=$(RESULTS) BGE_ROOT=$(ROOT) STAGE_DB=6_final.odb \
+			$(OPENROAD) -log $(REPORTS)/clock_report_final_$$corner.log scripts/clock_report.tcl > /dev/null || rc=1; \
+		grep -A40 "^region" $(REPORTS)/clock_report_final_$$corner.log | grep -v "^\[" ; \
+	done; \
+	exit $$rc
+
+floorplan-check: $(FINAL_STAGE)
+	python3 scripts/check_floorplan.py --results $(RESULTS) --floorplan $(WORK_HOME)/floorplan/$(or $(filter-out eco%,$(FLOW_VARIANT)),$(ECO_FROM)) \
+		--stage 6_final.odb
 
 print-%:
 	@echo $($*)

@@ -21,33 +21,28 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 set block [ord::get_db_block]
 
-# Nothing to mend: the routed database is written out unchanged
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
-set margin 0.005
-if {$setup_slack >= $margin && $hold_slack >= $margin} {
-    puts [format "ECO: setup %.3f ns and hold %.3f ns met, no edits" $setup_slack $hold_slack]
-    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-    exit 0
-}
-
 # Wiring of every routed net, to compare after the route
 proc wire_print {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} { return "" }
-    set box [$wire getBBox]
-    return [list [$wire getLength] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    return [list [$wire getLength] [$wire count]]
 }
 array set wiring {}
 foreach net [$block getNets] {
     set wiring([$net getName]) [wire_print $net]
 }
 
-# Cells before the edits
+# Cells and connections before the edits
 array set before {}
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+array set connected {}
+foreach net [$block getNets] {
+    set connected([$net getName]) [net_pins $net]
 }
 
 # Clock nets and the cells on them stay as they are
@@ -66,10 +61,18 @@ set_dont_touch [get_cells $clock_cells]
 remove_fillers
 global_route -start_incremental
 
-# Repairs
-repair_timing -setup -setup_margin 0.03 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
-repair_timing -setup -setup_margin 0.03 -verbose
+# Gate enable flops back into their chains where they now stand
+source $::env(BGE_FLOW)/scan_rethread.tcl
+
+# Repairs, where the sign-off extraction shows a miss
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+puts [format "ECO: setup %.3f ns, hold %.3f ns before repair" $setup_slack $hold_slack]
+if {$setup_slack < 0.01 || $hold_slack < 0.01} {
+    repair_timing -setup -setup_margin 0.03 -verbose
+    repair_timing -hold -hold_margin 0.03 -verbose
+    repair_timing -setup -setup_margin 0.03 -verbose
+}
 
 # Only new and resized cells move in legalization
 set kept {}
@@ -86,8 +89,15 @@ foreach inst $kept {
     $inst setPlacementStatus PLACED
 }
 
-# Wires of every net with a new, resized or moved pin
+# Wires of every net with a new, resized or moved pin, or new connections
 set touched {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} continue
+    if {![info exists connected($name)] || $connected($name) ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {

@@ -12,7 +12,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/dordogne_bge/$variant/1_2_yosys.v"

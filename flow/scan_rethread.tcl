@@ -1,0 +1,96 @@
+# Scan links of the gate enable flops
+# The tree stage moves each regional gate's enable flop beside its gate, after
+# the scan stitch has ordered the chains by the global placement, so a link
+# into or out of such a flop can cross a bank row. Each such flop leaves its
+# chain and is threaded in again after the nearest flop of a core_clk chain.
+# scan_chains.txt is written again to match.
+
+proc scan_chain_lists {path} {
+    set chains [dict create]
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        # Names keep their backslashes, so the line is not read as a list
+        set space [string first " " $line]
+        if {$space < 0} continue
+        dict lappend chains [string range $line 0 [expr {$space - 1}]] [string range $line [expr {$space + 1}] end]
+    }
+    close $file
+    return $chains
+}
+
+proc scan_q_net {block name} {
+    return [[[$block findInst $name] findITerm Q] getNet]
+}
+
+# The pin that takes this chain position's scan data: the next flop's SCD, or
+# the scan_out port's buffer input or the port itself for the last flop
+proc scan_successor_pin {block chains chain position} {
+    set flops [dict get $chains $chain]
+    if {$position + 1 < [llength $flops]} {
+        return [[$block findInst [lindex $flops [expr {$position + 1}]]] findITerm SCD]
+    }
+    return ""
+}
+
+set block [ord::get_db_block]
+set chain_file $::env(RESULTS_DIR)/scan_chains.txt
+set chains [scan_chain_lists $chain_file]
+set rethreaded {}
+foreach inst [$block getInsts] {
+    if {![string match *gate_enable_q* [$inst getName]]
+        || ![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    set found ""
+    dict for {chain flops} $chains {
+        set position [lsearch -exact $flops $name]
+        if {$position >= 0} { set found [list $chain $position] }
+    }
+    if {$found eq ""} { error "enable flop $name is on no chain" }
+    lassign $found chain position
+    set flops [dict get $chains $chain]
+    if {$position + 1 >= [llength $flops]} { error "enable flop $name ends chain $chain" }
+
+    # Out of its chain: the successor takes the flop's own scan data
+    set scan_in_net [[$inst findITerm SCD] getNet]
+    set successor [scan_successor_pin $block $chains $chain $position]
+    $successor disconnect
+    $successor connect $scan_in_net
+    [$inst findITerm SCD] disconnect
+    dict set chains $chain [lreplace $flops $position $position]
+
+    # Nearest core_clk chain flop that is not last on its chain
+    lassign [$inst getLocation] x y
+    set best ""
+    dict for {other others} $chains {
+        if {$other == 7} continue
+        set index 0
+        foreach candidate [lrange $others 0 end-1] {
+            lassign [[$block findInst $candidate] getLocation] cx cy
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best [list $other $index]
+                set best_distance $distance
+            }
+            incr index
+        }
+    }
+    lassign $best new_chain new_position
+    set after [scan_successor_pin $block $chains $new_chain $new_position]
+    set previous [lindex [dict get $chains $new_chain] $new_position]
+    [$inst findITerm SCD] connect [scan_q_net $block $previous]
+    $after disconnect
+    $after connect [scan_q_net $block $name]
+    dict set chains $new_chain [linsert [dict get $chains $new_chain] [expr {$new_position + 1}] $name]
+    lappend rethreaded [list $name $chain $new_chain $previous [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+set file [open $chain_file w]
+dict for {chain flops} $chains {
+    foreach flop $flops { puts $file "$chain $flop" }
+}
+close $file
+foreach entry $rethreaded {
+    lassign $entry name from to previous distance
+    puts [format "Scan rethread: %s from chain %s to chain %s after %s (%.1f um)" $name $from $to $previous $distance]
+}
+set ::scan_rethreaded [llength $rethreaded]
