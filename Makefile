@@ -32,7 +32,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.py flow/place_pins.tcl flow/pl
 GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/scan_stitch.tcl
 PLACE_INPUTS = $(STAMPS)/global_place flow/report_timing.tcl
 CTS_INPUTS = $(STAMPS)/place flow/cts_trunk.tcl flow/cts_balance.tcl flow/post_cts.tcl scripts/clock_report.tcl
-GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_grt.tcl flow/report_timing.tcl
+GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_grt.tcl flow/scan_rethread.tcl flow/report_timing.tcl
 ROUTE_INPUTS = $(STAMPS)/grt
 FINISH_INPUTS = $(STAMPS)/route
 
@@ -40,7 +40,7 @@ FINISH_INPUTS = $(STAMPS)/route
 # sign-off extraction
 ECO_FROM ?= base
 FROM_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dordogne_bge/$(ECO_FROM)
-ECO_INPUTS = $(WORK_HOME)/stamps/$(ECO_FROM)/finish flow/eco.tcl flow/scan_rethread.tcl flow/fastroute.tcl flow/pre_grt.tcl flow/route.mk
+ECO_INPUTS = $(WORK_HOME)/stamps/$(ECO_FROM)/finish flow/eco.tcl flow/fastroute.tcl flow/pre_grt.tcl flow/route.mk
 FINAL_STAGE = $(if $(filter eco%,$(FLOW_VARIANT)),eco,finish)
 
 # Settings given on the command line that change a stage's result
@@ -101,6 +101,7 @@ run-floorplan:
 	$(ORFS) do-floorplan
 
 run-global_place:
+	rm -f $(RESULTS)/scan_chains_stitched.txt
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 run-place:

@@ -9,6 +9,8 @@ load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(BGE_FLOW)/fastroute.tcl
+# The routing layers and adjustments of the flow; its scan rethread stays out
+set ::bge_eco 1
 source $::env(BGE_FLOW)/pre_grt.tcl
 
 # Sign-off parasitics
@@ -60,9 +62,6 @@ set_dont_touch [get_cells $clock_cells]
 
 remove_fillers
 global_route -start_incremental
-
-# Gate enable flops back into their chains where they now stand
-source $::env(BGE_FLOW)/scan_rethread.tcl
 
 # Repairs, where the sign-off extraction shows a miss
 set setup_slack [sta::worst_slack_cmd max]

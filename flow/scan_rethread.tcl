@@ -3,7 +3,10 @@
 # the scan stitch has ordered the chains by the global placement, so a link
 # into or out of such a flop can cross a bank row. Each such flop leaves its
 # chain and is threaded in again after the nearest flop of a core_clk chain.
-# scan_chains.txt is written again to match.
+# scan_chains.txt is written again to match. It runs before global routing,
+# so that no routed wire changes; it reads the stitch's own list, kept as
+# scan_chains_stitched.txt (the global placement stage removes that copy), and
+# stops if a link in that list is not in the database.
 
 proc scan_chain_lists {path} {
     set chains [dict create]
@@ -34,7 +37,21 @@ proc scan_successor_pin {block chains chain position} {
 
 set block [ord::get_db_block]
 set chain_file $::env(RESULTS_DIR)/scan_chains.txt
-set chains [scan_chain_lists $chain_file]
+set stitched_file $::env(RESULTS_DIR)/scan_chains_stitched.txt
+if {![file exists $stitched_file]} { file copy $chain_file $stitched_file }
+set chains [scan_chain_lists $stitched_file]
+
+# Every link of the list must stand in the database
+dict for {chain flops} $chains {
+    for {set i 1} {$i < [llength $flops]} {incr i} {
+        set flop [$block findInst [lindex $flops $i]]
+        if {$flop eq "NULL"} { error "scan flop [lindex $flops $i] of chain $chain is not in the database" }
+        set scan_in [[$flop findITerm SCD] getNet]
+        if {$scan_in eq "NULL" || $scan_in ne [scan_q_net $block [lindex $flops [expr {$i - 1}]]]} {
+            error "scan link [lindex $flops [expr {$i - 1}]] -> [lindex $flops $i] of chain $chain is not in the database"
+        }
+    }
+}
 set rethreaded {}
 foreach inst [$block getInsts] {
     if {![string match *gate_enable_q* [$inst getName]]
