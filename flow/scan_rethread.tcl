@@ -25,6 +25,44 @@ proc scan_q_net {block name} {
     return [[[$block findInst $name] findITerm Q] getNet]
 }
 
+proc scan_buffer {inst} {
+    return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# Flop whose Q reaches this net through buffers (hold repair puts them on scan links)
+proc scan_source_flop {net} {
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {![scan_buffer $inst]} {
+            if {[[$driver getMTerm] getName] ne "Q"} { return "" }
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# Buffers that serve only this scan link, from its end back towards the flop
+proc scan_link_buffers {net} {
+    set buffers {}
+    while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+        set inst [[net_driver $net] getInst]
+        if {![scan_buffer $inst]} break
+        lappend buffers $inst
+        set net [[$inst findITerm A] getNet]
+    }
+    return $buffers
+}
+
 # The pin that takes this chain position's scan data: the next flop's SCD, or
 # the scan_out port's buffer input or the port itself for the last flop
 proc scan_successor_pin {block chains chain position} {
@@ -47,12 +85,13 @@ dict for {chain flops} $chains {
         set flop [$block findInst [lindex $flops $i]]
         if {$flop eq "NULL"} { error "scan flop [lindex $flops $i] of chain $chain is not in the database" }
         set scan_in [[$flop findITerm SCD] getNet]
-        if {$scan_in eq "NULL" || $scan_in ne [scan_q_net $block [lindex $flops [expr {$i - 1}]]]} {
+        if {$scan_in eq "NULL" || [scan_source_flop $scan_in] ne [lindex $flops [expr {$i - 1}]]} {
             error "scan link [lindex $flops [expr {$i - 1}]] -> [lindex $flops $i] of chain $chain is not in the database"
         }
     }
 }
 set rethreaded {}
+set ::scan_buffers_removed 0
 foreach inst [$block getInsts] {
     if {![string match *gate_enable_q* [$inst getName]]
         || ![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
@@ -67,11 +106,21 @@ foreach inst [$block getInsts] {
     set flops [dict get $chains $chain]
     if {$position + 1 >= [llength $flops]} { error "enable flop $name ends chain $chain" }
 
-    # Out of its chain: the successor takes the flop's own scan data
+    # Out of its chain: the successor takes the flop's own scan data, and the
+    # hold buffers of the old link go
     set scan_in_net [[$inst findITerm SCD] getNet]
     set successor [scan_successor_pin $block $chains $chain $position]
+    set old_buffers [scan_link_buffers [$successor getNet]]
     $successor disconnect
     $successor connect $scan_in_net
+    foreach buffer $old_buffers {
+        set nets [lmap iterm [$buffer getITerms] {expr {[$iterm getNet] eq "NULL" ? [continue] : [$iterm getNet]}}]
+        odb::dbInst_destroy $buffer
+        foreach net $nets {
+            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+        }
+    }
+    incr ::scan_buffers_removed [llength $old_buffers]
     [$inst findITerm SCD] disconnect
     dict set chains $chain [lreplace $flops $position $position]
 
@@ -94,7 +143,8 @@ foreach inst [$block getInsts] {
     lassign $best new_chain new_position
     set after [scan_successor_pin $block $chains $new_chain $new_position]
     set previous [lindex [dict get $chains $new_chain] $new_position]
-    [$inst findITerm SCD] connect [scan_q_net $block $previous]
+    # The previous link's hold buffers now lead into the moved flop
+    [$inst findITerm SCD] connect [$after getNet]
     $after disconnect
     $after connect [scan_q_net $block $name]
     dict set chains $new_chain [linsert [dict get $chains $new_chain] [expr {$new_position + 1}] $name]
@@ -110,4 +160,5 @@ foreach entry $rethreaded {
     lassign $entry name from to previous distance
     puts [format "Scan rethread: %s from chain %s to chain %s after %s (%.1f um)" $name $from $to $previous $distance]
 }
+puts "Scan rethread: $::scan_buffers_removed link buffers removed"
 set ::scan_rethreaded [llength $rethreaded]
