@@ -353,13 +353,17 @@ module bge_rls_engine
             obs_judged <= 1'b0;
             obs_good   <= 1'b0;
             lane_lost  <= 1'b0;
-        end else if (state == S_IDLE) begin
-            obs_armed  <= launch;
+        end else if (state == S_IDLE && !(round_active && !engine_done)) begin
+            obs_armed  <= 1'b0;
             obs_seen   <= 1'b0;
             obs_judged <= 1'b0;
             obs_good   <= 1'b0;
             lane_lost  <= 1'b0;
         end else begin
+            // Armed from the round's first cycle, not from its launch, because a state
+            // access can hold the launch past the observation formed at the start marker
+            if (state == S_IDLE)
+                obs_armed <= 1'b1;
             if (obs_armed && !obs_seen && !lane_lost) begin
                 if (obs_valid[channel])
                     obs_seen <= 1'b1;
