@@ -261,7 +261,9 @@ A top-up event (``tmg_inject`` with ``tmg_bucket``) marks bucket tmg_bucket of
 lane tmg_bucket mod 4, group tmg_bucket / 4, as pending. The next update of
 that bucket is a load and clears the pending mark. Each lane holds one pending
 event; a later event for the same lane replaces it. An event for a group at or
-beyond TURN_GROUPS is never consumed and is replaced by the next one.
+beyond TURN_GROUPS is never consumed and is replaced by the next one. An event
+for a stopped lane is not held as pending. It sets the lane's beam flag, and
+the lane starts with a load turn, which loads every bucket.
 
 Slot tracking and lock
 ----------------------
@@ -514,8 +516,9 @@ since the last round started (0 starts the next round at the next marker).
       G = min((inv + 2^9) >> 10, 0x7FFF)
 
    with xb = x(q), and writes G to bits [31:16] of the bucket's gain word with
-   the bit mask, leaving the offset. A lane that stops during the sweep ends
-   the round.
+   the bit mask, leaving the offset. When the lane stops during the sweep,
+   the sweep takes no further bucket from the charge tap, finishes and
+   writes the buckets it has already taken, and the round then ends.
 
 The engine's clock runs only during a round or an AXI state access. It never
 reads a charge bank.
