@@ -72,7 +72,14 @@ export CAP_MARGIN = 20
 # and its nets crossed the bank rows (route-1).
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(BGE_FLOW)/scan_stitch.tcl
-export HOLD_SLACK_MARGIN = 0.05
+
+# Timing repair keeps 0.1 ns of setup and hold in hand, for the spread
+# between the global route's estimate and the sign-off extraction that is
+# left once the estimates are scaled (flow/set_rc.tcl). The first routed
+# database of this tree met hold by 0.05 ns at global route and missed it by
+# 0.023 ns at the slow corner into a gain bank's data pin after routing.
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.1
 
 # Clock tree: the kit's fanout limit of 8 binds the leaves, and the root needs a buffer distance
 # The trunk and the regional gates are placed by script, and the tree builder

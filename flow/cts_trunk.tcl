@@ -29,7 +29,12 @@ proc place_near {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# A net never shares its name with an instance: the SPEF reader takes the
+# nodes of such a net for pins of the instance and leaves the net unannotated.
 proc clock_net {name} {
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+        error "clock net $name would share its name with an instance"
+    }
     set net [odb::dbNet_create [ord::get_db_block] $name]
     $net setSigType CLOCK
     lappend ::clock_trunk_nets $net
@@ -39,6 +44,9 @@ proc clock_net {name} {
 # A buffer at (x, y) from the net in_net to a new net, which it returns
 proc trunk_buffer {name cell in_net x y} {
     set block [ord::get_db_block]
+    if {[$block findNet $name] ne "NULL"} {
+        error "trunk buffer $name would share its name with a net"
+    }
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
     [$inst findITerm A] connect $in_net
     set out_net [clock_net ${name}_out]
@@ -168,7 +176,7 @@ dict for {name root} $roots {
 set core_mux [lindex [dict get $roots core_clk] 1]
 set ungated_net [[$core_mux findITerm X] getNet]
 [$core_mux findITerm X] disconnect
-set mux_net [clock_net core_trunk_root]
+set mux_net [clock_net core_clk_muxed]
 [$core_mux findITerm X] connect $mux_net
 set trunk_top [expr {$core_top - 12.0}]
 set root_net [trunk_buffer core_trunk_root $trunk_cell $mux_net $column_x $trunk_top]

@@ -31,6 +31,17 @@ set ::bge_signal_rc {2.07259E-03 1.73072E-04}
 # micron put a 1.2 mm spine at 0.9 ns, against about 0.1 ns once routed.
 set ::bge_clock_rc {6.31424E-04 1.66454E-04}
 
+# Long signal nets came out with more capacitance than the global route's
+# estimate, from the coupling of dense routing. On the first routed database
+# of this tree, 4,000 sampled signal nets with 100 to 200 fF estimated had
+# 1.30 times as much in the sign-off extraction, those over 200 fF 1.16 and
+# those of 50 to 100 fF 1.11, while short nets had less. The layers and the
+# signal wire therefore carry 1.2 times the figures above. Clock nets, with
+# the trunk's wider spacing, had 0.8 to 0.99 times the estimate, so the clock
+# wire figure that builds the tree keeps the plain scale. Their global-route
+# estimate, which uses the layers, is up to 1.2 times high.
+set ::bge_routed_cap 1.2
+
 # Capacitance scale by corner; a session with one corner gets the slow scale
 proc bge_rc_scale {corner} {
     switch -glob -- $corner {
@@ -42,13 +53,13 @@ proc bge_rc_scale {corner} {
 
 proc bge_set_rc {corner_args scale} {
     foreach {layer res cap} $::bge_layer_rc {
-        set_layer_rc -layer $layer -resistance $res -capacitance [expr {$cap * $scale}] {*}$corner_args
+        set_layer_rc -layer $layer -resistance $res -capacitance [expr {$cap * $scale * $::bge_routed_cap}] {*}$corner_args
     }
     foreach {via res} $::bge_via_rc {
         set_layer_rc -via $via -resistance $res {*}$corner_args
     }
     lassign $::bge_signal_rc res cap
-    set_wire_rc -signal -resistance $res -capacitance [expr {$cap * $scale}] {*}$corner_args
+    set_wire_rc -signal -resistance $res -capacitance [expr {$cap * $scale * $::bge_routed_cap}] {*}$corner_args
     lassign $::bge_clock_rc res cap
     set_wire_rc -clock -resistance $res -capacitance [expr {$cap * $scale}] {*}$corner_args
 }
