@@ -186,6 +186,83 @@ dict for {driver_name sinks} [leaf_groups] {
 }
 refresh_timing
 
+# Leaf nets too long for the clock-pin slew
+# A leaf whose flops lie along a bank's pin edge can be a millimetre of wire,
+# and on the first routed database of this tree its far pins saw up to 0.27 ns
+# at the typical corner against 0.15 ns. Such a leaf is halved. Where the
+# parent has room, one half gets a buffer of its own on the same parent, so its
+# depth is kept, and each buffer moves to its half. Otherwise each half gets a
+# buffer below the leaf driver.
+set leaf_slew_limit 0.08
+set slew_splits 0
+set sibling_count 0
+# A far sink can stay on a half, so leaves are halved again for up to three rounds
+for {set round 1} {$round <= 3} {incr round} {
+    set siblings {}
+    set planned [dict create]
+    set round_splits $slew_splits
+    dict for {driver_name sinks} [leaf_groups] {
+        set points {}
+        set worst 0.0
+        foreach sink $sinks {
+            lassign $sink kind iterm arrival
+            if {$kind ne "flop"} continue
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set worst [expr {max($worst, [get_property [sta::find_pin $name] slew_max_rise])}]
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $name [expr {$x / $::dbu}] [expr {$y / $::dbu}] $iterm]
+        }
+        if {$worst <= $leaf_slew_limit || [llength $points] < 2} continue
+        set driver [$block findInst $driver_name]
+        if {![drives_only_sinks $driver]} continue
+        set halves [split_groups $points [expr {([llength $points] + 1) / 2}]]
+        set parent [[$driver findITerm A] getNet]
+        set parent_loads [llength [lmap iterm [$parent getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+        set parent_name [$parent getName]
+        if {[dict exists $planned $parent_name]} { incr parent_loads [dict get $planned $parent_name] }
+        if {$parent_loads < 8} {
+            lappend siblings [list $driver $parent {*}$halves]
+            dict incr planned $parent_name
+        } else {
+            foreach half $halves {
+                set pins [lmap point $half {sta::find_pin [lindex $point 0]}]
+                set cx [expr {[tcl::mathop::+ {*}[lmap point $half {lindex $point 1}]] / [llength $half]}]
+                set cy [expr {[tcl::mathop::+ {*}[lmap point $half {lindex $point 2}]] / [llength $half]}]
+                insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $cx $cy] \
+                    -buffer_name clock_slew_split -net_name clock_slew_split_net
+            }
+        }
+        puts [format "Clock balance: leaf %s split for a slew of %.3f ns (%d sinks, parent fanout %d)" \
+            $driver_name $worst [llength $points] $parent_loads]
+        incr slew_splits
+    }
+
+    # The siblings are made in the database, after the buffer inserts, and the
+    # estimates are then made afresh
+    foreach sibling_split $siblings {
+        lassign $sibling_split driver parent near far
+        set index [incr sibling_count]
+        set sibling [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_slew_sibling_$index]
+        set net [odb::dbNet_create $block clock_slew_sibling_net_$index]
+        $net setSigType CLOCK
+        [$sibling findITerm A] connect $parent
+        [$sibling findITerm X] connect $net
+        foreach point $far {
+            set iterm [lindex $point 3]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        foreach inst [list $driver $sibling] half [list $near $far] {
+            set cx [expr {[tcl::mathop::+ {*}[lmap point $half {lindex $point 1}]] / [llength $half]}]
+            set cy [expr {[tcl::mathop::+ {*}[lmap point $half {lindex $point 2}]] / [llength $half]}]
+            $inst setLocation [expr {round($cx * $::dbu)}] [expr {round($cy * $::dbu)}]
+            $inst setPlacementStatus PLACED
+        }
+    }
+    refresh_timing
+    if {$slew_splits == $round_splits} break
+}
+
 # Each tree's root is raised until its earliest leaf reaches the window
 set roots {}
 foreach inst [$block getInsts] {
@@ -261,4 +338,4 @@ for {set round 1} {$round <= 6} {incr round} {
     refresh_timing
     if {!$padded} break
 }
-puts [format "Clock balance: latest leaf %.3f ns, %d fanout splits, %d SRAM drivers, %d split leaves and %d pads added" $latest $fanout_splits $sram_drives $split_leaves $::pads_inserted]
+puts [format "Clock balance: latest leaf %.3f ns, %d fanout splits, %d SRAM drivers, %d split leaves, %d leaves halved for slew and %d pads added" $latest $fanout_splits $sram_drives $split_leaves $slew_splits $::pads_inserted]
