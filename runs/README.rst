@@ -177,3 +177,25 @@ ABC inserts, which the flow removes at the floorplan.
      - 69,714
      - core 2,464.80 x 1,644.30 um
      - :doc:`route-4`
+   * - cts-2
+     - e6ea451
+     - tree trials on the placed database, placement estimates
+     - +0.006 after the tree (trial 6)
+     - not judged
+     - met after the tree
+     - not run
+     - not run
+     - 69,714
+     - core 2,464.80 x 1,644.30 um
+     - :doc:`cts-2`
+   * - route-5
+     - 1817542
+     - GDS; sign-off of parasitics, slack, clocks and electrical only: parasitics failed (one net unannotated)
+     - -0.136 placed, -0.002 at global route (flow's estimate), -0.692 signed off (slow)
+     - -0.71 placed, -4.6 signed off
+     - -0.002 at the slow corner, signed off
+     - 0
+     - 0 router violations, drc and lvs not run
+     - 69,444
+     - core 2,463.84 x 1,644.30 um
+     - :doc:`route-5`
