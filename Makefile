@@ -32,7 +32,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.py flow/place_pins.tcl flow/pl
 GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/scan_stitch.tcl
 PLACE_INPUTS = $(STAMPS)/global_place flow/report_timing.tcl
 CTS_INPUTS = $(STAMPS)/place flow/cts_trunk.tcl flow/cts_balance.tcl flow/post_cts.tcl scripts/clock_report.tcl
-GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_grt.tcl flow/scan_rethread.tcl flow/report_timing.tcl
+GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_grt.tcl flow/grt_cleanup.tcl flow/scan_rethread.tcl flow/report_timing.tcl
 ROUTE_INPUTS = $(STAMPS)/grt
 FINISH_INPUTS = $(STAMPS)/route
 
@@ -119,6 +119,7 @@ run-cts:
 run-grt:
 	rm -f $(RESULTS)/5_*.odb $(RESULTS)/5_*.sdc
 	$(ORFS) do-5_1_grt
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/grt_cleanup.tcl RUN_LOG_NAME_STEM=5_1_grt_cleanup
 	RESULTS_DIR=$(RESULTS) BGE_ROOT=$(ROOT) STAGE_DB=5_1_grt.odb BGE_PARASITICS=global_routing \
 		$(OPENROAD) flow/report_timing.tcl 2>&1 | tee $(REPORTS)/grt_timing.log
 
