@@ -71,7 +71,8 @@
       "+test=registers",
       "+test=rls_curve",
       "+test=shift",
-      "+test=cfg_reset_words"
+      "+test=cfg_reset_words",
+      "+test=rls_limits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2581,6 +2581,24 @@ module dordogne_bge_tb;
         note($sformatf("RLS updates %0d, skips %0d, restarts %0d", rls_rounds_done, rls_rounds_skipped, rls_restarts));
     endtask
 
+    // Charges far below X_REF with a large X_SHIFT: the regressor of every observation and of every swept bucket
+    // saturates to -2^31, and the state and gains follow the model
+    task automatic run_rls_limits();
+        int groups;
+        groups = 32;
+        diff_mode = 1;
+        for (int l = 0; l < 4; l++) pilot_level[l] = 16'(15500 + 600 * l);
+        start_up(groups, 0, 4'hF);
+        register_write(ADDR_RLS_CONTROL, 32'h0018_0008);
+        register_write(ADDR_RLS_X_REF, 32'd2047);
+        for (int c = 0; c < 4; c++) rls_state_write(c, fixed_curve(ONE, -64'sd1000, 0, 0, 20 + c));
+        rls_check_state = 1'b1;
+        rls_start();
+        while (rls_rounds_done < 4) @(posedge core_clk);
+        rls_finish();
+        note($sformatf("RLS updates %0d, skips %0d", rls_rounds_done, rls_rounds_skipped));
+    endtask
+
     // cfg reset alone with no transfer in progress, after request toggles have been left odd. Neither the banks
     // nor the state store may change: both keep their contents through either reset.
     task automatic run_cfg_reset_words();
@@ -2642,6 +2660,29 @@ module dordogne_bge_tb;
         state_read_pair(41, low, high);
         if ({high, low} !== value)
             fail($sformatf("state word 41 changed by a cfg reset: %h, expected %h", {high, low}, value));
+
+        // First state access after a cfg reset that falls in the update program of channel 0, with the request
+        // toggle left odd and then even. The engine serves the access only once the program is idle, so an
+        // acknowledge left over from before the reset would answer it at once with the last read's word.
+        reconfigure(groups, 4'hF);
+        rls_state_write(2, custom_state(11));
+        for (int trial = 0; trial < 4; trial++) begin
+            logic [63:0] expected;
+            wait_position(4);
+            core_reset(16);
+            wait_markers(6);
+            for (int access = 0; access <= trial % 2; access++)
+                read_value(state_address(32 + 2 + access, 1'b0), data, STATE_BOUND);
+            control_write(control_word() | 32'h10, 4);
+            wait_markers(1);
+            wait_position(6 + 4 * (trial / 2));
+            cfg_reset(8);
+            read_value(state_address(32 + 5, 1'b0), data, STATE_BOUND);
+            expected = rls_word(rls_model[2], 5);
+            if (data !== expected[31:0])
+                fail($sformatf("first state read after a cfg reset: %h, expected %h", data, expected[31:0]));
+            reconfigure(groups, 4'hF);
+        end
     endtask
 
     // ------------------------------------------------------------------
@@ -2759,6 +2800,7 @@ module dordogne_bge_tb;
             "banks": run_banks();
             "resets": run_resets();
             "rls_reset": run_rls_reset();
+            "rls_limits": run_rls_limits();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         wait_cycles(20);
