@@ -197,5 +197,10 @@ clock-check: $(FINAL_STAGE)
 	RESULTS_DIR=$(RESULTS) BGE_ROOT=$(ROOT) STAGE_DB=6_final.odb \
 		$(OPENROAD) -log $(REPORTS)/clock_report_final.log scripts/clock_report.tcl
 
+# Sequential equivalence of the RLS engine with survivor 106 (shift_q loaded every cycle)
+.PHONY: formal-mutants
+formal-mutants:
+	formal/mutant_equiv.sh shift_issue build/formal/shift_issue
+
 print-%:
 	@echo $($*)
