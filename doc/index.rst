@@ -9,3 +9,4 @@ Dordogne-BGE
    implementation
    interface
    design_review
+   test_plan

@@ -61,6 +61,11 @@ text = ["clamp_floor <= ($signed(g_min) < 1) ? 32'd1 : g_min;"]
 reason = "g_min comes from RLS_G_MIN, which stores bit 31 as 0 and a written 0 as 1, so the bound is never below 1"
 
 [[coverage.exclude]]
+module = "bge_rls_engine"
+text = ["if (queue_count > QUEUE_BITS'(1) && queue_ready[queue_next(queue_head)]) begin"]
+reason = "with one RLS multiplier the sweep finishes a bucket every six cycles, and a sweep write waits on port B for at most two cycles (one AXI access or one port-A read of its word), so the next gain is never ready at an acknowledge; the text also drops the covered else arm of the same if"
+
+[[coverage.exclude]]
 module = "bge_slot_tracker"
 text = ["default: begin"]
 reason = "the two-bit lock state only ever loads HUNT, CHECK or LOCKED, so no input reaches the default item for the fourth code"
