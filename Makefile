@@ -32,7 +32,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.py flow/place_pins.tcl flow/pl
 GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/scan_stitch.tcl
 PLACE_INPUTS = $(STAMPS)/global_place flow/report_timing.tcl
 CTS_INPUTS = $(STAMPS)/place flow/cts_trunk.tcl flow/cts_balance.tcl flow/post_cts.tcl scripts/clock_report.tcl
-GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_grt.tcl flow/report_timing.tcl
+GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_grt.tcl flow/scan_rethread.tcl flow/report_timing.tcl
 ROUTE_INPUTS = $(STAMPS)/grt
 FINISH_INPUTS = $(STAMPS)/route
 
@@ -101,6 +101,7 @@ run-floorplan:
 	$(ORFS) do-floorplan
 
 run-global_place:
+	rm -f $(RESULTS)/scan_chains_stitched.txt
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 run-place:
@@ -128,17 +129,30 @@ run-finish:
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	test -s $(RESULTS)/6_final.odb && test -s $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory final-timing
+
+# The final database's timing with the sign-off run's own extraction, which
+# the ECO stage reads too
+.PHONY: final-timing
+final-timing:
+	signoff run signoff/dordogne_bge.toml -D variant=$(FLOW_VARIANT) --only parasitics -j $(NUM_CORES) \
+		--out build/signoff/parasitics_$(FLOW_VARIANT)
+	for corner in slow fast; do \
+		spef=$$(ls $(ROOT)/build/signoff/parasitics_$(FLOW_VARIANT)/parasitics/$${corner}_*.spef) || exit 1; \
+		BGE_CORNER=$$corner BGE_SPEF=$$spef RESULTS_DIR=$(RESULTS) BGE_ROOT=$(ROOT) STAGE_DB=6_final.odb \
+			$(OPENROAD) flow/final_timing.tcl > $(REPORTS)/final_timing_$$corner.log 2>&1 || exit 1; \
+		grep -A6 "== Summary" $(REPORTS)/final_timing_$$corner.log; \
+	done
 
 run-eco:
-	signoff run signoff/dordogne_bge.toml -D variant=$(ECO_FROM) --only parasitics -j $(NUM_CORES) \
-		--out build/signoff/parasitics_$(ECO_FROM)
 	rm -rf $(RESULTS) $(LOGS) $(REPORTS)
 	mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
-	cp $(addprefix $(FROM_RESULTS)/,6_final.odb 6_final.sdc 5_route.sdc 1_2_yosys.v 2_floorplan.odb) $(RESULTS)/
+	cp $(addprefix $(FROM_RESULTS)/,6_final.odb 6_final.sdc 5_route.sdc 1_2_yosys.v 2_floorplan.odb scan_chains.txt) $(RESULTS)/
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 		BGE_SPEF_DIR=$(ROOT)/build/signoff/parasitics_$(ECO_FROM)/parasitics
 	$(ORFS) do-6_final.sdc do-6_report do-gds
 	test -s $(RESULTS)/6_final.odb && test -s $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory final-timing
 
 # CI: through global placement, then the constraint, legality and supply checks
 ci-flow: global_place
@@ -178,12 +192,19 @@ power-sources: $(if $(filter eco%,$(FLOW_VARIANT)),eco,floorplan)
 		openroad -exit -no_init scripts/power_sources.tcl
 	cmp $(WORK_HOME)/power_sources.toml signoff/power_sources.toml
 
-# The command's verdict is kept while the own scripts run, so that every miss is seen
-signoff: $(FINAL_STAGE) power-sources
+# The database of record is the ECO variant's, made from the base variant's
+# routed database. The command's verdict is kept while the own scripts run,
+# so that every miss is seen.
+SIGNOFF_VARIANT ?= eco
+signoff:
+	$(MAKE) --no-print-directory signoff-variant FLOW_VARIANT=$(SIGNOFF_VARIANT)
+
+.PHONY: signoff-variant floorplan-check
+signoff-variant: $(FINAL_STAGE) power-sources
 	rc=0; \
-	signoff run signoff/dordogne_bge.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) \
+	signoff run signoff/dordogne_bge.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --record \
 		--out build/signoff/full_$(FLOW_VARIANT) || rc=1; \
-	$(MAKE) --no-print-directory scan-flush reset-xcheck clock-check || rc=1; \
+	$(MAKE) --no-print-directory -k scan-flush reset-xcheck clock-check gate-enable-report floorplan-check || rc=1; \
 	exit $$rc
 
 scan-flush: $(FINAL_STAGE)
@@ -192,10 +213,21 @@ scan-flush: $(FINAL_STAGE)
 reset-xcheck:
 	python3 scripts/reset_xcheck.py --work build/reset_xcheck
 
-# Clock targets on the final database (insertion, skew, gate inputs, gated share)
+# Clock targets on the final database with the sign-off extraction: insertion,
+# skew, gate inputs and gated share at the slow corner, skew at the fast one
 clock-check: $(FINAL_STAGE)
-	RESULTS_DIR=$(RESULTS) BGE_ROOT=$(ROOT) STAGE_DB=6_final.odb \
-		$(OPENROAD) -log $(REPORTS)/clock_report_final.log scripts/clock_report.tcl
+	rc=0; \
+	for corner in slow fast; do \
+		spef=$$(ls $(ROOT)/build/signoff/parasitics_$(FLOW_VARIANT)/parasitics/$${corner}_*.spef) || exit 1; \
+		BGE_CORNER=$$corner BGE_SPEF=$$spef RESULTS_DIR=$(RESULTS) BGE_ROOT=$(ROOT) STAGE_DB=6_final.odb \
+			$(OPENROAD) -log $(REPORTS)/clock_report_final_$$corner.log scripts/clock_report.tcl > /dev/null || rc=1; \
+		grep -A40 "^region" $(REPORTS)/clock_report_final_$$corner.log | grep -v "^\[" ; \
+	done; \
+	exit $$rc
+
+floorplan-check: $(FINAL_STAGE)
+	python3 scripts/check_floorplan.py --results $(RESULTS) --floorplan $(WORK_HOME)/floorplan/$(or $(filter-out eco%,$(FLOW_VARIANT)),$(ECO_FROM)) \
+		--stage 6_final.odb
 
 # Sequential equivalence of the RLS engine with survivor 106 (shift_q loaded every cycle)
 .PHONY: formal-mutants
@@ -204,3 +236,6 @@ formal-mutants:
 
 print-%:
 	@echo $($*)
+
+include flow/gates.mk
+include flow/handoff.mk

@@ -7,6 +7,8 @@ Dordogne-BGE
    specification
    microarchitecture
    implementation
+   clock_plan
    interface
+   integration
    design_review
    test_plan
