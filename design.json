@@ -72,7 +72,8 @@
       "+test=rls_curve",
       "+test=shift",
       "+test=cfg_reset_words",
-      "+test=rls_limits"
+      "+test=rls_limits",
+      "+test=rls_observe"
     ]
   },
   "spec": "doc/specification.rst",

@@ -201,6 +201,7 @@ module dordogne_bge_tb;
     bit     inject_request;
     int     inject_target;
     longint last_marker_cycle;
+    int     marker_count;
 
     // ------------------------------------------------------------------
     // Reference state
@@ -423,7 +424,10 @@ module dordogne_bge_tb;
         r_fb_valid[e] = emitted;
         r_fb_turn[e] = emitted && track_index == 0;
         if (emitted && track_index == 0 && first_emit_marker < 0) first_emit_marker = cycle;
-        if (marker && valid) last_marker_cycle = cycle;
+        if (marker && valid) begin
+            last_marker_cycle = cycle;
+            marker_count++;
+        end
 
         // Lanes
         for (int l = 0; l < 4; l++) begin
@@ -2581,6 +2585,64 @@ module dordogne_bge_tb;
         note($sformatf("RLS updates %0d, skips %0d, restarts %0d", rls_rounds_done, rls_rounds_skipped, rls_restarts));
     endtask
 
+    // A round takes the observation of the turn that ends at its start marker, also when a state read arrives
+    // just as the round starts and holds its first microcode step. The read is placed two cycles later in each
+    // trial, from 16 cycles before the start marker to 2 after it. The pilot that comes with the following
+    // marker is below PILOT_MIN, so a round that let the first observation pass and took the next one ends as
+    // skipped where the model expects an update.
+    task automatic run_rls_observe();
+        int groups;
+        int channel;
+        int other;
+        int word;
+        int first_start;
+        int target;
+        logic [15:0] pilot_kept;
+        logic [31:0] data;
+        logic [63:0] expected;
+        groups = 32;
+        diff_mode = 1;
+        for (int l = 0; l < 4; l++) pilot_level[l] = 16'(15200 + 700 * l);
+        start_up(groups, 0, 4'hF);
+        register_write(ADDR_RLS_CONTROL, 32'h0006_2008);
+        for (int c = 0; c < 4; c++) rls_state_write(c, custom_state(c + 3));
+        rls_check_state = 1'b1;
+        rls_start();
+
+        // Rounds start every 32 markers from the first marker after the enable
+        first_start = marker_count + 1;
+        for (int trial = 0; trial < 10; trial++) begin
+            target = first_start + 32 * (trial + 1);
+            while (rls_rounds_done + rls_rounds_skipped < trial + 1) @(posedge core_clk);
+            wait_cycles(2);
+            while (rls_checks_running > 0 || axi_busy) @(posedge core_clk);
+            rls_pause = 1'b1;
+            channel = rls_channel;
+            other = (channel + 2) % 4;
+            word = 16 * other + trial;
+            if (marker_count >= target - 1) fail("test timing: the previous round ended too late");
+            while (marker_count < target - 1) @(posedge core_clk);
+            wait_position(groups - 16);
+            wait_cycles(2 * trial);
+            read_value(state_address(word, 1'b0), data, STATE_BOUND);
+            expected = rls_word(rls_model[other], trial);
+            if (data !== expected[31:0])
+                fail($sformatf("state word %0d read at a round start: %h, expected %h", word, data, expected[31:0]));
+
+            // Low pilot for the turn after the start marker only
+            while (marker_count < target) @(posedge core_clk);
+            pilot_kept = pilot_level[channel];
+            pilot_level[channel] = 16'd100;
+            wait_markers(1);
+            pilot_level[channel] = pilot_kept;
+            rls_pause = 1'b0;
+        end
+        while (rls_rounds_done + rls_rounds_skipped < 11) @(posedge core_clk);
+        rls_finish();
+        if (rls_rounds_done < 11) fail($sformatf("only %0d RLS updates", rls_rounds_done));
+        note($sformatf("RLS updates %0d, skips %0d", rls_rounds_done, rls_rounds_skipped));
+    endtask
+
     // Charges far below X_REF with a large X_SHIFT: the regressor of every observation and of every swept bucket
     // saturates to -2^31, and the state and gains follow the model
     task automatic run_rls_limits();
@@ -2730,6 +2792,7 @@ module dordogne_bge_tb;
         gap_left = 0;
         inject_request = 1'b0;
         last_marker_cycle = -100;
+        marker_count = 0;
         core_in_reset = 1'b1;
         cfg_in_reset = 1'b1;
         axi_busy = 1'b0;
@@ -2801,6 +2864,7 @@ module dordogne_bge_tb;
             "resets": run_resets();
             "rls_reset": run_rls_reset();
             "rls_limits": run_rls_limits();
+            "rls_observe": run_rls_observe();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         wait_cycles(20);
