@@ -4,9 +4,16 @@ Test plan
 The chip testbench (``tb/dordogne_bge_tb.sv``) drives Dordogne-BGE from its
 pins only and checks every output against a reference written from the
 specification. Each bench run is one ``+test=`` name, and the sign-off runs
-all eleven of them for the bench, coverage, mutant and gate-level checks.
+all twelve of them for the bench, coverage, mutant and gate-level checks.
 This plan lists each verification requirement with the run that covers it.
 A row whose run covers only part of the requirement says what is left out.
+
+The RTL runs start from all zeros, because the sign-off's Verilator build
+randomizes nothing at time zero unless a run asks for it, and no run does.
+A random start is only reached by the sign-off's gate-level check, which
+repeats every run from three random starts and from all ones on the
+synthesized and the final netlist. That check last ran in route-4's full
+sign-off, on the eleven runs from before ``rls_observe``.
 
 Sustained traffic
 -----------------
@@ -34,7 +41,9 @@ Resets
 
 The minimum lengths are 16 core_clk cycles for core_rst_n and 8 cfg_clk
 cycles for cfg_rst_n. The bench's ``core_reset(16)`` and ``cfg_reset(8)``
-apply exactly these, and ``both_reset(16)`` applies both together.
+apply exactly these, and ``both_reset(16)`` applies both together. The runs
+other than ``resets`` begin with ``both_reset(20)``, which is longer than
+the minimum.
 
 .. list-table::
    :header-rows: 1
@@ -60,22 +69,22 @@ apply exactly these, and ``both_reset(16)`` applies both together.
        (resets), and a state read while a round's update program runs, with
        the request toggle left odd and even (cfg_reset_words)
    * - each reset at its minimum length alone, from a random start state
-     - none in full
-     - not covered from a random start. Every run begins with both resets
-       together from Verilator's random initial state; core and cfg resets
-       alone are applied at minimum length only to a block that has already
-       been reset
+     - none
+     - not covered. Core and cfg resets alone are applied at minimum length
+       only to a block that has already been reset, and the gate-level
+       check's random starts are followed by both resets together
    * - both resets at their minimum length together, from a random start
        state
-     - resets
-     - in full: the run's first reset, from the random initial state, and
-       four more at random points of the traffic
+     - resets, with the gate-level check
+     - in part: the run's first reset is ``both_reset(16)``, from all zeros
+       in RTL and from three random starts and all ones in the gate-level
+       check; four more fall at random points of the traffic
    * - core reset in each cycle of a core-cfg transfer
      - resets, rls_reset
-     - in part: every cycle of a gain read and of a gain write, every third
-       cycle of a charge read that waits for its bucket, every second cycle
-       of a state read (resets), every fourth cycle of a round over 272
-       cycles (rls_reset)
+     - in part: a gain read at every even and a gain write at every odd
+       offset from 0 to 27 cycles, every third cycle of a charge read that
+       waits for its bucket, every second cycle of a state read (resets),
+       every fourth cycle of a round over 272 cycles (rls_reset)
    * - cfg reset in each cycle of a core-cfg transfer
      - resets, rls_reset
      - in part: every cycle of a gain write and of a gain read at a stopped
@@ -153,11 +162,12 @@ the physical plan and have no bench run.
        from the third edge after the pin falls
    * - S-6
      - resets, rls_reset, cfg_reset_words
-     - in full for a stopped lane and an idle engine through either reset.
-       For the handshakes, see the last section
+     - in part: in full for a stopped lane and an idle engine through either
+       reset. Of the handshakes, the engine's is checked and the lanes' is
+       not, see the last section
 
-RLS arithmetic
---------------
+RLS arithmetic and rounds
+-------------------------
 
 .. list-table::
    :header-rows: 1
@@ -176,19 +186,30 @@ RLS arithmetic
        to -2^31 (rls_limits)
    * - a round takes the observation of the turn that ends at its start
        marker
-     - none
-     - not covered, and the RTL fails it: a state access that begins in the
-       cycle after the round starts holds the launch for four cycles, and the
-       round misses that observation and waits for the next one
+     - rls_observe
+     - in part: a state read is the only event that holds the round's first
+       step. Ten trials place the read from 16 cycles before to 2 cycles
+       after the start marker, and the pilot of the next marker is below
+       PILOT_MIN, so a round that takes the later observation is skipped.
+       With the present latencies one trial (the eighth) brings the request
+       to the engine in the marker's own cycle, the case that the engine
+       before commit 1817542 got wrong. The run fails on that engine and
+       passes on the present one
+
+The trials step the read by two core cycles, which is one cfg_clk cycle, so
+every cfg edge in the window is tried once. A change of the AXI or marker
+latencies moves the trial that hits, and the window then needs to be checked
+again against a probe of the engine.
 
 Handshakes on a cfg reset
 -------------------------
 
 Either reset must clear both sides of each core-cfg handshake. The variant
 of S-6 in which the core side keeps its state through a cfg reset alone was
-tried as two local mutations of the RTL, never committed: the RLS engine's
-acknowledge and access phase, and a lane's acknowledge and access flops,
-each reset by the core reset only.
+tried as two mutations of scratch copies of the RTL, never committed: the
+RLS engine's acknowledge and access phase, and a lane's acknowledge and
+access flops, each reset by the core reset only. Both were run with
+``signoff run --only design,bench`` on the twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -198,9 +219,24 @@ each reset by the core reset only.
      - run
      - result
    * - engine acknowledge kept through a cfg reset
-     - cfg_reset_words
-     - caught: the first state read after the reset, while the update program
-       runs, is answered with the word of the read before the reset
+     - rls_reset, cfg_reset_words
+     - caught: after a cfg reset cut a state read, a written word reads back
+       wrong (rls_reset, 3 errors), and the first state read after a cfg
+       reset in an update program is answered with the word of the read
+       before the reset (cfg_reset_words, 2 errors)
    * - lane acknowledge kept through a cfg reset
      - none
-     - not caught; see Verification in the README
+     - not caught, and we found no pin-level case for it
+
+With a lane's acknowledge left odd, the lane sees its request toggle, now
+cleared, as a new request once the handshake reset ends. The register block's
+transfer flops are back at their reset values, so the lane serves a read of
+charge word 0. Every lane is stopped by then, because the cfg reset cleared
+CONTROL, so the read takes four cycles at port A and its word is dropped. The
+register block's first request reaches a lane three cfg_clk edges (six core
+cycles) after the handshake reset ends, when that read is already
+acknowledged. In a probe simulation of ``cfg_reset_words`` the handshake reset
+ended at cycle 1817, the four extra reads ran in cycles 1818 to 1820, and the
+first request arrived at cycle 1823. The mutation therefore changes only a
+read of a stopped lane's charge bank that nothing uses, and it stays a listed
+weakness of the bench.
