@@ -66,6 +66,11 @@ text = ["if (queue_count > QUEUE_BITS'(1) && queue_ready[queue_next(queue_head)]
 reason = "with one RLS multiplier the sweep finishes a bucket every six cycles, and a sweep write waits on port B for at most two cycles (one AXI access or one port-A read of its word), so the next gain is never ready at an acknowledge; the text also drops the covered else arm of the same if"
 
 [[coverage.exclude]]
+module = "bge_axi_regs"
+text = ["default: begin"]
+reason = "the bus state machine has seven states in a three-bit code and only ever loads those seven, so no input reaches its default item; the same text is the default item of the transfer decode and of the register write, both covered, and the exclusion drops them too"
+
+[[coverage.exclude]]
 module = "bge_slot_tracker"
 text = ["default: begin"]
 reason = "the two-bit lock state only ever loads HUNT, CHECK or LOCKED, so no input reaches the default item for the fourth code"
