@@ -229,10 +229,13 @@ floorplan-check: $(FINAL_STAGE)
 	python3 scripts/check_floorplan.py --results $(RESULTS) --floorplan $(WORK_HOME)/floorplan/$(or $(filter-out eco%,$(FLOW_VARIANT)),$(ECO_FROM)) \
 		--stage 6_final.odb
 
-# Sequential equivalence of the RLS engine with survivor 106 (shift_q loaded every cycle)
+# Sequential equivalence of the RLS engine with survivors 31 (phase_free without the
+# access phase term) and 106 (shift_q loaded every cycle); fails unless both are proved
 .PHONY: formal-mutants
 formal-mutants:
-	formal/mutant_equiv.sh shift_issue build/formal/shift_issue
+	status=0; for mutation in phase_free shift_issue; do \
+		formal/mutant_equiv.sh $$mutation build/formal/$$mutation || status=1; \
+	done; exit $$status
 
 print-%:
 	@echo $($*)

@@ -2,7 +2,7 @@
 # Sequential equivalence of the RLS engine against a copy with one mutation applied.
 # Usage: formal/mutant_equiv.sh MUTATION WORK [SECONDS]
 # Exit 0 only when ABC proves the miter; a counterexample, an undecided run or a
-# crash exits 1.
+# crash exits 1. The bounded search gives up after 40 frames.
 set -euo pipefail
 
 mutation=$1
@@ -65,6 +65,16 @@ stat
 write_aiger -zinit $work/miter.aig
 YS
 yosys -q -l "$work/miter.log" "$work/miter.ys" > /dev/null 2>&1
+
+# A bounded search from the all-zero start first, so that a mutant with a short
+# counterexample is reported as such and not left undecided
+timeout 600 yosys-abc -c "read_aiger $work/miter.aig; strash; bmc3 -F 40 -v; write_cex -n $work/cex.txt" \
+    > "$work/bmc.log" 2>&1 || true
+if grep -q "was asserted in frame" "$work/bmc.log"; then
+    grep "was asserted in frame" "$work/bmc.log"
+    echo "NOT EQUIVALENT: $mutation changes an output of bge_rls_engine (counterexample in $work/cex.txt)"
+    exit 1
+fi
 
 # Register correspondence over eight frames, then the full sequential prover
 timeout "$seconds" yosys-abc -c "read_aiger $work/miter.aig; print_stats; strash; scorr -v -F 8; print_stats; dprove -v" \
