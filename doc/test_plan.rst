@@ -13,7 +13,7 @@ randomizes nothing at time zero unless a run asks for it, and no run does.
 A random start is only reached by the sign-off's gate-level check, which
 repeats every run from three random starts and from all ones on the
 synthesized and the final netlist. That check last ran in route-4's full
-sign-off, on the eleven runs from before ``rls_observe``.
+sign-off, on the ten runs from before ``rls_limits`` and ``rls_observe``.
 
 Sustained traffic
 -----------------
