@@ -71,7 +71,9 @@
       "+test=registers",
       "+test=rls_curve",
       "+test=shift",
-      "+test=cfg_reset_words"
+      "+test=cfg_reset_words",
+      "+test=rls_limits",
+      "+test=rls_observe"
     ]
   },
   "spec": "doc/specification.rst",

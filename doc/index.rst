@@ -11,3 +11,4 @@ Dordogne-BGE
    interface
    integration
    design_review
+   test_plan

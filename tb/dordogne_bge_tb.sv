@@ -201,6 +201,7 @@ module dordogne_bge_tb;
     bit     inject_request;
     int     inject_target;
     longint last_marker_cycle;
+    int     marker_count;
 
     // ------------------------------------------------------------------
     // Reference state
@@ -423,7 +424,10 @@ module dordogne_bge_tb;
         r_fb_valid[e] = emitted;
         r_fb_turn[e] = emitted && track_index == 0;
         if (emitted && track_index == 0 && first_emit_marker < 0) first_emit_marker = cycle;
-        if (marker && valid) last_marker_cycle = cycle;
+        if (marker && valid) begin
+            last_marker_cycle = cycle;
+            marker_count++;
+        end
 
         // Lanes
         for (int l = 0; l < 4; l++) begin
@@ -2581,6 +2585,82 @@ module dordogne_bge_tb;
         note($sformatf("RLS updates %0d, skips %0d, restarts %0d", rls_rounds_done, rls_rounds_skipped, rls_restarts));
     endtask
 
+    // A round takes the observation of the turn that ends at its start marker, also when a state read arrives
+    // just as the round starts and holds its first microcode step. The read is placed two cycles later in each
+    // trial, from 16 cycles before the start marker to 2 after it. The pilot that comes with the following
+    // marker is below PILOT_MIN, so a round that let the first observation pass and took the next one ends as
+    // skipped where the model expects an update.
+    task automatic run_rls_observe();
+        int groups;
+        int channel;
+        int other;
+        int word;
+        int first_start;
+        int target;
+        logic [15:0] pilot_kept;
+        logic [31:0] data;
+        logic [63:0] expected;
+        groups = 32;
+        diff_mode = 1;
+        for (int l = 0; l < 4; l++) pilot_level[l] = 16'(15200 + 700 * l);
+        start_up(groups, 0, 4'hF);
+        register_write(ADDR_RLS_CONTROL, 32'h0006_2008);
+        for (int c = 0; c < 4; c++) rls_state_write(c, custom_state(c + 3));
+        rls_check_state = 1'b1;
+        rls_start();
+
+        // Rounds start every 32 markers from the first marker after the enable
+        first_start = marker_count + 1;
+        for (int trial = 0; trial < 10; trial++) begin
+            target = first_start + 32 * (trial + 1);
+            while (rls_rounds_done + rls_rounds_skipped < trial + 1) @(posedge core_clk);
+            wait_cycles(2);
+            while (rls_checks_running > 0 || axi_busy) @(posedge core_clk);
+            rls_pause = 1'b1;
+            channel = rls_channel;
+            other = (channel + 2) % 4;
+            word = 16 * other + trial;
+            if (marker_count >= target - 1) fail("test timing: the previous round ended too late");
+            while (marker_count < target - 1) @(posedge core_clk);
+            wait_position(groups - 16);
+            wait_cycles(2 * trial);
+            read_value(state_address(word, 1'b0), data, STATE_BOUND);
+            expected = rls_word(rls_model[other], trial);
+            if (data !== expected[31:0])
+                fail($sformatf("state word %0d read at a round start: %h, expected %h", word, data, expected[31:0]));
+
+            // Low pilot for the turn after the start marker only
+            while (marker_count < target) @(posedge core_clk);
+            pilot_kept = pilot_level[channel];
+            pilot_level[channel] = 16'd100;
+            wait_markers(1);
+            pilot_level[channel] = pilot_kept;
+            rls_pause = 1'b0;
+        end
+        while (rls_rounds_done + rls_rounds_skipped < 11) @(posedge core_clk);
+        rls_finish();
+        if (rls_rounds_done < 11) fail($sformatf("only %0d RLS updates", rls_rounds_done));
+        note($sformatf("RLS updates %0d, skips %0d", rls_rounds_done, rls_rounds_skipped));
+    endtask
+
+    // Charges far below X_REF with a large X_SHIFT: the regressor of every observation and of every swept bucket
+    // saturates to -2^31, and the state and gains follow the model
+    task automatic run_rls_limits();
+        int groups;
+        groups = 32;
+        diff_mode = 1;
+        for (int l = 0; l < 4; l++) pilot_level[l] = 16'(15500 + 600 * l);
+        start_up(groups, 0, 4'hF);
+        register_write(ADDR_RLS_CONTROL, 32'h0018_0008);
+        register_write(ADDR_RLS_X_REF, 32'd2047);
+        for (int c = 0; c < 4; c++) rls_state_write(c, fixed_curve(ONE, -64'sd1000, 0, 0, 20 + c));
+        rls_check_state = 1'b1;
+        rls_start();
+        while (rls_rounds_done < 4) @(posedge core_clk);
+        rls_finish();
+        note($sformatf("RLS updates %0d, skips %0d", rls_rounds_done, rls_rounds_skipped));
+    endtask
+
     // cfg reset alone with no transfer in progress, after request toggles have been left odd. Neither the banks
     // nor the state store may change: both keep their contents through either reset.
     task automatic run_cfg_reset_words();
@@ -2642,6 +2722,29 @@ module dordogne_bge_tb;
         state_read_pair(41, low, high);
         if ({high, low} !== value)
             fail($sformatf("state word 41 changed by a cfg reset: %h, expected %h", {high, low}, value));
+
+        // First state access after a cfg reset that falls in the update program of channel 0, with the request
+        // toggle left odd and then even. The engine serves the access only once the program is idle, so an
+        // acknowledge left over from before the reset would answer it at once with the last read's word.
+        reconfigure(groups, 4'hF);
+        rls_state_write(2, custom_state(11));
+        for (int trial = 0; trial < 4; trial++) begin
+            logic [63:0] expected;
+            wait_position(4);
+            core_reset(16);
+            wait_markers(6);
+            for (int access = 0; access <= trial % 2; access++)
+                read_value(state_address(32 + 2 + access, 1'b0), data, STATE_BOUND);
+            control_write(control_word() | 32'h10, 4);
+            wait_markers(1);
+            wait_position(6 + 4 * (trial / 2));
+            cfg_reset(8);
+            read_value(state_address(32 + 5, 1'b0), data, STATE_BOUND);
+            expected = rls_word(rls_model[2], 5);
+            if (data !== expected[31:0])
+                fail($sformatf("first state read after a cfg reset: %h, expected %h", data, expected[31:0]));
+            reconfigure(groups, 4'hF);
+        end
     endtask
 
     // ------------------------------------------------------------------
@@ -2689,6 +2792,7 @@ module dordogne_bge_tb;
         gap_left = 0;
         inject_request = 1'b0;
         last_marker_cycle = -100;
+        marker_count = 0;
         core_in_reset = 1'b1;
         cfg_in_reset = 1'b1;
         axi_busy = 1'b0;
@@ -2759,6 +2863,8 @@ module dordogne_bge_tb;
             "banks": run_banks();
             "resets": run_resets();
             "rls_reset": run_rls_reset();
+            "rls_limits": run_rls_limits();
+            "rls_observe": run_rls_observe();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         wait_cycles(20);
