@@ -1,9 +1,9 @@
 # Timing ECO on the routed database
-# Setup and hold are repaired against the sign-off run's own extraction, and
-# only the nets whose pins were added, resized or moved are routed again.
-# Clock nets, clock cells and the trunk are never edited. The stage counts the
-# untouched nets whose wiring the router changed, and fails if any is a clock
-# net.
+# Setup and hold are read with the sign-off run's own extraction. A database
+# that meets both is kept as it is. Otherwise setup and hold are repaired with
+# clock nets, clock cells and the trunk held, the edited nets are routed again,
+# and the stage counts the untouched nets whose wiring the router changed and
+# fails if any is a clock net.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
@@ -60,18 +60,26 @@ foreach net [$block getNets] {
 set_dont_touch [get_nets $clock_nets]
 set_dont_touch [get_cells $clock_cells]
 
+# Repairs, where the sign-off extraction shows a miss
+# The detailed router reroutes every net once any net changes (route-6: all
+# 92,441 untouched nets, 1,943 of them clock nets, after two resized cells),
+# so a database that needs no repair is kept as it is, routing and fill
+# included.
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
+puts [format "ECO: setup %.3f ns, hold %.3f ns before repair" $setup_slack $hold_slack]
+if {$setup_slack >= 0.01 && $hold_slack >= 0.01} {
+    puts "ECO: no edits, the routed database is kept as it is"
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit 0
+}
+
 remove_fillers
 global_route -start_incremental
-
-# Repairs, where the sign-off extraction shows a miss
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
-puts [format "ECO: setup %.3f ns, hold %.3f ns before repair" $setup_slack $hold_slack]
-if {$setup_slack < 0.01 || $hold_slack < 0.01} {
-    repair_timing -setup -setup_margin 0.03 -verbose
-    repair_timing -hold -hold_margin 0.03 -verbose
-    repair_timing -setup -setup_margin 0.03 -verbose
-}
+repair_timing -setup -setup_margin 0.03 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -setup -setup_margin 0.03 -verbose
 
 # Only new and resized cells move in legalization
 set kept {}

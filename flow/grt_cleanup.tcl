@@ -4,9 +4,9 @@
 # endpoint. In route-6 a 4 um scan link from lane 0's gain scaler to an RLS
 # queue flop got 40 in series and lost 7.5 ns, which left it at -0.64 ns.
 # Such chains of four or more are removed from the global route stage's
-# database, which is then routed afresh, and hold is repaired on what they
-# fed. The global router cannot remove a net in its incremental mode, so the
-# buffers go before the route.
+# database, which is then routed afresh for the repairs below. The global
+# router cannot remove a net in its incremental mode, so the buffers go
+# before the route.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 set block [ord::get_db_block]
@@ -50,7 +50,6 @@ foreach chain $chains {
     incr removed [llength $names]
 }
 puts "Buffer chains: [llength $chains] chains, $removed cells removed"
-if {!$removed} { exit }
 
 # Routing layers and adjustments of the flow; the scan chains are threaded already
 set ::bge_eco 1
@@ -58,9 +57,50 @@ source $::env(BGE_FLOW)/pre_grt.tcl
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_cleanup.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# Long nets
+# Weak drivers on long nets read slower in the sign-off extraction than in
+# the estimate. On route-6 a nand4_1 driving 530 um to the RLS gate's enable
+# flop reached 2.83 ns of slew against 2.51, and two DOUT pins of lane 2's
+# gain bank drove 70 fF against 64, both inside the flow's 20% repair margin
+# in the estimate. Here the margin is 40%. A repeater every 400 um instead
+# added 3,147 buffers and cost 0.4 ns of setup.
+repair_design -slew_margin 40 -cap_margin 40
+estimate_parasitics -global_routing
+
+# Setup again on the fresh route, without the rebuffering that made the chains
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+    -sequence "unbuffer,sizeup,swap,clone,split" -verbose
+
+# SRAM inputs
+# Sign-off read the hold of lane 0's charge write data into B_DIN[1] 0.28 ns
+# below the estimate at the slow corner (route-6: -0.177 ns), so every SRAM
+# input gets a delay cell beside its pin when its estimated hold slack at any
+# corner is under 0.3 ns and its setup slack is over 1 ns.
+set sram_delays 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set name [[$iterm getMTerm] getName]
+        if {[string match *CLK $name] || [string match *BIST* $name]} continue
+        set pin [get_pins "[$inst getName]/$name"]
+        set hold [get_property $pin slack_min]
+        set setup [get_property $pin slack_max]
+        if {$hold eq "INF" || $setup eq "INF" || $hold >= 0.3 || $setup <= 1.0} continue
+        lassign [$iterm getAvgXY] found x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name sram_hold -net_name sram_hold_net
+        incr sram_delays
+    }
+}
+puts "SRAM inputs: $sram_delays delay cells"
+estimate_parasitics -global_routing
 repair_timing_helper -hold
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_cleanup_hold.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_cleanup_repair.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
