@@ -205,118 +205,67 @@ every output has 20 fF.
 Clock plan
 ----------
 
-The core clock runs on a trunk that we place by script, and the tree builder
-only builds the leaf trees below it. ``flow/cts_trunk.tcl`` runs ahead of the
-tree builder. It finds the ports, the clock muxes, the five regional gates,
-their enable flops and the SRAM clock pins by query, and computes every
-position from the die and the banks. Each of core_clk and cfg_clk gets an
-input buffer (``sg13g2_buf_8``) right below its port, with its clock mux next
-to it.
+The clock tree is planned, and the tree builder only builds the local trees
+at its ends. ``flow/cts_trunk.tcl`` runs as the tree stage's first hook. It
+finds the ports, the clock muxes, the five regional gates, their enable flops
+and the SRAM clock pins by query, computes every position from the die and
+the banks, and builds the port buffers, the three trunk runs, the gates with
+their drivers, the ungated tap, the cfg root pad, and below each region root
+two half drivers and sixteen spine taps. It holds those cells in place, gives
+their nets the double-width rule on Metal4 and Metal5, and hands the tree
+builder only the 112 tap nets. ``flow/post_cts.tcl`` then runs
+``flow/cts_balance.tcl``, which splits clock buffers over a fanout of 8,
+gives each SRAM clock pin its own buffer, halves leaves that are too long for
+the clock-pin slew target and pads early trees and leaves, and then repairs
+setup and hold. The structure, the insertion budget and the measured figures
+are in :doc:`clock_plan`.
 
-The core trunk (``sg13g2_buf_16``, at most 500 um apart) runs from the mux down
-the middle of the central column (x = 1,226.6 um, between the banks at 1,101.6
-and 1,351.6 um) to the die centre at y = 824.0 um. There it splits into two
-equal branches of 493 um, which end on the midlines of the two channels
-(y = 331.1 and 1,317.0 um). Each lane gate sits in the middle of its own lane's
-half of the channel, with its enable flop 16 um to the west. The RLS gate sits
-at the centre behind a chain of buffers that matches a branch, and the
-ungated tap hangs on the end of that chain, so that it leaves at the same time
-as the gates. The slgcp_1 gate cannot drive a leaf tree's root wire, so a
-``sg13g2_buf_16`` beside each gate drives its leaf net. The cfg root gets a
-chain of eight stages beside its mux, because its tree is short. Trunk cells
-are held in place (FIRM) after legalization, and the trunk nets get a
-non-default rule of double width and spacing on Metal4 and Metal5.
-
-The tree builder then builds only the seven leaf nets (five gated, the
-ungated tap and cfg), in clusters of at most 8 sinks, because the kit's fanout
-limit of 8 applies to clocks too. Buffers are 400 um apart in the leaf
-trees, which gave the lowest insertion of the distances tried (100, 250, 400
-and 700 um).
-
-The tree builder balances each leaf net by wire length only, so the leaf
-trees land up to 1.2 ns apart, and each lane's SRAMs about 0.9 ns before their
-flops. ``flow/cts_balance.tcl`` corrects this before timing repair. Every SRAM
-clock pin first gets its own ``sg13g2_buf_8``, and flops on an inner node of a
-tree get their own leaf buffer. Each tree is then raised at its root, and each
-early leaf at its leaf buffer, with delay cells (``sg13g2_dlygate4sd3_1``,
-``sg13g2_dlygate4sd1_1``) and buffers, until every flop lands within 0.3 ns
-of the latest leaf. The SRAM clock pins are brought to between 0 and 0.15 ns
-before that window, so that no SRAM is clocked after the flops that capture
-its DOUT.
-
-``scripts/clock_report.tcl`` measures the built tree by region at the slow
-corner with the 5% derate. On the first placement of the full RTL
-the planned tree gave these figures, against the stock tree of
-the earlier trial:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - target
-     - stock tree
-     - planned tree
-   * - core_clk insertion
-     - 2.7 ns
-     - 3.70 ns
-     - 3.19 ns
-   * - core_clk skew, SRAMs included
-     - 0.6 ns
-     - 0.67 ns
-     - 0.46 ns
-   * - cfg_clk insertion
-     - 2.7 ns
-     - 1.76 ns
-     - 3.14 ns
-   * - skew across core and cfg sinks
-     - 0.6 ns
-     - 2.45 ns
-     - 0.46 ns
-   * - regional gate inputs
-     - 0.15 ns
-     - 0.50 ns
-     - 0.014 ns (1.106 to 1.120 ns)
-   * - core_clk flops behind the gates
-     - 90%
-     - 92.5%
-     - 92.5% (4,740 of 5,123)
-   * - SRAM clock ahead of its earliest DOUT capture flop
-     - 0 ns or more
-     - not measured
-     - 0.014 to 0.29 ns
-
-Insertion is still 0.5 ns over the target, and cfg_clk is over it too because
-it is matched to the core leaves. The gates are reached at 1.11 ns, and the
-leaf trees take the rest, because each lane's flops are spread over the full
-width of the core and up to 1,300 um in height. A tighter placement of the
-lanes is the main lever left. The estimate uses the platform's clock wire
-resistance for every clock net, which overstates the delay of the trunk on
-double-width Metal4 and Metal5.
-
-The balance adds 17 SRAM drivers, 45 leaf buffers and 450 delay cells and
-buffers. After the tree, timing repair with both corners loaded left a setup
-WNS of -1.51 ns on the RLS engine's long paths, which missed by 2.88 ns at
-placement with ideal clocks, and met hold with 891 hold buffers. In the functional mode,
-setup is -1.62 ns at the slow corner, and hold slack is 0.034 ns at the slow
-and 0.014 ns at the fast corner.
+The estimates that build and balance the tree use the sign-off extraction's
+cut resistances and Metal4's wire values for clock nets, because the clock is
+routed on Metal4 and Metal5 only. The platform's default, Metal2's resistance
+on every clock wire, put a 1.2 mm spine at 0.9 ns against about 0.1 ns once
+routed (cts-2).
 
 Routing and timing ECO
 ----------------------
 
 Global route uses the stock stage. ``flow/pre_grt.tcl`` sets the layer
-adjustments (0.3, 0.25, 0.1 and 0.1 on Metal2 to Metal5), and the router then
-repairs design and timing on its own parasitics, repairs antennas with up to
-five rounds of diodes, and hands over to the detailed router, which runs to
-convergence and repairs antennas again after it. Fill uses the plain fill
-cells only, because the kit's decap cells break rule M1.b beside some cells.
+adjustments (0.3, 0.25, 0.1 and 0.1 on Metal2 to Metal5), puts clock nets on
+Metal4 and Metal5, and threads the five enable flops, which the tree stage
+moved next to their gates, into their chains again after the nearest flop of
+a core_clk chain. It checks every link of the stitch's list against the
+database first. The router then repairs design and timing on its own
+parasitics, repairs antennas with up to five rounds of diodes, and hands over
+to the detailed router, which runs to convergence and repairs antennas again
+after it. Fill uses the plain fill cells only, because the kit's decap cells
+break rule M1.b beside some cells.
+
+Repair before routing works on estimates that are scaled to the sign-off
+extraction (``flow/set_rc.tcl``). Via resistances are the kit's technology
+LEF figures, capacitance is scaled by 1.12 at the slow and 0.88 at the fast
+corner as the sign-off extraction does, and signal wires carry 1.2 times the
+layer capacitance, because long routed nets had 1.1 to 1.3 times their
+global-route estimate in the sign-off extraction (route-5). Repair holds
+every net 20% inside the Liberty's slew and capacitance limits and keeps
+0.1 ns of setup and hold in hand. Setup repair at global route can bury a
+load that has slack to spare behind a series of single-load rebuffer cells,
+one more on each pass over an endpoint that it cannot fix, and in route-6 it
+put 51 in series on a 4 um scan link. ``flow/grt_cleanup.tcl`` therefore
+runs after the global route stage, removes every such chain of four or more,
+routes the design afresh and repairs hold again. After routing, ``make finish`` reads the
+final database with the sign-off run's own extraction (``signoff run
+--only parasitics``) and reports its timing at the slow and fast corners.
 
 The last setup and hold misses are repaired by a scripted ECO on the routed
 database (``make eco FLOW_VARIANT=eco``). ``flow/eco.tcl`` reads the final
-database of the variant named by ``ECO_FROM`` (``base`` by default) with the
-sign-off run's own extraction at the slow and fast corners, repairs setup,
-then hold with a 0.03 ns margin, then setup again, and legalizes only the new
-and resized cells, which it does by holding every other cell in place. The
-resizer drops the wires of every net it edits, and the incremental global
-route and the detailed router route those nets again. The ECO variant then
-gets its own fill, report and GDS, and ``make signoff FLOW_VARIANT=eco``
-signs it off.
+database of the variant named by ``ECO_FROM`` (``base`` by default) with that
+same extraction at the slow and fast corners. Where setup or hold is under
+0.01 ns it repairs setup, then hold with a 0.03 ns margin, then setup again,
+and legalizes only the new and resized cells. Clock nets and clock cells are
+never edited. The resizer drops the wires of every net it edits, and the
+incremental global route and the detailed router route those nets again. The
+stage compares the wiring of every other net with its wiring before and fails
+if the router changed a clock net. The ECO variant then gets its own fill,
+report and GDS, and ``make signoff`` signs it off with ``--record`` and runs
+the scan flush, the reset check, the clock report, the gate enable report
+and the floorplan check on it.

@@ -571,3 +571,80 @@ scan_clk, the gates' test enables open them, the reset synchronizers pass the
 reset pins and every SRAM enable is held off. Every flop except the first
 stage of a reset synchronizer is on one of eight scan chains. ``scan_out`` is
 tied low in the RTL and driven by the chains after scan insertion.
+
+Floorplan and clocking
+----------------------
+
+The block is one flat level with a die of 2,484.00 x 1,666.98 um
+(4.141 mm2). The core is sized from the synthesized cell area without ABC's
+buffers (888,800 um2) and the nine SRAMs (1,255,700 um2) at 53% utilization
+and an aspect of 1.5:1, which gives 4.05 mm2 and a core of
+2,463.84 x 1,644.30 um. Its edges sit on whole sites and rows, which leaves a
+margin of 10.08 um in x and 11.34 um in y to the die edge. The standard
+cells, tap cells and fill take the core rows from Metal1 to Metal5, and
+TopMetal1 carries the supply straps. TopMetal2 is left to the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - position (um)
+     - size and reason
+   * - charge banks C0 to C3
+     - x 431.5 to 1,117.0
+     - 685.5 x 219.8 each, west of the column
+   * - gain banks G0 to G3
+     - x 1,367.0 to 2,052.5
+     - 685.5 x 219.8 each, east of the column
+   * - central column
+     - x 1,117.0 to 1,367.0
+     - 250 um, the only vertical way past the bank rows on Metal2 to Metal4,
+       which carries the clock trunk and the north pins' nets
+   * - lanes 0 and 1 channel
+     - y 231.1 to 381.1
+     - 150 um between the pin edges of lanes 0 and 1, for the DOUT capture
+       flops and the lane logic
+   * - middle row
+     - y 600.9 to 1,066.1
+     - 465.2 um for the RLS engine (about 330,000 um2 of cells), the slot
+       tracker and the registers, with the state store at y 620.9, pins up
+   * - lanes 2 and 3 channel
+     - y 1,285.9 to 1,435.9
+     - 150 um, as for lanes 0 and 1
+   * - side strips
+     - x under 431.5 and over 2,052.5
+     - 421.4 um of rows each side for the lanes' input and output logic
+
+The bank rows are flush with the south and north core edges, and each pair
+faces its channel with its pin edge (lanes 0 and 2 mirrored, lanes 1 and 3
+as drawn). Each SRAM has a keep-out of 5 um on its pin edge and 10 um on the
+others. With these sizes the lane logic and the RLS engine fill their regions
+to about 60% (61% of the core area after routing, route-5), below the 70%
+placement density.
+
+The clock trunk, gates and spines are placed by script. The main figures
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - target
+   * - core_clk insertion, slow corner
+     - budget 2.58 ns
+     - at most 2.7 ns
+   * - gate clock inputs
+     - within 0.07 ns of each other
+     - within 0.15 ns
+   * - core flops behind a regional gate
+     - 93.7%
+     - at least 90%
+   * - clock-pin slew, typical corner
+     - leaves halved above 0.08 ns estimated at slow
+     - at most 150 ps
+
+The trunk's wide rule (twice the width and spacing on Metal4 and Metal5) is
+kept through routing and the ECO. Dordogne-BGE clock plan gives the
+structure, the budget stage by stage and the measured figures, and
+Dordogne-BGE implementation the flow that builds them.

@@ -199,3 +199,14 @@ ABC inserts, which the flow removes at the floorplan.
      - 69,444
      - core 2,463.84 x 1,644.30 um
      - :doc:`route-5`
+   * - route-6
+     - 1817542
+     - GDS; sign-off of parasitics, slack, clocks and electrical only; the ECO stage failed on its clock check
+     - -1.162 placed, -0.199 at global route (flow's estimate), -0.017 signed off (slow)
+     - -0.017 signed off
+     - -0.177 at the slow corner, signed off
+     - 0
+     - 0 router violations, drc and lvs not run
+     - 69,444
+     - core 2,463.84 x 1,644.30 um
+     - :doc:`route-6`
