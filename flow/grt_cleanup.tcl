@@ -75,9 +75,12 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
 # SRAM inputs
 # Sign-off read the hold of lane 0's charge write data into B_DIN[1] 0.28 ns
 # below the estimate at the slow corner (route-6: -0.177 ns), so every SRAM
-# input gets a delay cell beside its pin when its estimated hold slack at any
-# corner is under 0.3 ns and its setup slack is over 1 ns.
+# input whose estimated hold slack at any corner is under 0.2 ns, and whose
+# setup slack is over 1 ns, gets a delay cell beside the cell that drives it.
+# Beside the pins, 417 such cells crowded the bank edges and the global route
+# overflowed (route-7's first global route stage).
 set sram_delays 0
+set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
@@ -87,9 +90,13 @@ foreach inst [$block getInsts] {
         set pin [get_pins "[$inst getName]/$name"]
         set hold [get_property $pin slack_min]
         set setup [get_property $pin slack_max]
-        if {$hold eq "INF" || $setup eq "INF" || $hold >= 0.3 || $setup <= 1.0} continue
-        lassign [$iterm getAvgXY] found x y
-        set dbu [$block getDbUnitsPerMicron]
+        if {$hold eq "INF" || $setup eq "INF" || $hold >= 0.2 || $setup <= 1.0} continue
+        set driver ""
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} continue
+        lassign [$driver getAvgXY] found x y
         insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name sram_hold -net_name sram_hold_net
