@@ -1,31 +1,198 @@
-Clock plan
-==========
+Dordogne-BGE clock plan
+=======================
 
-The core clock enters through an ``sg13g2_buf_8`` below its port and the
-functional clock mux, and runs on a trunk of ``sg13g2_buf_16`` stages that
-``flow/cts_trunk.tcl`` places by script. The trunk goes down the central
-column to the die centre, where it splits into a north and a south branch,
-each ending on the midline of its channel. The four lane gates
-(``sg13g2_slgcp_1``) hang on the branch ends, each in the middle of its own
-lane's half of the channel with its enable flop 16 um to the west. The RLS
-gate sits at the centre behind a chain of pad stages that matches a branch,
-and the ungated tap hangs on the end of that same chain, so that the ungated
-tree leaves the trunk together with the gates. Each gate drives its leaf net
-through an ``sg13g2_buf_16`` beside it, and the tree builder builds only the
-leaf trees below the gates, the ungated tap and the cfg root. In route-4 the
-trunk has three stages down the column and two on each branch, and the pad
-chain three.
+The block has two clocks. core_clk (119 MHz, 8.4 ns) clocks the lanes, the
+RLS engine, the slot tracker and the core side of the register file, and
+cfg_clk (59.5 MHz, 16.8 ns, in phase with every other core_clk edge) clocks
+the AXI side. Both run on a trunk that ``flow/cts_trunk.tcl`` builds and
+places by script, and the tree builder only builds the local trees below the
+spine taps. ``flow/cts_balance.tcl`` then halves long leaves, gives every
+SRAM clock pin its own buffer and pads the early trees and leaves. This
+document describes the tree as built, its insertion budget and the figures
+measured on the database of record.
 
-Gate enable budget
-------------------
+Structure
+---------
+
+Each clock enters through an ``sg13g2_buf_8`` 2 um below its port on the
+north edge and the functional clock mux (``sg13g2_mux2_2``) 4 um below that,
+the core cells east of the ports and the cfg cells west of them. Every other
+trunk cell is an ``sg13g2_buf_16``.
+
+The core trunk root sits in the central column (x = 1,242 um, between the
+west banks' east edges at 1,117 um and the east banks' west edges at
+1,367 um), 12 um below the core's top edge. It drives three runs side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - path
+     - what hangs on it
+   * - north, ``core_trunk_0``
+     - down the column to ``core_north`` on the midline of the lanes 2 and 3
+       channel
+     - the gates of lanes 2 and 3
+   * - centre, ``core_trunk_1``
+     - down the column to the die centre (y = 833 um)
+     - the RLS gate, and ``core_ungated_pad`` to the ungated tap
+   * - south, ``core_trunk_2``
+     - down the column to the lanes 0 and 1 channel
+     - the gates of lanes 0 and 1
+
+The north gates lie close to the root, so the north run gets a buffer
+(``core_north``) that stands for the wire delay of the long south run. In
+route-4 the trunk went to the centre first and back up to the north channel,
+five stages in all.
+
+Each lane gate (``sg13g2_slgcp_1``) lies in the column, in the middle of its
+lane's half of the channel, with its enable flop 16 um to the west. The RLS
+gate lies 20 um east of the column centre. A gate cannot drive a spine, so an
+``sg13g2_buf_16`` 12 um east of it (``core_gate_<region>_drive``) drives its
+region. The ungated tap (``core_ungated_tap``) takes the place of a gate and
+its driver for the 383 flops that run on every edge, among them the slot
+tracker, the lanes' input stages and the enable flops.
+
+Below each region root, two half drivers at the centroids of the west and
+east halves of the region's sinks each drive eight spine taps, one at the
+centroid of each sixteenth of the sinks, cut by halving along the wider side.
+The tree builder builds only the 112 tap nets, in clusters of at most eight
+sinks 60 um across and with a buffer every 400 um, because the kit's fanout
+limit of 8 holds on clocks too. A region's SRAM clock pins hang on an
+``sg13g2_buf_8`` of their own off the region root, on each side, so that each
+SRAM is clocked before the flops that capture its DOUT.
+
+The cfg tree has its own root pad of three stages beside its mux and a root
+(``cfg_root``) that drives two half drivers and sixteen taps like a core
+region. It is built to meet the insertion target on its own, not to copy the
+core leaves' delay, because the balance only needs the two clocks within the
+skew target of each other.
+
+The trunk cells and the taps are held in place (FIRM) once legalized. Every
+trunk and spine net (from the muxes to the tap outputs) carries the
+non-default rule ``clock_trunk``, twice the width and twice the spacing on
+Metal4 and Metal5, and every clock net is routed on Metal4 and Metal5 only
+(``flow/pre_grt.tcl``). The rule stays on through detailed routing and the
+ECO. The ECO stage edits no clock net or clock cell and fails if the router
+changed the wiring of a clock net that it did not edit.
+
+Balance
+-------
+
+The tree builder balances each tap net by wire length only, so the local
+trees land up to a nanosecond apart. ``flow/cts_balance.tcl`` runs after it
+and before timing repair:
+
+#. clock buffers with more than eight loads get new buffers for eight loads
+   each;
+#. every SRAM clock pin gets its own ``sg13g2_buf_8``, so that it can be
+   padded alone;
+#. flops on an inner node of a local tree get a leaf buffer of their own;
+#. every leaf whose estimated clock-pin slew passes 0.08 ns at the slow
+   corner is halved, for up to three rounds. Where the parent has room, one
+   half moves to a sibling buffer on the same parent and each buffer moves to
+   its half, and otherwise each half gets a buffer below the leaf driver.
+   Sinks that lie along a bank's 685 um pin edge, or a single sink far from
+   the rest, otherwise make leaves with up to 0.27 ns of slew at the typical
+   corner (route-5);
+#. each tree is raised at its root, and then each early leaf at its leaf
+   buffer, with delay cells (``sg13g2_dlygate4sd3_1``,
+   ``sg13g2_dlygate4sd1_1``) and ``sg13g2_buf_4``, until every flop lands
+   within 0.3 ns of the latest leaf and every SRAM clock pin up to 0.15 ns
+   before that window.
+
+Insertion budget
+----------------
+
+Insertion is the specification's target at the slow corner, from each clock
+port to every flop and SRAM clock pin, at most 2.7 ns. The budget below
+follows the latest core_clk path stage by stage. Each stage's figure is its
+delay in the slow Liberty with the 5% late derate, for the load and the wire
+that this floorplan gives it, as the tree stage estimates them
+(``scripts/clock_stages.tcl`` on the tree stage's database). The same script
+on a final database with the sign-off extraction gives the measured figures
+below the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cell
+     - delay (ns)
+     - arrival (ns)
+   * - port and input buffer
+     - ``core_clk_input``, ``sg13g2_buf_8``
+     - 0.104
+     - 0.104
+   * - clock mux
+     - ``u_core_clock_mux``, ``sg13g2_mux2_2``
+     - 0.199
+     - 0.303
+   * - trunk root
+     - ``core_trunk_root``
+     - 0.148
+     - 0.451
+   * - south run down the column
+     - ``core_trunk_2``
+     - 0.156
+     - 0.607
+   * - regional gate of lane 0
+     - ``sg13g2_slgcp_1``
+     - 0.417
+     - 1.024
+   * - gate driver
+     - ``core_gate_0_drive``
+     - 0.226
+     - 1.250
+   * - root pad from the balance
+     - ``sg13g2_buf_4``
+     - 0.241
+     - 1.491
+   * - half driver, eight taps
+     - ``core_gate_0_drive_east``
+     - 0.235
+     - 1.726
+   * - spine tap and its spine wire
+     - ``core_gate_0_drive_tap_11``
+     - 0.298
+     - 2.024
+   * - local tree, first level
+     - tree builder's root below the tap
+     - 0.183
+     - 2.207
+   * - local tree, leaf level
+     - cluster buffer
+     - 0.207
+     - 2.414
+   * - leaf halved for slew
+     - ``sg13g2_buf_16``
+     - 0.153
+     - 2.567
+   * - leaf wire to the clock pin
+     - 
+     - 0.015
+     - 2.582
+
+The budget is the tree stage's estimate on route-7, whose latest core_clk pin
+was ``u_lane0/expect_start`` at 2.581 ns. On route-6's final database with the
+sign-off extraction the latest core_clk pin is ``u_lane2/bank_ack_toggle$_SDFFE_PN0P_/CLK`` at
+2.669 ns. The latest pin below each region root is at 2.564 ns (core_gate_0_drive), 2.427 ns (core_gate_1_drive), 2.669 ns (core_gate_2_drive), 2.499 ns (core_gate_3_drive), 2.384 ns (core_gate_rls_drive), 2.567 ns (core_ungated_tap), 2.360 ns (cfg_root).
+
+The budget leaves 0.12 ns to the target for routing and for the spread of
+the extraction. The balance pads every tree up to its latest leaf, so the
+insertion of every region lands within its skew of this figure. The cfg tree
+has three pad stages, its root, a half driver, a tap and two local levels,
+and was estimated at 2.36 ns.
+
+Regional gates and their enables
+--------------------------------
 
 Each enable flop is clocked from the ungated tree, whose leaves the balance
 brings to within 0.3 ns of the latest gated leaf. The flop therefore sees an
 edge about one subtree delay after its gate does. The gate's latch is open
 while its clock is low and closes on the rising edge, so the enable launched
 on one edge must be at the ``GATE`` pin a setup time before the next edge
-reaches the gate. That leaves
-the enable a budget of::
+reaches the gate. That leaves the enable a budget of::
 
     B = T - U - D_sub - D_ocv
 
@@ -34,84 +201,138 @@ Here T is the core_clk period (8.4 ns) and U the setup uncertainty (3%,
 sink below it, with the 5% late derate. D_ocv is the spread between the late
 and early delay of the part of the gate's clock path that it does not share
 with its enable flop, which clock reconvergence pessimism removal does not
-give back. With 5% derates both ways it is 10% of that part's delay. For the
-lane gates the part starts after ``core_trunk_2`` and runs through the two
-branch stages, so D_ocv is 0.036 to 0.041 ns at the slow corner. The RLS
-gate's clock pin is on the last pad stage's net, which also leads to the
-ungated tap, so D_ocv is 0 for it. The enable's clock-to-output delay, its
-wire and the gate's setup time must fit in B.
+give back. With 5% derates both ways it is 10% of that part's delay. The
+enable flops and the gates share the path up to the trunk root's output net.
+For the lane gates the unshared part is their run (``core_trunk_0`` and
+``core_north`` for lanes 2 and 3, ``core_trunk_2`` for lanes 0 and 1) and its
+wire, about 0.15 to 0.35 ns, so D_ocv is 0.015 to 0.035 ns. The RLS gate
+shares the centre run with the ungated tap, so only its own wire from the
+centre run's net is unshared and D_ocv is under 0.01 ns. The enable's
+clock-to-output delay, its wire and the gate's setup time must fit in B.
 
-As an example, lane 1 at the slow corner has D_sub = 1.982 ns and D_ocv =
-0.036 ns, so B = 8.400 - 0.252 - 1.982 - 0.036 = 6.130 ns. Its enable flop
-(``sg13g2_sdfrbpq_1`` into 0.17 pF) reaches the ``GATE`` pin in 1.12 ns with
-a 1.05 ns slew, and at that slew the gate's setup time is 0.41 ns. That uses
-1.53 ns and leaves 4.60 ns. The flop's own clock arrives 0.27 ns before the
-latest leaf, which adds to the slack, so the measured slack is 4.87 ns.
+As an example, lane 1 at the slow corner on route-6 has D_sub = 1.754 ns and
+D_ocv of about 0.02 ns, so B = 8.400 - 0.252 - 1.754 - 0.02 = 6.37 ns. The
+measured setup slack of its enable is 5.009 ns, so the enable's own delay and
+the gate's setup time take 1.37 ns of it.
 
-The enables therefore do not limit the leaf trees. Lane 1's subtree could
-grow by about 4.6 ns before its enable misses. Hold is safe for the same reason,
-because the enable changes a subtree delay and a clock-to-output delay after
-the gate has seen the edge. Hold slack is smallest at the fast corner, where
-the subtrees are shortest (0.80 to 0.91 ns) and the hold slacks are 0.80 to
-1.01 ns.
+The enables therefore do not limit the local trees. Hold is safe for the same
+reason, because the enable changes a subtree delay and a clock-to-output
+delay after the gate has seen the edge. Hold slack is smallest at the fast
+corner, where the subtrees are shortest.
 
 ``make gate-enable-report`` measures these figures on the final database with
 the sign-off extraction, in one session per corner, and fails on a negative
-setup or hold slack and on any gate or enable path it cannot find. It covers
-the functional mode at the slow and fast corners. The typical corner and the
-shift mode, in which ``test_mode`` opens every gate, are not reported.
+setup or hold slack and on any gate or enable path that it cannot find. It
+covers the functional mode at the slow and fast corners. The typical corner
+and the shift mode, in which ``test_mode`` opens every gate, are not reported.
+No timing exception applies to any enable path.
 
-Route-4's final database gives these figures (ns). D_sub and B are at the slow
-corner.
+route-6's final database with the sign-off extraction gives these figures (ns).
 
 .. list-table::
    :header-rows: 1
 
    * - gate
      - enable flop
-     - D_sub
-     - B
+     - D_sub slow
      - setup slow
      - hold slow
      - setup fast
      - hold fast
    * - ``u_lane0/u_gate/u_cell``
-     - ``u_lane0/gate_enable_q``
-     - 1.873
-     - 6.238
-     - 4.882
-     - 2.684
-     - 6.921
-     - 0.960
+     - ``u_lane0/gate_enable_q$_SDFF_PN1_``
+     - 1.890
+     - 5.114
+     - 2.483
+     - 6.979
+     - 0.909
    * - ``u_lane1/u_gate/u_cell``
-     - ``u_lane1/gate_enable_q``
-     - 1.982
-     - 6.130
-     - 4.871
-     - 2.693
-     - 6.915
-     - 0.965
+     - ``u_lane1/gate_enable_q$_SDFF_PN1_``
+     - 1.754
+     - 5.009
+     - 2.566
+     - 6.938
+     - 0.942
    * - ``u_lane2/u_gate/u_cell``
-     - ``u_lane2/gate_enable_q``
-     - 1.841
-     - 6.266
-     - 4.783
-     - 2.776
-     - 6.867
-     - 1.005
+     - ``u_lane2/gate_enable_q$_SDFF_PN1_``
+     - 1.971
+     - 4.912
+     - 2.653
+     - 6.912
+     - 0.970
    * - ``u_lane3/u_gate/u_cell``
-     - ``u_lane3/gate_enable_q``
-     - 1.918
-     - 6.189
-     - 5.069
-     - 2.559
-     - 6.942
-     - 0.950
+     - ``u_lane3/gate_enable_q$_SDFF_PN1_``
+     - 1.801
+     - 5.187
+     - 2.457
+     - 6.977
+     - 0.931
    * - ``u_rls/u_gate/u_cell``
-     - ``u_rls/gate_enable_q``
-     - 1.822
-     - 6.326
-     - 5.718
-     - 2.015
-     - 7.141
-     - 0.802
+     - ``u_rls/gate_enable_q$_SDFF_PN1_``
+     - 1.755
+     - 5.882
+     - 1.866
+     - 7.187
+     - 0.755
+
+
+Measured figures
+----------------
+
+``make clock-check`` runs ``scripts/clock_report.tcl`` on the final database
+with the sign-off extraction at the slow and fast corners and fails on any
+target that is missed. Trunk is the arrival at the region root's input and
+leaf the delay from there to the region's flops.
+
+route-6, slow corner (ns):
+
+.. code-block:: text
+
+   region         sinks  flops srams  flop_min  flop_max   skew_ns  sram_min  sram_max   trunk  leaf_min  leaf_max
+   cfg              486    486     0     2.300     2.360     0.060         -         -   0.706     1.595     1.655
+   ungated          383    383     0     2.139     2.567     0.428         -         -   0.779     1.361     1.789
+   u_lane0          809    805     4     2.044     2.564     0.520     2.092     2.109   0.674     1.370     1.890
+   u_lane1          809    805     4     2.080     2.427     0.347     2.080     2.100   0.674     1.406     1.754
+   u_lane2          809    805     4     2.259     2.669     0.490     2.180     2.189   0.698     1.481     1.971
+   u_lane3          809    805     4     2.191     2.499     0.351     2.148     2.156   0.698     1.450     1.801
+   u_rls           2472   2471     1     2.259     2.384     0.206     2.179     2.179   0.629     1.549     1.755
+   Regional gate clock inputs:
+     u_lane0/u_gate/u_cell                        0.674
+     u_lane1/u_gate/u_cell                        0.674
+     u_lane2/u_gate/u_cell                        0.698
+     u_lane3/u_gate/u_cell                        0.698
+     u_rls/u_gate/u_cell                          0.629
+   FAIL: u_lane0/u_charge_bank/u_macro/A_CLK clocked 0.060 ns after a flop that captures its DOUT
+   core_clk insertion 2.669 ns (target 2.70), skew 0.625 ns
+   cfg_clk  insertion 2.360 ns (target 2.70), skew 0.060 ns
+   FAIL: core_clk skew 0.625 ns over 0.60 ns
+   core and cfg together: skew 0.625 ns
+   FAIL: core-cfg skew 0.625 ns over 0.60 ns
+   core_clk flops behind the regional gates: 5691 of 6074 (93.7%, target 90%)
+   CLOCK REPORT FAIL (3)
+
+route-6, fast corner (ns):
+
+.. code-block:: text
+
+   region         sinks  flops srams  flop_min  flop_max   skew_ns  sram_min  sram_max   trunk  leaf_min  leaf_max
+   cfg              486    486     0     1.015     1.069     0.053         -         -   0.302     0.713     0.766
+   ungated          383    383     0     0.956     1.224     0.268         -         -   0.349     0.606     0.875
+   u_lane0          809    805     4     0.917     1.190     0.273     0.917     0.926   0.307     0.610     0.883
+   u_lane1          809    805     4     0.924     1.123     0.212     0.911     0.922   0.306     0.604     0.816
+   u_lane2          809    805     4     0.981     1.201     0.258     0.943     0.948   0.304     0.639     0.897
+   u_lane3          809    805     4     0.960     1.123     0.196     0.926     0.929   0.303     0.623     0.819
+   u_rls           2472   2471     1     0.980     1.070     0.125     0.945     0.945   0.279     0.666     0.791
+   Regional gate clock inputs:
+     u_lane0/u_gate/u_cell                        0.307
+     u_lane1/u_gate/u_cell                        0.306
+     u_lane2/u_gate/u_cell                        0.304
+     u_lane3/u_gate/u_cell                        0.303
+     u_rls/u_gate/u_cell                          0.279
+   FAIL: u_lane0/u_charge_bank/u_macro/A_CLK clocked 0.007 ns after a flop that captures its DOUT
+   core_clk insertion 1.224 ns (target 2.70), skew 0.314 ns
+   cfg_clk  insertion 1.069 ns (target 2.70), skew 0.053 ns
+   core and cfg together: skew 0.314 ns
+   core_clk flops behind the regional gates: 5691 of 6074 (93.7%, target 90%)
+   CLOCK REPORT FAIL (1)
+
