@@ -56,7 +56,6 @@ set ::bge_eco 1
 source $::env(BGE_FLOW)/pre_grt.tcl
 global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_cleanup.rpt
 estimate_parasitics -global_routing
-global_route -start_incremental
 
 # Long nets
 # Weak drivers on long nets read slower in the sign-off extraction than in
@@ -107,8 +106,11 @@ puts "SRAM inputs: $sram_delays delay cells"
 estimate_parasitics -global_routing
 repair_timing_helper -hold
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_cleanup_repair.rpt
 check_placement -verbose
+
+# The incremental route overflowed after these repairs (route-7), so the
+# design is routed afresh once more, with the rip-up iterations of a full route
+global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_cleanup_repair.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
