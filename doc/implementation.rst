@@ -251,8 +251,13 @@ every net 20% inside the Liberty's slew and capacitance limits and keeps
 load that has slack to spare behind a series of single-load rebuffer cells,
 one more on each pass over an endpoint that it cannot fix, and in route-6 it
 put 51 in series on a 4 um scan link. ``flow/grt_cleanup.tcl`` therefore
-runs after the global route stage, removes every such chain of four or more,
-routes the design afresh and repairs hold again. After routing, ``make finish`` reads the
+runs after the global route stage. It removes every such chain of four or
+more, routes the design afresh, repairs slew and capacitance at a 40% margin
+(weak drivers on long nets read slower once routed), repairs setup without
+rebuffering, gives each SRAM input with under 0.2 ns of estimated hold slack
+a delay cell beside its driver, repairs hold, and routes the design afresh
+once more, because the incremental route overflowed after these repairs.
+After routing, ``make finish`` reads the
 final database with the sign-off run's own extraction (``signoff run
 --only parasitics``) and reports its timing at the slow and fast corners.
 
