@@ -1,8 +1,9 @@
 Dordogne-BGE integration
 ========================
 
-Dordogne-BGE is delivered to the chip as a hard block of 2,484.96 x
-1,666.98 um in IHP SG13G2. Its signals are routed on Metal2 to Metal5 and its
+Dordogne-BGE is delivered to the chip as a hard block of 2,484.00 x
+1,666.98 um in IHP SG13G2 (2,484.96 um wide on route-4, before the RTL
+change after the freeze). Its signals are routed on Metal2 to Metal5 and its
 power grid is built on Metal1, Metal5 and TopMetal1, so the chip has TopMetal2
 over the block for its own supply straps. The sample bus enters at the west
 edge, the feedback stream leaves at the east edge, and the AXI4-Lite port,
@@ -284,10 +285,11 @@ mode, and ``test_mode`` stays 1 through a whole scan test. With ``test_mode`` at
 muxes pass scan_clk, every regional clock gate is open and every SRAM enable
 is held off.
 
-``test_mode`` reaches 124 loads with no buffer and presents 1.27 pF at the
-pin (route-4), so it needs a strong driver. With a ``sg13g2_buf_2`` the
-sign-off measured 4.7 ns of slew, one of the open electrical items. Since it
-is static, the slew matters only for the electrical check.
+``test_mode`` reaches 124 loads. Since route-5 the flow puts a
+``sg13g2_buf_4`` behind it and a tree of buffers with at most eight loads
+each (``flow/port_buffers.tcl``), as it does behind every port that switches,
+so the pin presents one buffer input. On route-4 the unbuffered pin presented
+1.27 pF and a ``sg13g2_buf_2`` drove it with 4.7 ns of slew.
 
 Every flop except the first stage of each reset synchronizer is on one of
 eight chains, from ``scan_in[k]`` to ``scan_out[k]``. The chains are
