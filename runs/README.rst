@@ -210,3 +210,14 @@ ABC inserts, which the flow removes at the floorplan.
      - 69,444
      - core 2,463.84 x 1,644.30 um
      - :doc:`route-6`
+   * - route-7
+     - 1817542
+     - GDS from a clean checkout; the ECO stage was ended; no sign-off run
+     - -0.689 at global route (flow's estimate), -0.357 with the sign-off extraction (flow's final timing)
+     - -0.357
+     - -0.344 at the fast corner (flow's final timing)
+     - 0
+     - 0 router violations, drc and lvs not run
+     - 69,444
+     - core 2,463.84 x 1,644.30 um
+     - :doc:`route-7`
