@@ -68,3 +68,18 @@ the same endpoint that missed by 0.017 ns on route-6.
 Route-6 therefore stays the best routed database. Its full sign-off run with
 ``--record`` and a run with ``--release`` were made on it, and their verdicts
 are in the README.
+
+The clock report with the sign-off extraction fails too. The south run of
+the trunk, which feeds the gates of lanes 0 and 1, reached them at 1.084 ns
+against 0.674 ns on route-6, so core_clk insertion came to 3.350 ns, the
+skew to 1.222 ns and the gate inputs 0.459 ns apart. The other regions match
+route-6 within 0.05 ns. The cause was not traced. Every cell on that run is
+held in place, so the first suspect is its wiring after the cleanup's two
+fresh global routes.
+
+.. code-block:: text
+
+   region         sinks  flops srams  flop_min  flop_max   skew_ns  sram_min  sram_max   trunk  leaf_min  leaf_max
+   u_lane0          809    805     4     2.641     3.350     0.709     2.676     2.692   1.084     1.557     2.266
+   u_lane1          809    805     4     2.686     3.050     0.365     2.692     2.703   1.084     1.602     1.967
+   u_lane2          809    805     4     2.268     2.723     0.540     2.183     2.198   0.698     1.485     2.025
