@@ -122,3 +122,34 @@ as it should. The router does not keep the wiring of untouched nets on this
 database, so an ECO with any edit cannot hold the clock routing. The ECO
 stage now keeps a database that meets setup and hold as it is, and the
 remaining misses have to be closed before routing.
+
+Full sign-off run (release 1.0)
+-------------------------------
+
+Route-6 stayed the best routed database after route-7, so the full sign-off
+run with ``--record`` and a run with ``--release`` were made on it (47
+minutes each, at 8 and 5 threads side by side).
+
+.. code-block:: text
+
+   FAIL  structure    fail loop: 2 combinational loops not listed under [[allow]] what = "loop":
+                      (port_s_axi_bresp_0__output), (port_s_axi_rresp_0__output)
+   FAIL  equiv        fail outputs: 2 of 140 outputs differ from the synthesised netlist: s_axi_bresp[0], s_axi_rresp[0]
+   FAIL  rtl          fail outputs: 2 of 140 outputs differ from the RTL: s_axi_bresp[0], s_axi_rresp[0]
+   PASS  drc          3 of 3 items passed, 2740 s
+   PASS  ir           drop/VDD 0.13342 %, drop/VSS 0.15408 % (at most 3)
+   PASS  power        110.3 mW on the run test=workload, mode func, corner typ_1p20V_25C
+   SIGNOFF FAIL dordogne_bge (not signed off): 23 passed; failed: equiv, rtl, structure;
+   open: slack, clocks, electrical
+   (--release) SIGNOFF FAIL dordogne_bge (not signed off): 23 passed; failed: equiv, rtl,
+   structure, slack, clocks, electrical, record
+
+The port buffer script (``flow/port_buffers.tcl``, since route-5) moved the
+tied outputs ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` behind buffers and
+left each tie cell's net with the port's name. The netlist writer then joined
+that net to the port again (``assign s_axi_bresp[0] =
+port_s_axi_bresp_0__output_net``), so each port has two drivers and a loop
+through its buffer. The scan flush cannot compile the netlist for the same
+reason. The script now leaves tied outputs unbuffered, since they never
+switch, and renames the net that a buffered output leaves. No flow run has
+used the fix.
