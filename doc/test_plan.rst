@@ -12,8 +12,8 @@ The RTL runs start from all zeros, because the sign-off's Verilator build
 randomizes nothing at time zero unless a run asks for it, and no run does.
 A random start is only reached by the sign-off's gate-level check, which
 repeats every run from three random starts and from all ones on the
-synthesized and the final netlist. That check last ran in route-4's full
-sign-off, on the ten runs from before ``rls_limits`` and ``rls_observe``.
+synthesized and the final netlist. That check passed on all twelve runs in
+route-6's full sign-off run (24 of 24 items).
 
 Sustained traffic
 -----------------
