@@ -201,7 +201,7 @@ ABC inserts, which the flow removes at the floorplan.
      - :doc:`route-5`
    * - route-6
      - 1817542
-     - GDS; sign-off of parasitics, slack, clocks and electrical only; the ECO stage failed on its clock check
+     - GDS; the ECO stage failed on its clock check; full sign-off run with --record (release 1.0): SIGNOFF FAIL, 23 passed
      - -1.162 placed, -0.199 at global route (flow's estimate), -0.017 signed off (slow)
      - -0.017 signed off
      - -0.177 at the slow corner, signed off
