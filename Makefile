@@ -28,11 +28,11 @@ OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
 SYNTH_INPUTS = $(sort $(wildcard $(RTL_DIR)/*.sv)) flow/config.mk flow/dordogne_bge_flow.sdc \
 	constraints/dordogne_bge_func.sdc flow/synth_report.py
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.py flow/place_pins.tcl flow/place_macros.tcl \
-	flow/scan_replace.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl
-GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/scan_stitch.tcl
+	flow/scan_replace.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/set_rc.tcl
+GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/port_buffers.tcl
 PLACE_INPUTS = $(STAMPS)/global_place flow/report_timing.tcl
 CTS_INPUTS = $(STAMPS)/place flow/cts_trunk.tcl flow/cts_balance.tcl flow/post_cts.tcl scripts/clock_report.tcl
-GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_grt.tcl flow/grt_cleanup.tcl flow/scan_rethread.tcl flow/report_timing.tcl
+GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_grt.tcl flow/scan_rethread.tcl flow/report_timing.tcl
 ROUTE_INPUTS = $(STAMPS)/grt
 FINISH_INPUTS = $(STAMPS)/route
 
@@ -119,7 +119,6 @@ run-cts:
 run-grt:
 	rm -f $(RESULTS)/5_*.odb $(RESULTS)/5_*.sdc
 	$(ORFS) do-5_1_grt
-	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/grt_cleanup.tcl RUN_LOG_NAME_STEM=5_1_grt_cleanup
 	RESULTS_DIR=$(RESULTS) BGE_ROOT=$(ROOT) STAGE_DB=5_1_grt.odb BGE_PARASITICS=global_routing \
 		$(OPENROAD) flow/report_timing.tcl 2>&1 | tee $(REPORTS)/grt_timing.log
 

@@ -194,26 +194,6 @@ refresh_timing
 # depth is kept, and each buffer moves to its half. Otherwise each half gets a
 # buffer below the leaf driver.
 set leaf_slew_limit 0.08
-# A sink across a bank row from its leaf driver is reached round the bank,
-# which the estimate does not see: on route-6 a lane 3 flop 250 um below its
-# leaf's other sinks, past lane 2's gain bank, saw 203 ps at the typical
-# corner from a leaf estimated under the slew limit. Such leaves are halved
-# too.
-set ::bank_boxes {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend ::bank_boxes [lmap value [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] {expr {$value / $::dbu}}]
-}
-proc crosses_bank {x1 y1 x2 y2} {
-    foreach box $::bank_boxes {
-        lassign $box left right bottom top
-        if {min($y1, $y2) < $bottom && max($y1, $y2) > $top && min($x1, $x2) < $right && max($x1, $x2) > $left} {
-            return 1
-        }
-    }
-    return 0
-}
 set slew_splits 0
 set sibling_count 0
 # A far sink can stay on a half, so leaves are halved again for up to three rounds
@@ -232,18 +212,8 @@ for {set round 1} {$round <= 3} {incr round} {
             lassign [$iterm getAvgXY] found x y
             lappend points [list $name [expr {$x / $::dbu}] [expr {$y / $::dbu}] $iterm]
         }
+        if {$worst <= $leaf_slew_limit || [llength $points] < 2} continue
         set driver [$block findInst $driver_name]
-        if {$driver eq "NULL"} { error "clock balance: leaf driver $driver_name not found" }
-        set box [$driver getBBox]
-        set dx [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
-        set dy [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-        set reach 0.0
-        foreach point $points {
-            if {[crosses_bank $dx $dy [lindex $point 1] [lindex $point 2]]} {
-                set reach [expr {max($reach, abs([lindex $point 1] - $dx) + abs([lindex $point 2] - $dy))}]
-            }
-        }
-        if {($worst <= $leaf_slew_limit && $reach == 0.0) || [llength $points] < 2} continue
         if {![drives_only_sinks $driver]} continue
         set halves [split_groups $points [expr {([llength $points] + 1) / 2}]]
         set parent [[$driver findITerm A] getNet]
@@ -262,8 +232,8 @@ for {set round 1} {$round <= 3} {incr round} {
                     -buffer_name clock_slew_split -net_name clock_slew_split_net
             }
         }
-        puts [format "Clock balance: leaf %s split for a slew of %.3f ns, across a bank to %.0f um (%d sinks, parent fanout %d)" \
-            $driver_name $worst $reach [llength $points] $parent_loads]
+        puts [format "Clock balance: leaf %s split for a slew of %.3f ns (%d sinks, parent fanout %d)" \
+            $driver_name $worst [llength $points] $parent_loads]
         incr slew_splits
     }
 
@@ -272,7 +242,6 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach sibling_split $siblings {
         lassign $sibling_split driver parent near far
         set index [incr sibling_count]
-        while {[$block findInst clock_slew_sibling_$index] ne "NULL"} { set index [incr sibling_count] }
         set sibling [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_slew_sibling_$index]
         set net [odb::dbNet_create $block clock_slew_sibling_net_$index]
         $net setSigType CLOCK

@@ -144,13 +144,11 @@ foreach bterm [$block getBTerms] {
         }
         if {$driver eq ""} continue
         if {!$others && [bge_is_buffer [$driver getInst]]} continue
-        # A tied output never switches and keeps its tie cell. Buffered, it
-        # left the tie's net with the port's name, which the netlist writer
-        # joined to the port again, so two drivers met (route-5 to route-7:
-        # s_axi_bresp[0] and s_axi_rresp[0]).
-        if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
         # The port moves to a net of its own behind a buffer, and the net
-        # left behind gets a name of its own
+        # left behind gets a name of its own. Kept under the port's name, a
+        # tie cell's net was joined to the port again by the netlist writer,
+        # so two drivers met (route-5 to route-7: s_axi_bresp[0] and
+        # s_axi_rresp[0]).
         lassign [bge_port_xy $bterm] x y
         $bterm disconnect
         $net rename ${prefix}_driver
