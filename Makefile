@@ -40,7 +40,7 @@ FINISH_INPUTS = $(STAMPS)/route
 # sign-off extraction
 ECO_FROM ?= base
 FROM_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dordogne_bge/$(ECO_FROM)
-ECO_INPUTS = $(WORK_HOME)/stamps/$(ECO_FROM)/finish flow/eco.tcl flow/fastroute.tcl flow/pre_grt.tcl flow/route.mk
+ECO_INPUTS = $(WORK_HOME)/stamps/$(ECO_FROM)/finish flow/eco.tcl flow/eco_hold.tcl flow/fastroute.tcl flow/pre_grt.tcl flow/route.mk
 FINAL_STAGE = $(if $(filter eco%,$(FLOW_VARIANT)),eco,finish)
 
 # Settings given on the command line that change a stage's result
@@ -149,7 +149,7 @@ run-eco:
 	mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
 	cp $(addprefix $(FROM_RESULTS)/,6_final.odb 6_final.sdc 5_route.sdc 1_2_yosys.v 2_floorplan.odb scan_chains.txt) $(RESULTS)/
 	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-		BGE_SPEF_DIR=$(ROOT)/build/signoff/parasitics_$(ECO_FROM)/parasitics
+		BGE_SPEF_DIR=$(ROOT)/build/signoff/parasitics_$(ECO_FROM)/parasitics BGE_FROM_DEF=$(FROM_RESULTS)/6_final.def
 	$(ORFS) do-6_final.sdc do-6_report do-gds
 	test -s $(RESULTS)/6_final.odb && test -s $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory final-timing

@@ -1,9 +1,12 @@
-# Timing ECO on the routed database
-# Setup and hold are read with the sign-off run's own extraction. A database
-# that meets both is kept as it is. Otherwise setup and hold are repaired with
-# clock nets, clock cells and the trunk held, the edited nets are routed again,
-# and the stage counts the untouched nets whose wiring the router changed and
-# fails if any is a clock net.
+# Timing and electrical ECO on the routed database
+# Setup, hold, slew and capacitance are read with the sign-off run's own
+# extraction. A database that meets them all is kept as it is. Otherwise
+# they are repaired with clock nets, clock cells and the trunk held; new and
+# resized cells move where their pins can be reached, and only the edited
+# nets are routed again: every other routed net is held as a special net for
+# the time of the detailed route (flow/eco_hold.tcl). The stage fails if the
+# wiring of any net that it did not edit has changed, or if an antenna
+# violation is left.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
@@ -12,22 +15,31 @@ source $::env(BGE_FLOW)/fastroute.tcl
 # The routing layers and adjustments of the flow; its scan rethread stays out
 set ::bge_eco 1
 source $::env(BGE_FLOW)/pre_grt.tcl
+source $::env(BGE_FLOW)/eco_hold.tcl
 
 # Sign-off parasitics
 read_spef -corner slow $::env(BGE_SPEF_DIR)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(BGE_SPEF_DIR)/fast_1p32V_m40C.spef
 
-puts "ECO start"
-report_wns -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
+proc eco_report {when} {
+    puts "ECO $when"
+    report_wns -digits 3
+    report_tns -digits 3
+    report_worst_slack -min -digits 3
+    # The fanout count crashes this version of the timer (CheckFanouts); the
+    # fanout limit is left to repair_design and the sign-off run
+    puts [format "ECO %s: slew %d, capacitance %d violations" $when \
+              [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+eco_report start
 set block [ord::get_db_block]
 
-# Wiring of every routed net, to compare after the route
+# Wiring of every routed net, to compare after the route: the wire object and
+# its size in entries and shapes
 proc wire_print {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} { return "" }
-    return [list [$wire getLength] [$wire count]]
+    return [list [$wire getId] [$wire length] [$wire count]]
 }
 array set wiring {}
 foreach net [$block getNets] {
@@ -61,14 +73,14 @@ set_dont_touch [get_nets $clock_nets]
 set_dont_touch [get_cells $clock_cells]
 
 # Repairs, where the sign-off extraction shows a miss
-# The detailed router reroutes every net once any net changes (route-6: all
-# 92,441 untouched nets, 1,943 of them clock nets, after two resized cells),
-# so a database that needs no repair is kept as it is, routing and fill
+# A database that needs no repair is kept as it is, routing and fill
 # included.
 set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
-puts [format "ECO: setup %.3f ns, hold %.3f ns before repair" $setup_slack $hold_slack]
-if {$setup_slack >= 0.01 && $hold_slack >= 0.01} {
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "ECO: setup %.3f ns, hold %.3f ns, %d electrical violations before repair" \
+          $setup_slack $hold_slack $electrical]
+if {$setup_slack >= 0.01 && $hold_slack >= 0.01 && $electrical == 0} {
     puts "ECO: no edits, the routed database is kept as it is"
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -77,9 +89,38 @@ if {$setup_slack >= 0.01 && $hold_slack >= 0.01} {
 
 remove_fillers
 global_route -start_incremental
+# Slew and capacitance on the nets that miss them, with 5% in hand since new
+# nets are estimated. Every other net is held: repair_design would also
+# buffer nets whose fanout this timer counts over 8 where sign-off, which
+# judges the fanout limit, counts 8 or less (route-6: place38225/X drives 17
+# pins here and 8 in sign-off).
+proc eco_electrical_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set nets {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name]} continue
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} { set pin [get_ports -quiet $pin_name] }
+        if {$pin eq ""} { error "ECO: no pin or port $pin_name in the limit report" }
+        lappend nets [get_full_name [get_nets -of_objects $pin]]
+    }
+    return [lsort -unique $nets]
+}
+set electrical_nets [eco_electrical_nets]
+puts "ECO: slew or capacitance misses on [llength $electrical_nets] nets: $electrical_nets"
+if {[llength $electrical_nets]} {
+    set_dont_touch [get_nets -hierarchical *]
+    unset_dont_touch [get_nets $electrical_nets]
+    repair_design -slew_margin 5 -cap_margin 5 -verbose
+    unset_dont_touch [get_nets -hierarchical *]
+    set_dont_touch [get_nets $clock_nets]
+}
 repair_timing -setup -setup_margin 0.03 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 repair_timing -setup -setup_margin 0.03 -verbose
+eco_report "after repair (new nets estimated)"
 
 # Only new and resized cells move in legalization
 set kept {}
@@ -94,6 +135,28 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $kept {
     $inst setPlacementStatus PLACED
+}
+
+# New and resized cells move where the held nets leave their pins in reach
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+        lappend changed_cells $inst
+    }
+}
+bge_hold::read_patches $::env(BGE_FROM_DEF)
+set out_of_reach [bge_hold::clear_pin_access $block $changed_cells]
+# The placer keeps its own grid of the cells, which the moves left behind:
+# a legalization with every cell locked renews it for the fill
+set statuses {}
+foreach inst [$block getInsts] {
+    lappend statuses $inst [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+foreach {inst status} $statuses {
+    $inst setPlacementStatus $status
 }
 
 # Wires of every net with a new, resized or moved pin, or new connections
@@ -128,8 +191,24 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets touched, $rewired wires removed"
 
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Every other routed net is held while the edited nets are routed. The
+# access points that the routed database keeps for the held nets' pins stop
+# the router when it writes its own back (DRT-0300), so they are cleared;
+# the router makes them anew for the pins that it routes.
+bge_hold::hold_nets $block $touched
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
+}
+# BGE_ECO_DRT_END_ITER cuts the router's iterations short, for trials only
+set route_args {}
+if {[info exists ::env(BGE_ECO_DRT_END_ITER)]} {
+    set route_args [list -droute_end_iter $::env(BGE_ECO_DRT_END_ITER)]
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 {*}$route_args
+set antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+puts "ECO: $antenna_violations antenna violations on the routed nets"
+bge_hold::release_nets $block
 
 # Untouched nets must keep their wiring
 set moved {}
@@ -150,7 +229,11 @@ check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-if {[llength $moved_clocks]} {
-    puts "ECO FAIL: the router moved clock nets the ECO did not edit: $moved_clocks"
+if {[llength $moved]} {
+    puts "ECO FAIL: the router changed [llength $moved] nets that the ECO did not edit"
+    exit 1
+}
+if {$antenna_violations} {
+    puts "ECO FAIL: $antenna_violations antenna violations on the routed nets"
     exit 1
 }
