@@ -117,6 +117,32 @@ if {[llength $electrical_nets]} {
     unset_dont_touch [get_nets -hierarchical *]
     set_dont_touch [get_nets $clock_nets]
 }
+# A net that an SRAM pin drives cannot be helped by sizing, and
+# repair_design, reading its estimate, leaves it (route-6 and route-8: lane
+# 2's gain bank A_DOUT[3] and [2] at 70 fF against 64, a wire repeater 350 um
+# away). Each gets a buffer beside the pin, which then drives only the stub.
+set pin_buffers 0
+foreach net_name $electrical_nets {
+    set net [sta::sta_to_db_net [get_nets $net_name]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock]} continue
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set pin [$driver getBBox]
+    set macro [[$driver getInst] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+    if {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]} {
+        set y [expr {[$macro yMin] / $dbu - 3.0}]
+    } else {
+        set y [expr {[$macro yMax] / $dbu + 3.0}]
+    }
+    insert_buffer -net [get_nets $net_name] -buffer_cell sg13g2_buf_4 -location [list $x $y] \
+        -buffer_name eco_pin_buffer_$pin_buffers -net_name eco_pin_net_$pin_buffers
+    puts [format "ECO: buffer at %s (%.1f, %.1f um)" [$driver getName /] $x $y]
+    incr pin_buffers
+}
 repair_timing -setup -setup_margin 0.03 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 repair_timing -setup -setup_margin 0.03 -verbose
