@@ -174,9 +174,9 @@ below the table.
      - 2.582
 
 The budget is the tree stage's estimate on route-7, whose latest core_clk pin
-was ``u_lane0/expect_start`` at 2.581 ns. On route-6's final database with the
-sign-off extraction the latest core_clk pin is ``u_lane2/bank_ack_toggle$_SDFFE_PN0P_/CLK`` at
-2.669 ns. The latest pin below each region root is at 2.564 ns (core_gate_0_drive), 2.427 ns (core_gate_1_drive), 2.669 ns (core_gate_2_drive), 2.499 ns (core_gate_3_drive), 2.384 ns (core_gate_rls_drive), 2.567 ns (core_ungated_tap), 2.360 ns (cfg_root).
+was ``u_lane0/expect_start`` at 2.581 ns. On route-8's final database after its ECO, with the
+sign-off extraction, the latest core_clk pin is ``u_lane2/bank_ack_toggle$_SDFFE_PN0P_/CLK`` at
+2.647 ns. The latest pin below each region root is at 2.561 ns (core_gate_0_drive), 2.461 ns (core_gate_1_drive), 2.647 ns (core_gate_2_drive), 2.436 ns (core_gate_3_drive), 2.382 ns (core_gate_rls_drive), 2.570 ns (core_ungated_tap), 2.332 ns (cfg_root).
 
 The budget leaves 0.12 ns to the target for routing and for the spread of
 the extraction. The balance pads every tree up to its latest leaf, so the
@@ -210,10 +210,10 @@ shares the centre run with the ungated tap, so only its own wire from the
 centre run's net is unshared and D_ocv is under 0.01 ns. The enable's
 clock-to-output delay, its wire and the gate's setup time must fit in B.
 
-As an example, lane 1 at the slow corner on route-6 has D_sub = 1.754 ns and
-D_ocv of about 0.02 ns, so B = 8.400 - 0.252 - 1.754 - 0.02 = 6.37 ns. The
-measured setup slack of its enable is 5.009 ns, so the enable's own delay and
-the gate's setup time take 1.37 ns of it.
+As an example, lane 1 at the slow corner on route-8 has D_sub = 1.786 ns and
+D_ocv of about 0.02 ns, so B = 8.400 - 0.252 - 1.786 - 0.02 = 6.34 ns. The
+measured setup slack of its enable is 4.957 ns, so the enable's own delay and
+the gate's setup time take 1.39 ns of it.
 
 The enables therefore do not limit the local trees. Hold is safe for the same
 reason, because the enable changes a subtree delay and a clock-to-output
@@ -227,7 +227,7 @@ covers the functional mode at the slow and fast corners. The typical corner
 and the shift mode, in which ``test_mode`` opens every gate, are not reported.
 No timing exception applies to any enable path.
 
-route-6's final database with the sign-off extraction gives these figures (ns).
+route-8's final database after its ECO, with the sign-off extraction, gives these figures (ns).
 
 .. list-table::
    :header-rows: 1
@@ -241,39 +241,39 @@ route-6's final database with the sign-off extraction gives these figures (ns).
      - hold fast
    * - ``u_lane0/u_gate/u_cell``
      - ``u_lane0/gate_enable_q$_SDFF_PN1_``
-     - 1.890
-     - 5.114
-     - 2.483
-     - 6.979
-     - 0.909
+     - 1.885
+     - 4.938
+     - 2.619
+     - 6.906
+     - 0.970
    * - ``u_lane1/u_gate/u_cell``
      - ``u_lane1/gate_enable_q$_SDFF_PN1_``
-     - 1.754
-     - 5.009
-     - 2.566
-     - 6.938
-     - 0.942
+     - 1.786
+     - 4.957
+     - 2.605
+     - 6.910
+     - 0.966
    * - ``u_lane2/u_gate/u_cell``
      - ``u_lane2/gate_enable_q$_SDFF_PN1_``
-     - 1.971
-     - 4.912
-     - 2.653
-     - 6.912
-     - 0.970
+     - 1.950
+     - 4.758
+     - 2.781
+     - 6.856
+     - 1.018
    * - ``u_lane3/u_gate/u_cell``
      - ``u_lane3/gate_enable_q$_SDFF_PN1_``
-     - 1.801
-     - 5.187
-     - 2.457
-     - 6.977
-     - 0.931
+     - 1.738
+     - 5.163
+     - 2.480
+     - 6.963
+     - 0.947
    * - ``u_rls/u_gate/u_cell``
      - ``u_rls/gate_enable_q$_SDFF_PN1_``
-     - 1.755
-     - 5.882
-     - 1.866
-     - 7.187
-     - 0.755
+     - 1.749
+     - 5.844
+     - 1.901
+     - 7.164
+     - 0.779
 
 
 Measured figures
@@ -284,55 +284,52 @@ with the sign-off extraction at the slow and fast corners and fails on any
 target that is missed. Trunk is the arrival at the region root's input and
 leaf the delay from there to the region's flops.
 
-route-6, slow corner (ns):
+route-8, slow corner (ns):
 
 .. code-block:: text
 
    region         sinks  flops srams  flop_min  flop_max   skew_ns  sram_min  sram_max   trunk  leaf_min  leaf_max
-   cfg              486    486     0     2.300     2.360     0.060         -         -   0.706     1.595     1.655
-   ungated          383    383     0     2.139     2.567     0.428         -         -   0.779     1.361     1.789
-   u_lane0          809    805     4     2.044     2.564     0.520     2.092     2.109   0.674     1.370     1.890
-   u_lane1          809    805     4     2.080     2.427     0.347     2.080     2.100   0.674     1.406     1.754
-   u_lane2          809    805     4     2.259     2.669     0.490     2.180     2.189   0.698     1.481     1.971
-   u_lane3          809    805     4     2.191     2.499     0.351     2.148     2.156   0.698     1.450     1.801
-   u_rls           2472   2471     1     2.259     2.384     0.206     2.179     2.179   0.629     1.549     1.755
+   cfg              486    486     0     2.281     2.332     0.051         -         -   0.699     1.582     1.633
+   ungated          383    383     0     2.188     2.570     0.382         -         -   0.782     1.406     1.788
+   u_lane0          809    805     4     2.053     2.561     0.508     2.092     2.109   0.676     1.377     1.885
+   u_lane1          809    805     4     2.092     2.461     0.371     2.090     2.105   0.676     1.415     1.786
+   u_lane2          809    805     4     2.245     2.647     0.476     2.172     2.174   0.697     1.474     1.950
+   u_lane3          809    805     4     2.193     2.436     0.287     2.148     2.156   0.698     1.451     1.738
+   u_rls           2472   2471     1     2.266     2.382     0.192     2.190     2.190   0.633     1.557     1.749
    Regional gate clock inputs:
-     u_lane0/u_gate/u_cell                        0.674
-     u_lane1/u_gate/u_cell                        0.674
-     u_lane2/u_gate/u_cell                        0.698
+     u_lane0/u_gate/u_cell                        0.676
+     u_lane1/u_gate/u_cell                        0.676
+     u_lane2/u_gate/u_cell                        0.697
      u_lane3/u_gate/u_cell                        0.698
-     u_rls/u_gate/u_cell                          0.629
-   FAIL: u_lane0/u_charge_bank/u_macro/A_CLK clocked 0.060 ns after a flop that captures its DOUT
-   core_clk insertion 2.669 ns (target 2.70), skew 0.625 ns
-   cfg_clk  insertion 2.360 ns (target 2.70), skew 0.060 ns
-   FAIL: core_clk skew 0.625 ns over 0.60 ns
-   core and cfg together: skew 0.625 ns
-   FAIL: core-cfg skew 0.625 ns over 0.60 ns
-   core_clk flops behind the regional gates: 5691 of 6074 (93.7%, target 90%)
-   CLOCK REPORT FAIL (3)
-
-route-6, fast corner (ns):
-
-.. code-block:: text
-
-   region         sinks  flops srams  flop_min  flop_max   skew_ns  sram_min  sram_max   trunk  leaf_min  leaf_max
-   cfg              486    486     0     1.015     1.069     0.053         -         -   0.302     0.713     0.766
-   ungated          383    383     0     0.956     1.224     0.268         -         -   0.349     0.606     0.875
-   u_lane0          809    805     4     0.917     1.190     0.273     0.917     0.926   0.307     0.610     0.883
-   u_lane1          809    805     4     0.924     1.123     0.212     0.911     0.922   0.306     0.604     0.816
-   u_lane2          809    805     4     0.981     1.201     0.258     0.943     0.948   0.304     0.639     0.897
-   u_lane3          809    805     4     0.960     1.123     0.196     0.926     0.929   0.303     0.623     0.819
-   u_rls           2472   2471     1     0.980     1.070     0.125     0.945     0.945   0.279     0.666     0.791
-   Regional gate clock inputs:
-     u_lane0/u_gate/u_cell                        0.307
-     u_lane1/u_gate/u_cell                        0.306
-     u_lane2/u_gate/u_cell                        0.304
-     u_lane3/u_gate/u_cell                        0.303
-     u_rls/u_gate/u_cell                          0.279
-   FAIL: u_lane0/u_charge_bank/u_macro/A_CLK clocked 0.007 ns after a flop that captures its DOUT
-   core_clk insertion 1.224 ns (target 2.70), skew 0.314 ns
-   cfg_clk  insertion 1.069 ns (target 2.70), skew 0.053 ns
-   core and cfg together: skew 0.314 ns
+     u_rls/u_gate/u_cell                          0.633
+   FAIL: u_lane0/u_charge_bank/u_macro/A_CLK clocked 0.055 ns after a flop that captures its DOUT
+   core_clk insertion 2.647 ns (target 2.70), skew 0.594 ns
+   cfg_clk  insertion 2.332 ns (target 2.70), skew 0.051 ns
+   core and cfg together: skew 0.594 ns
    core_clk flops behind the regional gates: 5691 of 6074 (93.7%, target 90%)
    CLOCK REPORT FAIL (1)
 
+route-8, fast corner (ns):
+
+.. code-block:: text
+
+   region         sinks  flops srams  flop_min  flop_max   skew_ns  sram_min  sram_max   trunk  leaf_min  leaf_max
+   cfg              486    486     0     0.985     1.045     0.060         -         -   0.300     0.684     0.745
+   ungated          383    383     0     0.950     1.223     0.272         -         -   0.350     0.600     0.873
+   u_lane0          809    805     4     0.924     1.204     0.286     0.918     0.927   0.308     0.610     0.897
+   u_lane1          809    805     4     0.932     1.131     0.210     0.921     0.927   0.307     0.613     0.823
+   u_lane2          809    805     4     0.975     1.184     0.246     0.938     0.939   0.303     0.635     0.881
+   u_lane3          809    805     4     0.960     1.074     0.148     0.926     0.930   0.304     0.622     0.770
+   u_rls           2472   2471     1     0.983     1.069     0.121     0.949     0.949   0.281     0.668     0.789
+   Regional gate clock inputs:
+     u_lane0/u_gate/u_cell                        0.308
+     u_lane1/u_gate/u_cell                        0.307
+     u_lane2/u_gate/u_cell                        0.303
+     u_lane3/u_gate/u_cell                        0.304
+     u_rls/u_gate/u_cell                          0.281
+   FAIL: u_lane0/u_charge_bank/u_macro/A_CLK clocked 0.002 ns after a flop that captures its DOUT
+   core_clk insertion 1.223 ns (target 2.70), skew 0.305 ns
+   cfg_clk  insertion 1.045 ns (target 2.70), skew 0.060 ns
+   core and cfg together: skew 0.305 ns
+   core_clk flops behind the regional gates: 5691 of 6074 (93.7%, target 90%)
+   CLOCK REPORT FAIL (1)

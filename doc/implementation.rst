@@ -250,27 +250,55 @@ every net 20% inside the Liberty's slew and capacitance limits and keeps
 0.1 ns of setup and hold in hand. Setup repair at global route can bury a
 load that has slack to spare behind a series of single-load rebuffer cells,
 one more on each pass over an endpoint that it cannot fix, and in route-6 it
-put 51 in series on a 4 um scan link. ``flow/grt_cleanup.tcl`` therefore
-runs after the global route stage. It removes every such chain of four or
-more, routes the design afresh, repairs slew and capacitance at a 40% margin
-(weak drivers on long nets read slower once routed), repairs setup without
-rebuffering, gives each SRAM input with under 0.2 ns of estimated hold slack
-a delay cell beside its driver, repairs hold, and routes the design afresh
-once more, because the incremental route overflowed after these repairs.
-After routing, ``make finish`` reads the
+put 51 in series on a 4 um scan link. A cleanup script that removed such
+chains, repaired again and routed the design afresh twice was tried on
+route-7 and made it worse (runs/route-7.rst); it is no longer in the flow,
+and the routed database of record (route-8) has no such chain on a failing
+path. After routing, ``make finish`` reads the
 final database with the sign-off run's own extraction (``signoff run
 --only parasitics``) and reports its timing at the slow and fast corners.
 
-The last setup and hold misses are repaired by a scripted ECO on the routed
-database (``make eco FLOW_VARIANT=eco``). ``flow/eco.tcl`` reads the final
-database of the variant named by ``ECO_FROM`` (``base`` by default) with that
-same extraction at the slow and fast corners. Where setup or hold is under
-0.01 ns it repairs setup, then hold with a 0.03 ns margin, then setup again,
-and legalizes only the new and resized cells. Clock nets and clock cells are
-never edited. The resizer drops the wires of every net it edits, and the
-incremental global route and the detailed router route those nets again. The
-stage compares the wiring of every other net with its wiring before and fails
-if the router changed a clock net. The ECO variant then gets its own fill,
-report and GDS, and ``make signoff`` signs it off with ``--record`` and runs
-the scan flush, the reset check, the clock report, the gate enable report
-and the floorplan check on it.
+The last setup, hold, slew and capacitance misses are repaired by a scripted
+ECO on the routed database (``make eco FLOW_VARIANT=eco``). ``flow/eco.tcl``
+reads the final database of the variant named by ``ECO_FROM`` (``base`` by
+default) with the sign-off run's own extraction at the slow and fast corners.
+A database that meets setup and hold by 0.01 ns and has no slew or
+capacitance miss is kept as it is. Otherwise:
+
+- slew and capacitance are repaired on the nets that miss only, with 5% in
+  hand; every other net is held, since this timer counts the fanout of some
+  nets over 8 where the sign-off's count, by which the fanout limit is
+  judged, gives 8 or less. A net that an SRAM pin drives over its limit gets
+  a ``sg13g2_buf_4`` beside the pin, because sizing cannot help it and
+  ``repair_design``, reading its estimate, leaves it;
+- setup is repaired with a 0.03 ns margin, hold with a 0.05 ns margin, and
+  setup again;
+- only new and resized cells are legalized. Each of them is then checked for
+  pin access: a pin counts as reachable if a Via1 landing on a Metal2 track
+  over it keeps 0.22 um from every other net's Metal2. A cell with a pin out
+  of reach moves to the nearest free sites, up to three rows and 60 sites
+  away, where all of its pins are reachable (route-6's first trial, without
+  this step, left 23 shorts at 14 new cells);
+- the detailed router rips up and reroutes every regular net that it is
+  given, however few changed (route-6's first ECO rerouted all 92,441 nets,
+  1,943 clock nets among them). ``flow/eco_hold.tcl`` therefore holds every
+  routed net that the ECO did not edit: its wire is detached and kept, its
+  route guides and its pins' access points are cleared, and a special wire
+  with the same segments, vias and patches (the patches are read from the
+  base database's DEF, since the path iterator leaves them out) stands in
+  for it. Only the edited nets are routed. The stand-ins are then removed
+  and the kept wires attached again, unchanged;
+- the stage fails if the wiring of any net that it did not edit differs
+  from before (wire, entry and shape counts), or if an antenna violation is
+  left on the routed nets.
+
+Clock nets and clock cells are never edited by the ECO. The ECO variant then
+gets its own fill, report and GDS, and ``make signoff`` signs it off with
+``--record`` and runs the scan flush, the reset check, the clock report, the
+gate enable report and the floorplan check on it.
+
+On route-8 the ECO added one buffer on the slow net into the RLS gate's
+enable flop, two at lane 2's gain bank DOUT pins and 7 hold buffers, moved 4
+of the 10 cells by up to 0.96 um for pin access, and routed 20 nets again,
+with no router violation; none of the other 92,458 routed nets changed
+(runs/route-8.rst).

@@ -2,8 +2,7 @@ Dordogne-BGE integration
 ========================
 
 Dordogne-BGE is delivered to the chip as a hard block of 2,484.00 x
-1,666.98 um in IHP SG13G2 (2,484.96 um wide on route-4, before the RTL
-change after the freeze). Its signals are routed on Metal2 to Metal5 and its
+1,666.98 um in IHP SG13G2. Its signals are routed on Metal2 to Metal5 and its
 power grid is built on Metal1, Metal5 and TopMetal1, so the chip has TopMetal2
 over the block for its own supply straps. The sample bus enters at the west
 edge, the feedback stream leaves at the east edge, and the AXI4-Lite port,
@@ -11,9 +10,10 @@ clocks and resets are on the north edge. The test ports are on the south
 edge.
 
 Every figure here names the run it comes from. The views are taken from
-route-4's routed database, which is not signed off yet (Dordogne-BGE README,
-Status), so they serve for floorplanning and a first chip-level timing run,
-not for tape-out.
+route-8's routed database after its ECO, the database of record, which is
+not signed off (Dordogne-BGE README, Status: one clock pin's slew is open),
+so they serve for floorplanning and chip-level timing runs, not yet for
+tape-out.
 
 Views
 -----
@@ -55,15 +55,15 @@ groups and the area is the outline.
 wrapper and compares the slack at every port, and the insertion of both
 clocks, with the flat timing of the block. ``make handoff`` fails when they
 differ by more than 10 ps (setup, hold, insertion) or 20 ps (clock to
-output). On route-4 the largest differences were 0.1 ps for setup and hold
-and 11.8 ps for clock to output (``scan_out[4]``, where the abstract is the
-more optimistic).
+output). On route-8 the largest differences were 0.1 ps for setup and hold,
+3.2 ps for clock to output (``s_axi_rdata[7]``) and 0.0 ps for insertion.
 
 A clock-to-output arc holds the latest path only, so a hold check at the
 chip against a block output reads the latest path too. At the fast corner
-the earliest flat clock to output on ``fb_*`` is 1.40 ns, against the
-abstract's smallest 1.47 ns (route-4). The chip should keep 0.1 ns of hold
-margin on paths from the block's outputs or check them flat.
+on route-4 the earliest flat clock to output on ``fb_*`` was 1.40 ns against
+the abstract's smallest 1.47 ns; on route-8 the abstract's smallest is
+1.18 ns, and the flat figure was not measured again. The chip should keep
+0.1 ns of hold margin on paths from the block's outputs or check them flat.
 
 The abstracts cover the functional mode only. The committed SDC files source
 the sign-off's helper (``/opt/signoff/sdc.tcl``), which places the port
@@ -97,7 +97,7 @@ Pins
 ----
 
 The pins are 0.3 um wide and 1.0 um deep, and sit on the die edge on the
-layer of their edge (route-4 abstract). Positions are from the block's lower
+layer of their edge (route-8 abstract). Positions are from the block's lower
 left corner.
 
 .. list-table::
@@ -135,12 +135,12 @@ left corner.
        ``scan_clk``, then AXI read side and ``cfg_irq``
      - Metal2
      - 1.44 um (three tracks), 4.8 um between the clocks
-     - x = 1,123.7 to 1,334.4 um, clocks at 1,237.9, 1,242.7 and 1,247.5
+     - x = 1,123.2 to 1,333.9 um, clocks at 1,237.4, 1,242.2 and 1,247.0
    * - south
      - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
      - Metal2
      - 2.4 and 2.88 um alternately
-     - x = 1,221.1 to 1,263.8 um
+     - x = 1,220.6 to 1,263.4 um
    * - TopMetal1
      - ``VDD``, ``VSS``
      - TopMetal1
@@ -155,10 +155,10 @@ rising edges of cfg_clk must fall on rising edges of core_clk at the block's
 pins, because every transfer between the two clocks is timed inside the block
 as a single-cycle path of one core period, with no synchronizer. The block
 balances both trees to the same insertion. Any skew that the chip adds
-between the two pins counts fully against those paths, and on route-4 the
-cfg-to-core paths have no setup margin left at the slow corner (-0.77 ns with
-the sign-off extraction, into the lanes' gain-bank controls). The chip must
-therefore deliver both edges at the same time. scan_clk (40 ns) is used only
+between the two pins counts fully against those paths, and on route-8 the
+cfg-to-core paths keep 0.11 ns of setup at the slow corner with the
+sign-off extraction. The chip must therefore deliver both edges at the same
+time. scan_clk (40 ns) is used only
 in shift mode.
 
 The block was built for a ``sg13g2_buf_8`` on each clock port and a
@@ -174,27 +174,29 @@ port drives one ``sg13g2_buf_8`` below the pin and then the clock mux.
      - typical
      - fast
    * - core_clk
-     - 10.2 fF
-     - 2.40 to 2.97 ns
-     - 1.60 to 1.93 ns
-     - 1.13 to 1.36 ns
+     - 10.9 fF
+     - 1.90 to 2.49 ns
+     - 1.24 to 1.62 ns
+     - 0.85 to 1.15 ns
    * - cfg_clk
-     - 12.4 fF
-     - 2.87 to 3.00 ns
-     - 1.82 to 1.94 ns
-     - 1.26 to 1.35 ns
+     - 11.7 fF
+     - 2.12 to 2.28 ns
+     - 1.35 to 1.48 ns
+     - 0.92 to 1.02 ns
    * - scan_clk
-     - 3.8 fF
+     - 4.4 fF
      - not in the functional abstract
      -
      -
 
 The insertion is the abstract's ``min_clock_tree_path`` and
-``max_clock_tree_path`` (route-4, no derate). The block's port budgets count
+``max_clock_tree_path`` (route-8, no derate; the pin load is the slow
+abstract's). The block's port budgets count
 from the mean clock arrival at its registers, so the chip's flops that talk to
 the block should be clocked about as late as the block's own. The abstract
 then gives the remaining windows at the pins, each measured from the edge of
-the port's own clock at its clock pin:
+the port's own clock at its clock pin (route-8, ``scripts/abstract_windows.py``
+on the abstracts that ``make handoff`` wrote):
 
 .. list-table::
    :header-rows: 1
@@ -207,31 +209,31 @@ the port's own clock at its clock pin:
      - clock to output, slow (ns)
      - clock to output, fast (ns)
    * - ``smp_*``
-     - -1.75 to -0.70
-     - 0.83 to 1.85
-     - -0.84 to -0.45
-     - 0.50 to 0.88
+     - -1.24 to -0.47
+     - 0.64 to 1.32
+     - -0.59 to -0.30
+     - 0.34 to 0.62
      -
      -
    * - ``tmg_*``
-     - -2.09 to -1.68
-     - 1.78 to 2.23
-     - -0.97 to -0.84
-     - 0.88 to 1.02
+     - -1.40 to -0.86
+     - 0.96 to 1.53
+     - -0.68 to -0.44
+     - 0.47 to 0.72
      -
      -
    * - ``s_axi_*`` inputs
-     - -1.94 to 0.25
-     - 1.12 to 2.04
-     - -0.93 to -0.03
-     - 0.56 to 0.97
+     - -1.11 to 0.09
+     - 0.49 to 1.40
+     - -0.57 to -0.05
+     - 0.27 to 0.64
      -
      -
    * - ``core_rst_n``, ``cfg_rst_n``
-     - -2.04 to -1.91
-     - 2.04 to 2.19
-     - -0.94 to -0.86
-     - 0.91 to 1.00
+     - -1.18 to -1.11
+     - 1.21 to 1.31
+     - -0.56 to -0.53
+     - 0.57 to 0.60
      -
      -
    * - ``fb_*``
@@ -239,19 +241,19 @@ the port's own clock at its clock pin:
      -
      -
      -
-     - 3.40 to 4.63
-     - 1.47 to 2.00
+     - 2.65 to 3.86
+     - 1.18 to 1.66
    * - ``s_axi_*`` outputs, ``cfg_irq``
      -
      -
      -
      -
-     - 3.47 to 3.76
-     - 1.51 to 1.62
+     - 2.69 to 3.05
+     - 1.16 to 1.29
 
 A negative setup means that data may arrive after the clock edge at the pin.
-For example ``smp_*`` must be stable from 0.70 ns after the core_clk edge at
-the pin (its latest bit) until 1.85 ns after it at the slow corner. The
+For example ``smp_*`` must be stable from 0.47 ns after the core_clk edge at
+the pin (its latest bit) until 1.32 ns after it at the slow corner. The
 clock-to-output figures are at a load of 20 fF.
 
 Resets
@@ -301,10 +303,13 @@ in ``scan_chains.txt`` beside the database.
 
    * - chains
      - clock domain
-     - flops each (route-4)
-   * - 0 to 5
+     - flops each (route-8)
+   * - 0, 1, 3 and 5
      - core_clk
-     - 868
+     - 869
+   * - 2 and 4
+     - core_clk
+     - 866
    * - 6
      - core_clk
      - 865
@@ -312,10 +317,10 @@ in ``scan_chains.txt`` beside the database.
      - cfg_clk
      - 485
 
-A full load or unload takes 868 shift cycles of scan_clk. The shift-mode SDC
+A full load or unload takes 869 shift cycles of scan_clk. The shift-mode SDC
 gives every port 40% of the 40 ns period (16 ns) outside the block. The flush
-of all eight chains on route-4's netlist passes (``scripts/scan_flush.py``,
-zero-delay).
+of all eight chains on route-8's netlist after its ECO passes
+(``scripts/scan_flush.py``, zero-delay, 2,607 shift cycles).
 
 Supply
 ------
@@ -337,27 +342,28 @@ written again and the sign-off's ir check run again.
 The chip's budget for static IR drop is 3% of the supply for each rail, and
 the drops of the chip grid and of the block grid add. We ask for 0.5% of it
 for the block, which leaves 2.5% for the chip's grid from its pads to the
-TopVia2 arrays over the block. Route-4 uses a third of the block's share on
-VDD and a fifth on VSS:
+TopVia2 arrays over the block. Route-8 uses under a third of the block's
+share on each rail:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block drop (route-4)
+     - block drop (route-8)
      - block share
      - left to the chip
    * - VDD
-     - 0.163% (1.96 mV)
+     - 0.134% (1.61 mV)
      - 0.5%
      - 2.5%
    * - VSS
-     - 0.104% (1.24 mV)
+     - 0.153% (1.84 mV)
      - 0.5%
      - 2.5%
 
 The block drop is the sign-off's static analysis with ideal supplies at the
-feed points, at 107.7 mW (the bench workload at the typical corner).
+feed points, at 110.3 mW (the bench workload at the typical corner), in
+route-8's full sign-off run.
 
 What the chip drives or ties
 ----------------------------
@@ -405,13 +411,16 @@ drives, before global routing, and check its GDS with the kit's antenna deck.
 What was checked
 ----------------
 
-``make handoff`` ran on route-4's routed database (sign-off extraction run
-afresh, identical to the recorded one) in 9 minutes and wrote every view
-above. The LEF passed its check against the pin plan (416 signal pins on
-their planned edges and layers, supplies on TopMetal1 alone, TopMetal2 free)
-and was read back by OpenROAD. The Liberty abstract check passed at the slow
-corner, and failed as it should on a copy with one setup arc lowered by
-100 ps (``--break``). The typical and fast abstracts were written the same way
-but not compared with the flat timing. No chip-level run has used the views
-yet, so the pin openings have not been tried by a router, and the abstract
-has not been timed against the block's own sign-off at chip level.
+``make handoff FLOW_VARIANT=eco`` ran on route-8's ECO database, with the
+sign-off extraction of its ``make finish`` run, in 4 minutes and wrote every
+view above. The LEF passed its check against the pin plan (416 signal pins on
+their planned edges and layers, supplies on TopMetal1 alone, TopMetal2 free,
+611 pin openings in the obstructions). The Liberty abstract check passed at
+the slow corner (506 setup and 506 hold figures within 0.1 ps, 292 clock to
+output within 3.2 ps, the insertion of both clocks within 0.1 ps). It was
+seen to fail on a copy with one setup arc lowered by 100 ps (``--break``) on
+route-4's views and was not tried so again on route-8's. The typical and fast
+abstracts were written the same way but not compared with the flat timing.
+No chip-level run has used the views yet, so the pin openings have not been
+tried by a router, and the abstract has not been timed against the block's
+own sign-off at chip level.

@@ -221,3 +221,14 @@ ABC inserts, which the flow removes at the floorplan.
      - 69,444
      - core 2,463.84 x 1,644.30 um
      - :doc:`route-7`
+   * - route-8
+     - 1817542
+     - GDS from a clean checkout, ECO holding every unedited net, full sign-off run with --record: SIGNOFF OPEN, 28 passed, clocks open
+     - -1.162 placed, -0.639 at global route (flow's estimate), +0.109 before and +0.020 after the ECO (flow's final timing), +0.129 signed off
+     - 0 signed off
+     - +0.060 signed off (-0.157 at the slow corner before the ECO)
+     - 0
+     - 0 router violations before and after the ECO; drc and lvs pass
+     - 69,444
+     - core 2,463.84 x 1,644.30 um
+     - :doc:`route-8`
