@@ -146,4 +146,12 @@ the earliest of its DOUT capture flops, is against the plan's rule; that
 read path meets setup by 0.26 ns at the slow corner (flow's timing with the
 sign-off extraction).
 
+``signoff run signoff/dordogne_bge.toml -D variant=eco --release`` on the
+same database (6 threads):
+
+.. code-block:: text
+
+   SIGNOFF FAIL dordogne_bge (not signed off): 29 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+
 .. image:: route-8.png
