@@ -46,10 +46,12 @@ FINAL_STAGE = $(if $(filter eco%,$(FLOW_VARIANT)),eco,finish)
 # Settings given on the command line that change a stage's result
 GRT_SETTINGS = SKIP_INCREMENTAL_REPAIR=$(SKIP_INCREMENTAL_REPAIR)
 
-# Runs a stage's commands unless the hash of its inputs matches its stamp
+# Runs a stage's commands unless the hash of its inputs matches its stamp.
+# Inputs are named relative to the checkout, so that a checkout at another
+# path keeps the stages of the build folder that it is given.
 define staged
 	@mkdir -p $(STAMPS)
-	@hash=$$(cd $(ROOT) && { sha256sum $(2); echo "$(3)"; } | sha256sum | cut -d' ' -f1); \
+	@hash=$$(cd $(ROOT) && { sha256sum $(patsubst $(ROOT)/%,%,$(2)); echo "$(3)"; } | sha256sum | cut -d' ' -f1); \
 	if [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ]; then \
 		echo "$(1): inputs unchanged, kept"; \
 	else \
@@ -131,17 +133,28 @@ run-finish:
 	test -s $(RESULTS)/6_final.odb && test -s $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory final-timing
 
-# The final database's timing with the sign-off run's own extraction, which
-# the ECO stage reads too
+# The final database's timing in each mode at each corner, with the sign-off
+# run's own extraction, which the ECO stage reads too
 .PHONY: final-timing
 final-timing:
 	signoff run signoff/dordogne_bge.toml -D variant=$(FLOW_VARIANT) --only parasitics -j $(NUM_CORES) \
 		--out build/signoff/parasitics_$(FLOW_VARIANT)
-	for corner in slow fast; do \
-		spef=$$(ls $(ROOT)/build/signoff/parasitics_$(FLOW_VARIANT)/parasitics/$${corner}_*.spef) || exit 1; \
-		BGE_CORNER=$$corner BGE_SPEF=$$spef RESULTS_DIR=$(RESULTS) BGE_ROOT=$(ROOT) STAGE_DB=6_final.odb \
-			$(OPENROAD) flow/final_timing.tcl > $(REPORTS)/final_timing_$$corner.log 2>&1 || exit 1; \
-		grep -A6 "== Summary" $(REPORTS)/final_timing_$$corner.log; \
+	pids=""; \
+	for mode in func shift; do \
+		for corner in slow typ fast; do \
+			spef=$$(ls $(ROOT)/build/signoff/parasitics_$(FLOW_VARIANT)/parasitics/$${corner}_*.spef) || exit 1; \
+			BGE_MODE=$$mode BGE_CORNER=$$corner BGE_SPEF=$$spef RESULTS_DIR=$(RESULTS) BGE_ROOT=$(ROOT) \
+				STAGE_DB=6_final.odb openroad -exit -no_init -threads 2 flow/final_timing.tcl \
+				> $(REPORTS)/final_timing_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+		done; \
+	done; \
+	rc=0; for pid in $$pids; do wait $$pid || rc=1; done; test $$rc = 0
+	for mode in func shift; do \
+		for corner in slow typ fast; do \
+			log=$(REPORTS)/final_timing_$${mode}_$$corner.log; \
+			test $$(grep -A4 "== Worst paths" $$log | grep -c " ns, ") = 4 || { echo "$$log: worst paths missing"; exit 1; }; \
+			grep -A4 "== Worst paths" $$log | tail -4; \
+		done; \
 	done
 
 run-eco:

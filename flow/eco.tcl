@@ -6,20 +6,30 @@
 # nets are routed again: every other routed net is held as a special net for
 # the time of the detailed route (flow/eco_hold.tcl). The stage fails if the
 # wiring of any net that it did not edit has changed, or if an antenna
-# violation is left.
+# violation is left. Router violations left on the edited nets fail it too,
+# and name the held nets for the next pass.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-set_propagated_clock [all_clocks]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+# Sign-off parasitics, then the flow's constraints on them
+# The port budgets count from the mean clock arrival that the SDC measures
+# when it is read, so the SPEF comes first, as in the sign-off. The tree
+# stage's 6_final.sdc names the reference pins that it picked before routing
+# (route-9: scan_in[3]'s hold at the fast corner read -0.019 ns there against
+# the sign-off's +0.069 ns).
+read_spef -corner slow $::env(BGE_SPEF_DIR)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(BGE_SPEF_DIR)/fast_1p32V_m40C.spef
+set ::clock_tree_built 1
+read_sdc $::env(BGE_FLOW)/dordogne_bge_flow.sdc
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(BGE_FLOW)/fastroute.tcl
 # The routing layers and adjustments of the flow; its scan rethread stays out
 set ::bge_eco 1
 source $::env(BGE_FLOW)/pre_grt.tcl
 source $::env(BGE_FLOW)/eco_hold.tcl
-
-# Sign-off parasitics
-read_spef -corner slow $::env(BGE_SPEF_DIR)/slow_1p08V_125C.spef
-read_spef -corner fast $::env(BGE_SPEF_DIR)/fast_1p32V_m40C.spef
 
 proc eco_report {when} {
     puts "ECO $when"
@@ -157,8 +167,8 @@ eco_report "after repair (new nets estimated)"
 # are placed, checked for pin access and routed with the other edits in one
 # route. The repairs are the same in every pass at the same thread count, so
 # the pins' cells are there again; a pin that is not stops the stage. A diode
-# added after the route, in the same session, lost the wires of 223 other
-# nets to the second incremental global route.
+# added after the route, in the same session, left 223 other nets without
+# wires; the cause was not traced.
 set diode_count 0
 if {[info exists ::env(BGE_ECO_DIODES)] && [file exists $::env(BGE_ECO_DIODES)]} {
     set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
