@@ -41,7 +41,10 @@ FINISH_INPUTS = $(STAMPS)/route
 ECO_FROM ?= base
 FROM_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dordogne_bge/$(ECO_FROM)
 ECO_INPUTS = $(WORK_HOME)/stamps/$(ECO_FROM)/finish flow/eco.tcl flow/eco_hold.tcl flow/fastroute.tcl flow/pre_grt.tcl flow/route.mk
-FINAL_STAGE = $(if $(filter eco%,$(FLOW_VARIANT)),eco,finish)
+# Spare cells and decap go into the fill of the ECO's database
+SPARES_INPUTS = $(STAMPS)/eco flow/spares.tcl flow/spare_sites.py flow/eco_hold.tcl flow/fastroute.tcl \
+	flow/pre_grt.tcl flow/route.mk flow/final_timing.tcl
+FINAL_STAGE = $(if $(filter eco%,$(FLOW_VARIANT)),spares,finish)
 
 # Settings given on the command line that change a stage's result
 GRT_SETTINGS = SKIP_INCREMENTAL_REPAIR=$(SKIP_INCREMENTAL_REPAIR)
@@ -61,7 +64,7 @@ define staged
 endef
 
 .PHONY: synth floorplan global_place place cts grt route finish ci-flow clean-flow
-.PHONY: run-synth run-floorplan run-global_place run-place run-cts run-grt run-route run-finish eco run-eco
+.PHONY: run-synth run-floorplan run-global_place run-place run-cts run-grt run-route run-finish eco run-eco spares run-spares
 
 synth:
 	$(call staged,synth,$(SYNTH_INPUTS))
@@ -88,9 +91,12 @@ finish: route
 	$(call staged,finish,$(FINISH_INPUTS))
 
 eco:
-	@test "$(FINAL_STAGE)" = eco || { echo "make eco writes the variant named by FLOW_VARIANT, which must begin with eco"; exit 1; }
+	@test "$(FINAL_STAGE)" = spares || { echo "make eco writes the variant named by FLOW_VARIANT, which must begin with eco"; exit 1; }
 	$(MAKE) --no-print-directory finish FLOW_VARIANT=$(ECO_FROM)
 	$(call staged,eco,$(ECO_INPUTS))
+
+spares: eco
+	$(call staged,spares,$(SPARES_INPUTS))
 
 run-synth:
 	$(ORFS) clean_synth
@@ -180,6 +186,28 @@ run-eco:
 	done
 	$(ORFS) do-6_final.sdc do-6_report do-gds
 	test -s $(RESULTS)/6_final.odb && test -s $(RESULTS)/6_final.gds
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_eco.odb
+	cp $(RESULTS)/6_final.def $(RESULTS)/6_eco.def
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_eco.sdc
+
+# The spares stage starts again from the ECO's database each time
+# A pass whose router leaves violations on tie nets writes out the places of
+# their cells, and the next pass starts again with those places taken
+run-spares:
+	rm -rf $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(RESULTS)/6_final.* $(RESULTS)/spares.tsv \
+		$(RESULTS)/spares $(RESULTS)/spares_avoid*.txt
+	for pass in 1 2 3; do \
+		rm -f $(RESULTS)/spares_avoid_new.txt; \
+		if $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/spares.tcl RUN_LOG_NAME_STEM=6_0_spares$$([ $$pass = 1 ] || echo _pass$$pass) \
+			BGE_FROM_DEF=$(RESULTS)/6_eco.def BGE_FLOORPLAN_JSON=$(WORK_HOME)/floorplan/$(ECO_FROM)/floorplan.json \
+			BGE_SPARES_AVOID=$(RESULTS)/spares_avoid.txt; then break; fi; \
+		test $$pass -lt 3 && test -s $(RESULTS)/spares_avoid_new.txt || exit 1; \
+		echo "Spares pass $$pass failed; the next pass avoids these places:"; \
+		cat $(RESULTS)/spares_avoid_new.txt | tee -a $(RESULTS)/spares_avoid.txt; \
+	done
+	cp $(RESULTS)/6_eco.sdc $(RESULTS)/6_1_fill.sdc
+	$(ORFS) do-6_final.sdc do-6_report do-gds
+	test -s $(RESULTS)/6_final.odb && test -s $(RESULTS)/6_final.gds && test -s $(RESULTS)/spares.tsv
 	$(MAKE) --no-print-directory final-timing
 
 # CI: through global placement, then the constraint, legality and supply checks

@@ -311,6 +311,66 @@ capacitance miss is kept as it is. Otherwise:
   spacing violations between edited nets and held ones, which the stage had
   let through before this rule.
 
+The ECO reads the sign-off extraction first and the flow's constraints after
+it, so that the port budgets count from the clock arrival on the routed
+tree, as they do in the sign-off. The tree stage's ``6_final.sdc`` names the
+reference pins that it picked before routing, and with it the ECO read the
+hold of ``scan_in[3]`` at the fast corner as -0.019 ns on route-9 where the
+sign-off read +0.069 ns.
+
+Spare cells and decap
+---------------------
+
+A late functional fix has to be possible in metal alone, so the ECO's
+database gets spare cells in its fill (``make spares FLOW_VARIANT=eco``, run
+by ``make signoff``). A fix in this design is most often a changed
+condition, a missed enable or a wrong select on a datapath bit, a slow or
+long net, or a missing pipeline or status bit. Each cluster therefore has a
+two-input NAND, NOR, XOR and mux, an AOI21 and an OAI21 for conditions and
+selects, an inverter, a ``sg13g2_buf_4`` for a long net, and two scan flops
+with reset (``sg13g2_sdfrbpq_1``), the flop that every region uses. That is
+ten cells, and four ``sg13g2_tielo`` tie their 27 inputs low, eight pins at
+most on each, within the kit's fanout limit of 8. Outputs stay open. A spare
+flop's clock, reset and scan enable are tied low, so it is held in reset,
+never toggles, and is on no chain. The cells are named
+``spare_c<cluster>_<cell>_<index>`` and the tie nets ``spare_c<cluster>_tie_<index>``.
+
+``flow/spare_sites.py`` plans the clusters. It lays hexagonal lattices of
+185 um reach over the standard-cell rows at 25 offsets, moves each point to
+the nearest row point whose surroundings are 30% free and have room for two
+spare flops, and patches what is left uncovered; the offset that needs the
+fewest clusters is kept. A region that ends up without a cluster gets one
+where its flops are densest. The regions are the lanes, the RLS engine, the
+register block and slot tracker, the ungated logic (by the clock of the
+flops nearby) and the central column (by place).
+
+``flow/spares.tcl`` then works on the ECO's database. The fill is removed and
+each cell goes on the nearest free sites whose Metal1 keeps 0.2 um from every
+routed net. Places with no routed Metal2 or Metal3 over them are taken first,
+then places with no Metal2, then places where the tied pins can just be
+reached. After the logic cells of a cluster are placed, each flop's pins and
+the nearest gate pins share a tie cell, the other gate pins are grouped from
+west to east, and each tie cell goes among its pins. Only the tie nets are
+routed, with every other net held as in the ECO. The stage fails if any cell
+of the ECO's database moved, if any of its nets has other wiring or other
+pins, or if a router or antenna violation is left. A pass that leaves router
+violations writes out the places of the cells on those tie nets, and
+``make`` runs it again from the ECO's database with those places taken, up to
+three passes. The router stops after eight iterations, because a tie net
+boxed in by held nets does not get better: on route-9's ECO database the
+first placement left 29 violations from the fifth iteration to the
+eleventh, at three minutes an iteration. The row coverage is measured on the
+placed clusters, and the stage fails if a row point lies more than 200 um
+from every cluster.
+
+The fill that no spare takes becomes decap (``sg13g2_decap_8``, else
+``sg13g2_decap_4``) wherever the decap's Metal1 keeps 0.2 um from the routed
+nets, first within 15 um of the trunk buffers, regional gates and clock
+muxes, then beside the SRAMs, then beside the lanes' first pipeline stage,
+and then everywhere else. The kit's decap breaks rule M1.b when a routed
+Metal1 shape comes too close to it, which is why the flow's own fill uses
+plain fill cells. Plain fill takes the gaps that are left.
+
 Clock nets and clock cells are never edited by the ECO. The ECO variant then
 gets its own fill, report and GDS, and ``make signoff`` signs it off with
 ``--record`` and runs the scan flush, the reset check, the clock report, the

@@ -407,6 +407,45 @@ the router's own check passes. The chip should put an ``sg13g2_antennanp``
 beside each driver of a block input and beside each gate that a block output
 drives, before global routing, and check its GDS with the kit's antenna deck.
 
+Spare cells and metal-only changes
+----------------------------------
+
+The base layers hold clusters of spare cells, so that a late functional fix
+can be made in metal alone. Each cluster has two scan flops with reset
+(``sg13g2_sdfrbpq_1``), a two-input mux, XOR, NAND and NOR, an AOI21, an
+OAI21, an inverter and a ``sg13g2_buf_4``, with four ``sg13g2_tielo`` cells
+that tie every input low, eight pins at most on each. Outputs are left open.
+A spare flop's clock, reset and scan enable are tied low, so it is held in
+reset and never toggles, and it is on no scan chain. The clusters are spread
+so that no point of a standard-cell row is more than 200 um from one.
+``spares/dordogne_bge_spares.tsv`` in the hand-off lists every spare cell
+with its cell, place and region; the clusters by region are in the run record
+of the database.
+
+A metal-only change may alter Metal1 outside the cells, Via1 to Via4 and
+Metal2 to Metal5. The cells, their contacts and everything below stay as they
+are, and so do TopMetal1 and the supply grid. A spare input is freed by
+cutting its tie net's wire at the pin and is then routed to its new driver.
+Unused tie pins can stay tied. A spare flop that goes into use needs:
+
+- its clock pin taken off the tie net and joined to the nearest leaf net of
+  its region's clock tree (the leaf buffers are ``clkbuf_*`` and the balance
+  buffers ``clock_*``). A leaf of this tree drives eight sinks at most, so
+  the flop goes on a leaf with seven or fewer, or the leaf's load is checked
+  against the kit's fanout limit of 8. The clock report
+  (``scripts/clock_report.tcl``) must then be run again for the skew of that
+  region;
+- its reset pin joined to the reset net of the flops beside it, which comes
+  from the synchronizer of its domain;
+- its scan enable and scan input left tied. The flop is then left off the
+  chains, so its stuck-at faults are not tested by scan, or it is stitched
+  into a chain by a further change and the chain flush is run again.
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill the rest of the
+base layers where their Metal1 keeps clear of the routed nets, and plain fill
+takes the gaps that are left. Decap and fill are not spare logic and must not
+be removed by a metal-only change.
+
 What was checked
 ----------------
 

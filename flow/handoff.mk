@@ -23,7 +23,8 @@ HANDOFF_VIEWS := $(HANDOFF)/gds/dordogne_bge.gds \
 	$(HANDOFF)/verilog/dordogne_bge.v $(HANDOFF)/verilog/dordogne_bge.pg.v \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/dordogne_bge_$(corner).lib) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/dordogne_bge_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/dordogne_bge_$(mode).sdc)
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/dordogne_bge_$(mode).sdc) \
+	$(HANDOFF)/spares/dordogne_bge_spares.tsv
 
 .PHONY: handoff handoff-check handoff-source
 
@@ -62,6 +63,11 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARASITICS)/$(corner).spef) &: $(H
 	test -s $(HANDOFF_PARASITICS)/$(firstword $(HANDOFF_CORNERS)).spef
 
 $(HANDOFF)/spef/dordogne_bge_%.spef: $(HANDOFF_PARASITICS)/%.spef $(HANDOFF_WORK)/source
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Spare cells of the database: name, cell, place and region
+$(HANDOFF)/spares/dordogne_bge_spares.tsv: $(HANDOFF_RESULTS)/spares.tsv $(HANDOFF_WORK)/source
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -126,7 +126,8 @@ def main():
         elif kind == "chain_fork":
             forks.append((fields[1], fields[2]))
         elif kind == "flop":
-            flops.append((fields[1], fields[2], fields[3] == "1", fields[4] if len(fields) > 4 else ""))
+            flops.append((fields[1], fields[2], fields[3] == "1", fields[4] if len(fields) > 4 else "",
+                          len(fields) > 5 and fields[5] == "1"))
         elif kind == "supply":
             supply_layers.add(fields[2])
 
@@ -228,8 +229,14 @@ def main():
             fail(f"{chain} is empty")
     for chain, net in forks:
         fail(f"{chain} reaches more than one scan input or port from net {net}")
-    plain = [name for name, master, _, _ in flops if "sdfrbp" not in master]
-    for name, master, linked, from_pin in flops:
+    plain = [name for name, master, _, _, _ in flops if "sdfrbp" not in master]
+    spares = 0
+    for name, master, linked, from_pin, tied in flops:
+        # Spare flops stay off the chains, held in reset with their clock and
+        # scan enable tied low
+        if name.startswith("spare_") and tied and name not in on_chains:
+            spares += 1
+            continue
         if "sdfrbp" in master and name not in on_chains:
             fail(f"scan flop {name} is on no chain")
         if "sdfrbp" not in master and not from_pin.endswith("rst_n"):
@@ -277,6 +284,7 @@ def main():
     if core_lengths and max(core_lengths) > CHAIN_BALANCE * max(1, min(core_lengths)):
         fail(f"core chains unbalanced: {sorted(core_lengths)}")
     print("scan chains: " + ", ".join(f"{chain} {n}" for chain, n in sorted(lengths.items())))
+    print(f"spare flops off the chains, tied low: {spares}")
 
     if failures:
         print(f"FLOORPLAN CHECK FAIL ({len(failures)})")

@@ -110,12 +110,21 @@ foreach bterm [$block getBTerms] {
 }
 
 # Flops that no chain reaches, and supply wiring by layer
+# A flop is tied when its clock, reset and scan enable come from tie-low cells
+proc tied_low {iterm} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { return [expr {[[[$other getInst] getMaster] getName] eq "sg13g2_tielo"}] }
+    }
+    return 0
+}
 foreach inst [$block getInsts] {
     if {[string match sg13g2_*dfrbp* [[$inst getMaster] getName]]} {
         set scd [$inst findITerm SCD]
         set on_chain [expr {$scd ne "NULL" && [$scd getNet] ne "NULL"}]
         set from_pin [clock_root [$inst findITerm D]]
-        puts $out "flop [$inst getName] [[$inst getMaster] getName] $on_chain $from_pin"
+        set tied [expr {[tied_low [$inst findITerm CLK]] && [tied_low [$inst findITerm RESET_B]] && [tied_low [$inst findITerm SCE]]}]
+        puts $out "flop [$inst getName] [[$inst getMaster] getName] $on_chain $from_pin $tied"
     }
 }
 foreach net [$block getNets] {

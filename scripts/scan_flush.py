@@ -435,11 +435,18 @@ def main():
     # Every flop on a chain, apart from the reset synchronizers' first stages
     on_chains = {flop for flops, _, _ in chains.values() for flop in flops}
     synchronizer_stages = []
+    # Spare flops stay off the chains, held in reset with their clock and scan
+    # enable tied low
+    tie_low_nets = {pins.get("L_LO") for cell, pins in netlist.instances.values() if cell == "sg13g2_tielo"} - {None}
+    spares = []
     for name, (cell, pins) in sorted(netlist.instances.items()):
         kind = models[cell]["kind"]
         if kind == "latch":
             fail(f"latch {name} ({cell}) is on no chain")
         if kind not in ("flop", "scan_flop") or name in on_chains:
+            continue
+        if name.startswith("spare_") and all(pins.get(pin) in tie_low_nets for pin in ("CLK", "RESET_B", "SCE")):
+            spares.append(name)
             continue
         if kind == "flop" and reset_pin_behind(netlist, models, pins.get("D", "")):
             synchronizer_stages.append(name)
@@ -447,7 +454,7 @@ def main():
         fail(f"flop {name} ({cell}) is on no chain")
     if len(synchronizer_stages) != 2:
         fail(f"expected the first stages of two reset synchronizers off the chains, found {len(synchronizer_stages)}")
-    print(f"Off the chains: {', '.join(synchronizer_stages) or 'none'}")
+    print(f"Off the chains: {', '.join(synchronizer_stages) or 'none'}, and {len(spares)} spare flops tied low")
 
     # Cross-check with the stitch's own list
     if chain_list:

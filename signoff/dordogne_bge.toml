@@ -19,6 +19,14 @@ synth = "build/flow/results/ihp-sg13g2/dordogne_bge/$variant/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/dordogne_bge/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/dordogne_bge/$variant/6_final.gds"
 
+# Spare cells and decap go into the fill of the ECO's database, which is the
+# start: no cell of it moves and no net of it is routed again
+[frozen]
+start = "build/flow/results/ihp-sg13g2/dordogne_bge/$variant/6_eco.odb"
+keep = ["netlist", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["spare_*", "decap_*", "FILLER_*"]
+reason = "the spare clusters, their tie nets and the decap are new cells in the start's fill, which is removed for them and placed again around them"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dordogne_bge_func.sdc"]
