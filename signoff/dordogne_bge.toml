@@ -24,8 +24,8 @@ gds = "build/flow/results/ihp-sg13g2/dordogne_bge/$variant/6_final.gds"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/dordogne_bge/$variant/6_eco.odb"
 keep = ["netlist", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["spare_*", "decap_*", "FILLER_*"]
-reason = "the spare clusters, their tie nets and the decap are new cells in the start's fill, which is removed for them and placed again around them"
+except = ["spare_*"]
+reason = "the spare clusters and their tie nets are new cells and nets in the start's fill; decap and fill are not counted by the check"
 
 [[mode]]
 name = "func"
