@@ -238,7 +238,8 @@ database first. The router then repairs design and timing on its own
 parasitics, repairs antennas with up to five rounds of diodes, and hands over
 to the detailed router, which runs to convergence and repairs antennas again
 after it. Fill uses the plain fill cells only, because the kit's decap cells
-break rule M1.b beside some cells.
+break rule M1.b where routed Metal1 comes close to them; decap is added after
+the ECO where it keeps clear (Spare cells and decap).
 
 Repair before routing works on estimates that are scaled to the sign-off
 extraction (``flow/set_rc.tcl``). Via resistances are the kit's technology
@@ -328,12 +329,30 @@ condition, a missed enable or a wrong select on a datapath bit, a slow or
 long net, or a missing pipeline or status bit. Each cluster therefore has a
 two-input NAND, NOR, XOR and mux, an AOI21 and an OAI21 for conditions and
 selects, an inverter, a ``sg13g2_buf_4`` for a long net, and two scan flops
-with reset (``sg13g2_sdfrbpq_1``), the flop that every region uses. That is
-ten cells, and four ``sg13g2_tielo`` tie their 27 inputs low, eight pins at
-most on each, within the kit's fanout limit of 8. Outputs stay open. A spare
-flop's clock, reset and scan enable are tied low, so it is held in reset,
-never toggles, and is on no chain. The cells are named
-``spare_c<cluster>_<cell>_<index>`` and the tie nets ``spare_c<cluster>_tie_<index>``.
+with reset (``sg13g2_sdfrbpq_1``), the flop that every region uses. These ten
+cells sit in four rows of abutting cells, each with a ``sg13g2_tielo`` in the
+middle that ties every input of its row low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - tied inputs
+   * - flop, tie, AOI21
+     - 8
+   * - flop, tie, OAI21
+     - 8
+   * - mux, XOR, tie, NAND, inverter
+     - 8
+   * - NOR, tie, buffer
+     - 3
+
+Eight is the kit's fanout limit. A cluster is 14 cells, and the 68 to 70
+clusters that the rows need come to about 1% of the block's instances.
+Outputs stay open. A spare flop's clock, reset and scan enable are tied low,
+so it is held in reset, never toggles, and is on no chain. The cells are
+named ``spare_c<cluster>_<cell>_<index>`` and the tie nets
+``spare_c<cluster>_tie_<index>``.
 
 ``flow/spare_sites.py`` plans the clusters. It lays hexagonal lattices of
 185 um reach over the standard-cell rows at 25 offsets, moves each point to
@@ -345,31 +364,44 @@ register block and slot tracker, the ungated logic (by the clock of the
 flops nearby) and the central column (by place).
 
 ``flow/spares.tcl`` then works on the ECO's database. The fill is removed and
-each cell goes on the nearest free sites whose Metal1 keeps 0.2 um from every
-routed net. Places with no routed Metal2 or Metal3 over them are taken first,
-then places with no Metal2, then places where the tied pins can just be
-reached. After the logic cells of a cluster are placed, each flop's pins and
-the nearest gate pins share a tie cell, the other gate pins are grouped from
-west to east, and each tie cell goes among its pins. Only the tie nets are
-routed, with every other net held as in the ECO. The stage fails if any cell
-of the ECO's database moved, if any of its nets has other wiring or other
-pins, or if a router or antenna violation is left. A pass that leaves router
-violations writes out the places of the cells on those tie nets, and
-``make`` runs it again from the ECO's database with those places taken, up to
-three passes. The router stops after eight iterations, because a tie net
-boxed in by held nets does not get better: on route-9's ECO database the
-first placement left 29 violations from the fifth iteration to the
-eleventh, at three minutes an iteration. The row coverage is measured on the
-placed clusters, and the stage fails if a row point lies more than 200 um
-from every cluster.
+each row of a cluster goes on the nearest free sites whose Metal1 keeps
+0.2 um from every routed net and where its tie net can be routed over its
+own cells:
+
+- no routed Metal2 over the row or 0.3 um beside it, and no Metal3 either if
+  possible;
+- otherwise no Metal2 over any tied pin and a Metal3 track free across the
+  row.
+
+The search widens from 120 to 240 and 480 um around the cluster's centre. A
+place where the tied pins could only just be reached past the routed Metal2
+is the last resort. The first trials on route-9's ECO database allowed such
+places near the centre: 98 cells took them, and the router left 10 tie nets
+in shorts or spacing violations with held nets after eight iterations,
+where the traced one had a held Metal2 wire over its flop's pin. With the
+rules above it routed all 272 tie nets clean.
+
+If the placed clusters leave a row point more than 195 um from every cluster
+(a row can land up to 480 um from its cluster's centre), a cluster is added
+at that point, up to ten times. Only the tie nets are routed, with every
+other net held as in the ECO, and the router stops after eight iterations.
+The stage fails if any cell of the ECO's database moved, if any of its nets
+has other wiring or other pins, if a row point lies more than 200 um from
+every cluster, or if a router or antenna violation is left. A pass that
+leaves router violations writes out the places of the cells on those tie
+nets, and ``make`` runs it again from the ECO's database with those places
+taken, up to three passes.
 
 The fill that no spare takes becomes decap (``sg13g2_decap_8``, else
-``sg13g2_decap_4``) wherever the decap's Metal1 keeps 0.2 um from the routed
-nets, first within 15 um of the trunk buffers, regional gates and clock
-muxes, then beside the SRAMs, then beside the lanes' first pipeline stage,
-and then everywhere else. The kit's decap breaks rule M1.b when a routed
-Metal1 shape comes too close to it, which is why the flow's own fill uses
-plain fill cells. Plain fill takes the gaps that are left.
+``sg13g2_decap_4``) wherever the decap's Metal1 keeps 0.2 um from the
+routed nets, first within 15 um of the trunk buffers, regional gates and
+clock muxes, then beside the SRAMs, then beside the lanes' first pipeline
+stage, and then everywhere else. The kit's decap breaks rule M1.b when a
+routed Metal1 shape comes too close to it, which is why the flow's own fill
+uses plain fill cells. Plain fill takes the gaps that are left. The stage
+writes ``reports/.../eco/spares.rpt`` (clusters and cells by region, the
+largest distance, decap by region, zone and cell) and
+``results/.../eco/spares.tsv`` (every spare cell with its place and region).
 
 Clock nets and clock cells are never edited by the ECO. The ECO variant then
 gets its own fill, report and GDS, and ``make signoff`` signs it off with

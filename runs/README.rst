@@ -243,3 +243,14 @@ ABC inserts, which the flow removes at the floorplan.
      - 69,444
      - core 2,463.84 x 1,644.30 um
      - :doc:`route-9`
+   * - spares-1
+     - 1817542
+     - spares stage on route-9's ECO database: 68 clusters, 952 spare cells, 272 tie nets routed clean in the sixth trial, 107,244 decap cells; every sign-off check run with --only passes
+     - +0.069 signed off
+     - 0 signed off
+     - +0.069 signed off
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 69,444
+     - core 2,463.84 x 1,644.30 um
+     - :doc:`spares-1`
