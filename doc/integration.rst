@@ -10,8 +10,8 @@ clocks and resets are on the north edge. The test ports are on the south
 edge.
 
 Every figure here names the run it comes from. The views are taken from
-route-9's routed database after its ECO, the database of record (Dordogne-BGE
-README, Status).
+route-10's routed database after its ECO and spares stage, the database of
+record of release 1.3 (Dordogne-BGE README, Status).
 
 Views
 -----
@@ -40,6 +40,8 @@ on the variant first.
      - the sign-off extraction at each corner
    * - ``sdc/dordogne_bge_{func,shift}.sdc``
      - the block's constraints of each mode, as committed
+   * - ``spares/dordogne_bge_spares.tsv``
+     - every spare cell with its cell, place (lower left, um) and region
    * - ``SHA256SUMS``
      - checksums of the above
 
@@ -53,14 +55,15 @@ groups and the area is the outline.
 wrapper and compares the slack at every port, and the insertion of both
 clocks, with the flat timing of the block. ``make handoff`` fails when they
 differ by more than 10 ps (setup, hold, insertion) or 20 ps (clock to
-output). On route-9 the largest differences were 0.1 ps for setup and hold,
-4.0 ps for clock to output (``s_axi_rdata[24]``) and 0.0 ps for insertion.
+output). On route-10 the largest differences were 0.1 ps for setup and hold,
+4.0 ps for clock to output (``s_axi_rdata[24]``) and 0.0 ps for insertion,
+as on route-9.
 
 A clock-to-output arc holds the latest path only, so a hold check at the
 chip against a block output reads the latest path too. At the fast corner
 on route-4 the earliest flat clock to output on ``fb_*`` was 1.40 ns against
-the abstract's smallest 1.47 ns; on route-9 the abstract's smallest is
-1.14 ns, and the flat figure was not measured again. The chip should keep
+the abstract's smallest 1.47 ns; on route-9 and route-10 the abstract's
+smallest is 1.14 ns, and the flat figure was not measured again. The chip should keep
 0.1 ns of hold margin on paths from the block's outputs or check them flat.
 
 The abstracts cover the functional mode only. The committed SDC files source
@@ -189,12 +192,12 @@ port drives one ``sg13g2_buf_8`` below the pin and then the clock mux.
      -
 
 The insertion is the abstract's ``min_clock_tree_path`` and
-``max_clock_tree_path`` (route-9, no derate; the pin load is the slow
+``max_clock_tree_path`` (route-10, the same as route-9's; no derate; the pin load is the slow
 abstract's). The block's port budgets count
 from the mean clock arrival at its registers, so the chip's flops that talk to
 the block should be clocked about as late as the block's own. The abstract
 then gives the remaining windows at the pins, each measured from the edge of
-the port's own clock at its clock pin (route-9, ``scripts/abstract_windows.py``
+the port's own clock at its clock pin (route-10, ``scripts/abstract_windows.py``
 on the abstracts that ``make handoff`` wrote):
 
 .. list-table::
@@ -218,7 +221,7 @@ on the abstracts that ``make handoff`` wrote):
      - -1.36 to -0.81
      - 0.91 to 1.49
      - -0.67 to -0.42
-     - 0.46 to 0.71
+     - 0.45 to 0.71
      -
      -
    * - ``s_axi_*`` inputs
@@ -229,9 +232,9 @@ on the abstracts that ``make handoff`` wrote):
      -
      -
    * - ``core_rst_n``, ``cfg_rst_n``
-     - -1.24 to -1.08
-     - 1.18 to 1.37
-     - -0.60 to -0.55
+     - -1.24 to -1.07
+     - 1.17 to 1.37
+     - -0.60 to -0.54
      - 0.58 to 0.65
      -
      -
@@ -302,7 +305,7 @@ in ``scan_chains.txt`` beside the database.
 
    * - chains
      - clock domain
-     - flops each (route-9)
+     - flops each (route-9 and route-10)
    * - 0, 1, 3 and 5
      - core_clk
      - 869
@@ -449,16 +452,18 @@ be removed by a metal-only change.
 What was checked
 ----------------
 
-``make handoff FLOW_VARIANT=eco`` ran on route-9's ECO database, with the
-sign-off extraction of its ECO stage's final timing, at 2 threads, and wrote
-every view above. The LEF passed its check against the pin plan (416 signal pins on
-their planned edges and layers, supplies on TopMetal1 alone, TopMetal2 free,
-611 pin openings in the obstructions). The Liberty abstract check passed at
-the slow corner (506 setup and 506 hold figures within 0.1 ps, 292 clock to
-output within 4.0 ps, the insertion of both clocks within 0.1 ps). It was
-seen to fail on a copy with one setup arc lowered by 100 ps (``--break``) on
-route-4's views and was not tried so again on route-9's. The typical and fast
-abstracts were written the same way but not compared with the flat timing.
-No chip-level run has used the views yet, so the pin openings have not been
-tried by a router, and the abstract has not been timed against the block's
-own sign-off at chip level.
+``make handoff FLOW_VARIANT=eco`` ran on route-10's database (after the ECO
+and the spares stage), with the sign-off extraction of its final timing, at
+2 threads, and wrote every view above. The LEF passed its check against the
+pin plan (416 signal pins on their planned edges and layers, supplies on
+TopMetal1 alone, TopMetal2 free, 611 pin openings in the obstructions). The
+Liberty abstract check passed at the slow corner (506 setup and 506 hold
+figures within 0.1 ps, 292 clock to output within 4.0 ps, the insertion of
+both clocks within 0.1 ps). It was seen to fail on a copy with one setup arc
+lowered by 100 ps (``--break``) on route-4's views and was not tried so
+again on route-10's. The typical and fast abstracts were written the same
+way but not compared with the flat timing. No chip-level run has used the
+views yet, so the pin openings have not been tried by a router, and the
+abstract has not been timed against the block's own sign-off at chip level.
+No metal-only change has been made on the spare cells yet, so the steps in
+Spare cells and metal-only changes have not been tried.

@@ -254,3 +254,14 @@ ABC inserts, which the flow removes at the floorplan.
      - 69,444
      - core 2,463.84 x 1,644.30 um
      - :doc:`spares-1`
+   * - route-10
+     - 1817542
+     - release 1.3: make signoff from an empty build at 71b89ff (base databases byte for byte route-9's), ECO on the sign-off's constraints in two passes, spares stage (952 spare cells, 107,242 decap), full sign-off run with --record: SIGNOFF PASS, 30 passed, frozen among them
+     - -1.162 placed, -0.351 before the ECO, +0.069 after it (flow's final timing, the same as sign-off), +0.069 signed off
+     - 0 signed off
+     - +0.077 signed off (fast corner)
+     - 0
+     - 0 router violations before and after the ECO and spares; drc and lvs pass
+     - 69,444
+     - core 2,463.84 x 1,644.30 um
+     - :doc:`route-10`

@@ -2,15 +2,15 @@ name,figure,value
 dordogne_bge,bench_cycles,6183
 dordogne_bge,bench_latency_cycles,10
 dordogne_bge,bench_throughput_mbunch_s,476.19
-dordogne_bge,cell_area_um2,1.24922e+06
+dordogne_bge,cell_area_um2,1.26566e+06
 dordogne_bge,core_area_um2,4.05129e+06
 dordogne_bge,die_area_um2,4.14078e+06
 dordogne_bge,excepted_endpoints,0
 dordogne_bge,exceptions,4
-dordogne_bge,hold_slack_ns,0.0691
+dordogne_bge,hold_slack_ns,0.077453
 dordogne_bge,period_ns,8.4
-dordogne_bge,power_mw,110.893
-dordogne_bge,setup_slack_ns,0.068885
+dordogne_bge,power_mw,110.974
+dordogne_bge,setup_slack_ns,0.068908
 dordogne_bge,synth_cells,74800
 dordogne_bge,timed_endpoints,27353
-dordogne_bge,wire_length_um,4.92588e+06
+dordogne_bge,wire_length_um,4.93015e+06

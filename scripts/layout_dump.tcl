@@ -15,6 +15,8 @@ foreach inst [$block getInsts] {
     set kind other
     if {[$master isBlock]} {
         set kind macro
+    } elseif {[string match "spare_*" $name]} {
+        set kind spare
     } else {
         foreach unit $units {
             if {[string match "${unit}/*" $name] || [string match "${unit}.*" $name]} {

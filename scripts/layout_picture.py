@@ -11,6 +11,7 @@ colours = {
     "u_regs": 0xa040c0,
     "u_slot_tracker": 0xe0a020,
     "other": 0x303030,
+    "spare": 0xff00ff,
 }
 
 layout = pya.Layout()
