@@ -321,8 +321,8 @@ in ``scan_chains.txt`` beside the database.
 
 A full load or unload takes 869 shift cycles of scan_clk. The shift-mode SDC
 gives every port 40% of the 40 ns period (16 ns) outside the block. The flush
-of all eight chains on route-9's netlist after its ECO passes
-(``scripts/scan_flush.py``, zero-delay, 2,607 shift cycles).
+of all eight chains on route-10's netlist after its ECO passes and spares
+stage (``scripts/scan_flush.py``, zero-delay, 2,607 shift cycles).
 
 Supply
 ------
@@ -344,28 +344,31 @@ written again and the sign-off's ir check run again.
 The chip's budget for static IR drop is 3% of the supply for each rail, and
 the drops of the chip grid and of the block grid add. We ask for 0.5% of it
 for the block, which leaves 2.5% for the chip's grid from its pads to the
-TopVia2 arrays over the block. Route-9 uses under a third of the block's
+TopVia2 arrays over the block. Route-10 uses under a third of the block's
 share on each rail:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block drop (route-9)
+     - block drop (route-10)
      - block share
      - left to the chip
    * - VDD
-     - 0.136% (1.63 mV)
+     - 0.162% (1.94 mV)
      - 0.5%
      - 2.5%
    * - VSS
-     - 0.155% (1.86 mV)
+     - 0.160% (1.93 mV)
      - 0.5%
      - 2.5%
 
 The block drop is the sign-off's static analysis with ideal supplies at the
-feed points, at 110.9 mW (the bench workload at the typical corner), in
-route-9's full sign-off run.
+feed points, at 111.0 mW (the bench workload at the typical corner), in
+route-10's full sign-off run. Route-9, without spares and decap, read
+0.136% and 0.155%; on route-10 the worst VDD point is at a gate driver in
+the lanes 0 and 1 channel (``core_gate_1_drive_east``, at 1714.8, 370.9 um),
+and the reason for the rise was not traced. The whole block leaks 0.1 mW, decap included.
 
 What the chip drives or ties
 ----------------------------

@@ -170,8 +170,17 @@ PASS (core_clk insertion 2.623 ns, skew 0.569 ns, gate inputs 0.631 to
 0.079 ns at the slow corner and 0.053 ns at the fast corner, all as on
 route-9), gate enable report PASS, floorplan check PASS.
 
-A sign-off run with ``--release`` on the same database is made at the commit
-that records these figures.
+``signoff run signoff/dordogne_bge.toml -D variant=eco --release`` on the
+same database at commit 1b4dbf2, which records the figures, at 12 threads
+(15:53 to 16:17): SIGNOFF PASS, 31 passed; record passed (17 of 17 items).
+
+The scan flush and the floorplan check take a flop off the chains as a spare
+only when its name starts with ``spare_`` and its clock, reset and scan
+enable are driven by tie-low cells. On a copy of route-10's database with
+``spare_c00_sdfrbpq_1_0``'s clock moved to a leaf net of the tree, both
+failed: ``FAIL: scan flop spare_c00_sdfrbpq_1_0 is on no chain`` (floorplan
+check) and ``FAIL: flop spare_c00_sdfrbpq_1_0 (sg13g2_sdfrbpq_1) is on no
+chain`` (scan flush).
 
 A second checkout
 -----------------
