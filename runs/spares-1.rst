@@ -64,6 +64,13 @@ traced violation, on ``spare_c11_tie_0``, was a Metal2 short at
 (1252.7, 519.4 um) with ``u_lane1/charge_word_s4[11]``, whose held wire ran
 over the flop's pin.
 
+.. image:: spares-1.png
+   :width: 450
+
+Trial F's database, cells coloured by unit as in the README's picture, with
+the spare cells in magenta (``scripts/layout_dump.tcl`` and
+``scripts/layout_picture.py``).
+
 Trial F's report:
 
 .. code-block:: text
