@@ -5,7 +5,11 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 NUM_CORES ?= 8
 FLOW_VARIANT ?= base
-RTL_DIR ?= $(ROOT)/rtl
+# Release 1.4's change, made in metal on release 1.3's database: its RTL and
+# bench are a patch on a copy of rtl/ and tb/, which stay as released
+CHANGE := eco/pos_clip
+CHANGE_SOURCES := $(ROOT)/build/eco/pos_clip
+RTL_DIR ?= $(if $(filter metal%,$(FLOW_VARIANT)),$(CHANGE_SOURCES)/rtl,$(ROOT)/rtl)
 
 WORK_HOME := $(ROOT)/build/flow
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dordogne_bge/$(FLOW_VARIANT)
@@ -14,6 +18,7 @@ LOGS := $(WORK_HOME)/logs/ihp-sg13g2/dordogne_bge/$(FLOW_VARIANT)
 FLOORPLAN := $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
 STAMPS := $(WORK_HOME)/stamps/$(FLOW_VARIANT)
 SLOW_STDCELL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TYP_STDCELL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_LEF_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 
 export TMPDIR := /tmp
@@ -44,7 +49,13 @@ ECO_INPUTS = $(WORK_HOME)/stamps/$(ECO_FROM)/finish flow/eco.tcl flow/eco_hold.t
 # Spare cells and decap go into the fill of the ECO's database
 SPARES_INPUTS = $(STAMPS)/eco flow/spares.tcl flow/spare_sites.py flow/eco_hold.tcl flow/fastroute.tcl \
 	flow/pre_grt.tcl flow/route.mk flow/final_timing.tcl
-FINAL_STAGE = $(if $(filter eco%,$(FLOW_VARIANT)),spares,finish)
+# The metal variant starts from the spares stage's database
+METAL_FROM ?= eco
+METAL_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dordogne_bge/$(METAL_FROM)
+METAL_INPUTS = $(WORK_HOME)/stamps/$(METAL_FROM)/spares $(STAMPS)/synth flow/metal_eco.tcl flow/eco_hold.tcl \
+	flow/fastroute.tcl flow/pre_grt.tcl flow/route.mk flow/final_timing.tcl $(CHANGE)/edits.tsv $(CHANGE)/free_nets.txt
+FINAL_STAGE = $(if $(filter metal%,$(FLOW_VARIANT)),metal,$(if $(filter eco%,$(FLOW_VARIANT)),spares,finish))
+SIGNOFF_CONFIG = $(if $(filter metal%,$(FLOW_VARIANT)),signoff/dordogne_bge_metal.toml,signoff/dordogne_bge.toml)
 
 # Settings given on the command line that change a stage's result
 GRT_SETTINGS = SKIP_INCREMENTAL_REPAIR=$(SKIP_INCREMENTAL_REPAIR)
@@ -97,6 +108,19 @@ eco:
 
 spares: eco
 	$(call staged,spares,$(SPARES_INPUTS))
+
+change-sources:
+	rm -rf $(CHANGE_SOURCES)
+	mkdir -p $(CHANGE_SOURCES)
+	cp -r rtl tb $(CHANGE_SOURCES)/
+	patch -d $(CHANGE_SOURCES) -p1 --quiet --no-backup-if-mismatch < $(CHANGE)/rtl_bench.patch
+
+# files.synth of the metal variant is its own synthesis of the changed RTL
+metal: change-sources
+	@test "$(FINAL_STAGE)" = metal || { echo "make metal writes the variant named by FLOW_VARIANT, which must begin with metal"; exit 1; }
+	$(MAKE) --no-print-directory spares FLOW_VARIANT=$(METAL_FROM)
+	$(MAKE) --no-print-directory synth
+	$(call staged,metal,$(METAL_INPUTS))
 
 run-synth:
 	$(ORFS) clean_synth
@@ -210,6 +234,39 @@ run-spares:
 	test -s $(RESULTS)/6_final.odb && test -s $(RESULTS)/6_final.gds && test -s $(RESULTS)/spares.tsv
 	$(MAKE) --no-print-directory final-timing
 
+# The metal stage starts again from the spares stage's database each time.
+# A pass whose router leaves violations names the held nets in them, and the
+# next pass routes those again with the edited nets.
+run-metal:
+	rm -f $(RESULTS)/6_* $(RESULTS)/metal_free_*.txt
+	cp $(METAL_RESULTS)/6_final.odb $(RESULTS)/6_start.odb
+	cp $(METAL_RESULTS)/6_final.def $(RESULTS)/6_start.def
+	cp $(METAL_RESULTS)/6_final.sdc $(RESULTS)/6_start.sdc
+	cp $(addprefix $(METAL_RESULTS)/,2_floorplan.odb 5_route.sdc) $(RESULTS)/
+	grep -v '^#' $(CHANGE)/free_nets.txt > $(RESULTS)/metal_free_all.txt
+	for pass in 1 2 3; do \
+		rm -f $(RESULTS)/metal_free_nets.txt; \
+		if $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal$$([ $$pass = 1 ] || echo _pass$$pass) \
+			BGE_METAL_EDITS=$(ROOT)/$(CHANGE)/edits.tsv BGE_FROM_DEF=$(RESULTS)/6_start.def \
+			BGE_METAL_FREE=$(RESULTS)/metal_free_all.txt; then break; fi; \
+		test $$pass -lt 3 && test -s $(RESULTS)/metal_free_nets.txt || exit 1; \
+		echo "Metal pass $$pass failed; the next pass routes these held nets again:"; \
+		cat $(RESULTS)/metal_free_nets.txt | tee -a $(RESULTS)/metal_free_all.txt; \
+	done
+	cp $(RESULTS)/6_start.sdc $(RESULTS)/6_1_fill.sdc
+	$(ORFS) do-6_final.sdc do-6_report do-gds
+	test -s $(RESULTS)/6_final.odb && test -s $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory final-timing
+
+# The change's net search and connection plan on release 1.3's routed
+# netlist; their outputs are committed in $(CHANGE)
+.PHONY: metal-plan
+metal-plan: spares
+	python3 $(CHANGE)/find_nets.py --netlist $(RESULTS)/6_final.v --liberty $(TYP_STDCELL) --out $(CHANGE)/nets.json
+	python3 $(CHANGE)/plan.py --netlist $(RESULTS)/6_final.v --def $(RESULTS)/6_final.def --liberty $(TYP_STDCELL) \
+		--spares $(RESULTS)/spares.tsv --chains $(RESULTS)/scan_chains.txt --nets $(CHANGE)/nets.json \
+		--edits $(CHANGE)/edits.tsv --record $(CHANGE)/spares_used.tsv --avoid $(CHANGE)/avoid.txt
+
 # CI: through global placement, then the constraint, legality and supply checks
 ci-flow: global_place
 	for sdc in dordogne_bge_func.sdc dordogne_bge_shift.sdc; do \
@@ -229,9 +286,12 @@ clean-flow:
 model-test:
 	cd model && python3 -m pytest -q tests
 
-ci-signoff:
-	signoff run signoff/dordogne_bge.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+# Release 1.3's RTL is frozen; coverage and mutants run on release 1.4's
+ci-signoff: change-sources
+	signoff run signoff/dordogne_bge.toml --only lock,design,bench -j $(NUM_CORES) \
 		--out build/signoff/ci_rtl
+	signoff run signoff/dordogne_bge_metal.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+		--out build/signoff/ci_rtl_metal
 
 ci-early: global_place
 	signoff run signoff/dordogne_bge.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) \
@@ -243,7 +303,7 @@ ci-floorplan-check: global_place
 # Sign-off: the full command on the routed GDS, then the project's own scripts
 .PHONY: signoff power-sources scan-flush reset-xcheck clock-check
 
-power-sources: $(if $(filter eco%,$(FLOW_VARIANT)),eco,floorplan)
+power-sources: $(if $(filter metal%,$(FLOW_VARIANT)),metal,$(if $(filter eco%,$(FLOW_VARIANT)),eco,floorplan))
 	BGE_ODB=$(RESULTS)/2_floorplan.odb BGE_OUT=$(WORK_HOME)/power_sources.toml \
 		openroad -exit -no_init scripts/power_sources.tcl
 	cmp $(WORK_HOME)/power_sources.toml signoff/power_sources.toml
@@ -251,14 +311,14 @@ power-sources: $(if $(filter eco%,$(FLOW_VARIANT)),eco,floorplan)
 # The database of record is the ECO variant's, made from the base variant's
 # routed database. The command's verdict is kept while the own scripts run,
 # so that every miss is seen.
-SIGNOFF_VARIANT ?= eco
+SIGNOFF_VARIANT ?= metal
 signoff:
 	$(MAKE) --no-print-directory signoff-variant FLOW_VARIANT=$(SIGNOFF_VARIANT)
 
 .PHONY: signoff-variant floorplan-check
 signoff-variant: $(FINAL_STAGE) power-sources
 	rc=0; \
-	signoff run signoff/dordogne_bge.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --record \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --record \
 		--out build/signoff/full_$(FLOW_VARIANT) || rc=1; \
 	$(MAKE) --no-print-directory -k scan-flush reset-xcheck clock-check gate-enable-report floorplan-check || rc=1; \
 	exit $$rc
@@ -266,8 +326,9 @@ signoff-variant: $(FINAL_STAGE) power-sources
 scan-flush: $(FINAL_STAGE)
 	python3 scripts/scan_flush.py --odb $(RESULTS)/6_final.odb --work $(WORK_HOME)/scan_flush
 
-reset-xcheck:
-	python3 scripts/reset_xcheck.py --work build/reset_xcheck
+reset-xcheck: $(if $(filter metal%,$(FLOW_VARIANT)),change-sources)
+	python3 scripts/reset_xcheck.py --work build/reset_xcheck$(if $(filter metal%,$(FLOW_VARIANT)), \
+		--design $(CHANGE)/design.json --testbench $(CHANGE_SOURCES)/tb/reset_xcheck_tb.sv)
 
 # Clock targets on the final database with the sign-off extraction: insertion,
 # skew, gate inputs and gated share at the slow corner, skew at the fast one
@@ -282,7 +343,7 @@ clock-check: $(FINAL_STAGE)
 	exit $$rc
 
 floorplan-check: $(FINAL_STAGE)
-	python3 scripts/check_floorplan.py --results $(RESULTS) --floorplan $(WORK_HOME)/floorplan/$(or $(filter-out eco%,$(FLOW_VARIANT)),$(ECO_FROM)) \
+	python3 scripts/check_floorplan.py --results $(RESULTS) --floorplan $(WORK_HOME)/floorplan/$(if $(filter eco% metal%,$(FLOW_VARIANT)),$(ECO_FROM),$(FLOW_VARIANT)) \
 		--stage 6_final.odb
 
 # Sequential equivalence of the RLS engine with survivors 31 (phase_free without the

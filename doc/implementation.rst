@@ -417,3 +417,75 @@ one buffer, a buffer beside an SRAM DOUT pin and 11 hold buffers in each; the
 second pass added a diode at a hold delay cell's input and routed two held
 nets again, 31 nets in all, with no router or antenna violation and none of
 the other 92,612 routed nets changed (runs/route-9.rst).
+
+Metal-only change (release 1.4)
+-------------------------------
+
+Release 1.4 adds IRQ bit POS_CLIP and raises the revision byte of ID, in
+metal alone, on release 1.3's database. ``rtl/`` and ``tb/`` stay as they
+were released, so ``make`` still builds release 1.3's layout byte for byte.
+The change's RTL and bench are ``eco/pos_clip/rtl_bench.patch``, which
+``make change-sources`` applies to a copy in ``build/eco/pos_clip``. That
+copy is what the metal variant synthesizes (its ``1_2_yosys.v`` is
+``files.synth``) and what ``signoff/dordogne_bge_metal.toml`` judges.
+
+We made the logic from spare cells and nets that the routed netlist already
+has. No tool computes such a patch, so ``eco/pos_clip/find_nets.py``
+searches for it. It simulates release 1.3's routed netlist on 65,536 biased
+random vectors of the register outputs involved and lists every net whose
+values equal a needed function, or its inverse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - found, in each lane or in the register block
+   * - position above or below the Q1.15 range
+     - the two compares that the normalizer decides saturation with (above
+       in true form, below inverted)
+   * - output over or under the range
+     - the two gates that end those compares share the sign input, so
+       ``over | under`` is a mux on it of their other inputs
+   * - the output mask's next value
+     - the D net of ``output_open``, inverted
+   * - a W1C write of IRQ_STATUS, a write of IRQ_ENABLE
+     - the decodes that the other interrupt bits use
+   * - address bits [9:2] of ID, IRQ_STATUS and IRQ_ENABLE, a read in
+       register space, EXECUTE, the cfg reset
+     - decodes, state flops and reset buffers
+
+The bus state machine is one-hot, and the equivalence check compares every
+register's next state in every state, the unused mixed ones too. The search
+therefore draws mixed bus states as well. A net that matched ``EXECUTE and a
+read of address 0`` over one-hot states only turned out to be part of
+another bit's logic. The read data register changes at its D pin: bit 5 ORs
+in the interrupt bits on a read of IRQ_STATUS or IRQ_ENABLE, and a read of ID
+clears bit 0 and sets bit 1. Removing a constant from the register mux in
+every mixed state cannot be done from these nets, so the RTL of release 1.4
+keeps release 1.3's ID bits in the mux and sets bits 1:0 at the read data
+register, as the metal does.
+
+``eco/pos_clip/plan.py`` picks the cells. Each small circuit (a lane's
+position clip and its two flops, a lane's output clip with its flops, the
+four-lane OR with the stretch flop, and the interrupt status, enable, read
+data and ID logic) takes its cells from the one cluster nearest to the nets
+it joins that has all of them. A tapped net must have room for one more
+load under the kit's fanout limit of 8, else a buffered copy of it is taken.
+Each new flop gets its clock from the nearest leaf of its own region's tree
+with fewer than 8 sinks, its reset pin from the tie-high net of a nearby
+flop, and its place on a scan chain in front of the nearest chain flop of
+the same clock region: that flop's scan input moves to the new flop's Q, and
+the new flop takes the scan input's old net and the flop's scan enable net.
+The plan is ``eco/pos_clip/edits.tsv`` (new nets and pin connections) and
+``eco/pos_clip/spares_used.tsv`` (each spare cell used, its cluster and its
+role). ``make metal-plan`` writes both again from the routed netlist.
+
+``flow/metal_eco.tcl`` (``make metal FLOW_VARIANT=metal``) makes the edits on
+the spares stage's final database. A tie net left without loads is removed
+and its tie cell's output left open. Every net whose pins changed is routed
+again, with every other net held as in the ECO, on Metal2 to Metal5; no cell
+is moved and no fill is taken out. The stage fails if a cell moved, was added
+or removed, if a net it did not edit changed its wiring, if the supply
+wiring changed, if an edited net has no wires, or on any router or antenna
+violation. Router violations name held nets, which the next pass routes
+again, up to three passes.

@@ -441,7 +441,8 @@ reset.
    * - 0x0000
      - ID
      - RO
-     - [31:0] 0x4247_4501
+     - [31:8] 0x42_4745 ("BGE" in ASCII), [7:0] revision 0x02, so the
+       register reads 0x4247_4502
    * - 0x0004
      - CONTROL
      - RW
@@ -508,8 +509,8 @@ reset.
      - IRQ_STATUS
      - W1C
      - [0] LOCK_LOST, [1] LOCK_ACQUIRED, [2] RLS_ROUND_DONE, [3] RLS_SKIP,
-       [4] RLS_RESTART, [11:8] LANE_STOPPED (one bit for each lane); all 0
-       at reset
+       [4] RLS_RESTART, [5] POS_CLIP, [11:8] LANE_STOPPED (one bit for each
+       lane); all 0 at reset
    * - 0x0048
      - IRQ_ENABLE
      - RW
@@ -528,6 +529,18 @@ Software sets MEAN_SCALE to round(2^24 / TURN_GROUPS) whenever it changes
 TURN_GROUPS. Each event sets its IRQ_STATUS bit exactly once, because every
 event pulse is sampled at exactly one cfg_clk edge. Two events of the same
 bit before software clears it leave one set bit.
+
+The revision in ID [7:0] is raised with every functional change, so that
+software can tell the parts apart. Revision 0x02 adds POS_CLIP.
+
+POS_CLIP is one bit for all four lanes. A clip event happens in every core_clk
+cycle in which a running lane with its output open shows the result of a
+clipped bucket on its ``fb_pos`` slice (specification, Position and Gain and
+offset). A stopped lane, whose slice is zero, and a lane in core reset give no
+event, and an empty bucket is never clipped. Each event is held for two
+core_clk cycles, so it is sampled at exactly one cfg_clk edge, as for the other
+bits. Clips in consecutive cycles leave one set bit, like any two events of one
+bit.
 
 RLS state words
 ~~~~~~~~~~~~~~~

@@ -189,6 +189,10 @@ bge_lane ports
      - out
      - 16, 8
      - output registers after the output mask
+   * - clip_event
+     - out
+     - 1
+     - fb_pos shows a clipped bucket at an open output (POS_CLIP)
    * - running
      - out
      - 1
@@ -389,6 +393,25 @@ all three are core flops cleared by core reset. Every event pulse that the
 register block reads (lock_lost, lock_acquired, stopped_event, round_done,
 round_skipped, channel_restarted) lasts exactly two core cycles, so that each
 is sampled at exactly one cfg edge.
+
+The POS_CLIP event follows the bucket through the lane. The normalizer flags a
+saturated position at edge n + 6 (position_clip_s6) and carries the flag to
+n + 7. Its output saturation, ahead of edge n + 8, joins the flag there, and
+the lane registers the result with the group tag at n + 8 (clip_s8) and again
+beside the output registers at n + 9 (clip_s9). clip_event is clip_s9 under
+the output mask. The top ORs the four lanes' events and stretches them by one
+core cycle with the ungated flop clip_seen, so that pos_clip reaches the
+register block for two core cycles, like the other event pulses. None of
+these flops is reset, because active_s7 and output_open are, and a reset
+outlasts the pipeline.
+
+Release 1.4 added POS_CLIP and the revision byte in metal, on release 1.3's
+layout. The register block's RTL keeps release 1.3's ID bits 1:0 in its
+register mux and sets them at the read data register, because that is where
+the metal change made them. The equivalence check compares every register's
+next state in every state of the one-hot bus state machine, the unused ones
+included, and a read of ID in a state with more than one bit set would
+otherwise differ from the layout.
 
 bge_axi_regs
 ------------

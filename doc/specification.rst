@@ -202,7 +202,8 @@ Position
    pos = saturate(p, -32768, 32767)
 
 so that pos approximates 2^15 d / s. For an empty bucket, pos = 0 and the
-gain and offset are not applied.
+gain and offset are not applied. A non-empty bucket whose p lies outside
+-32768 to 32767 is clipped.
 
 Gain and offset
 ~~~~~~~~~~~~~~~
@@ -211,7 +212,11 @@ Gain and offset
    Z = (Y + 2^13) >> 14
    out = saturate(Z + O, -32768, 32767)
 
-For an empty bucket out = 0. ``fb_pos`` of the lane is out.
+For an empty bucket out = 0. ``fb_pos`` of the lane is out. A non-empty
+bucket whose Z + O lies outside -32768 to 32767 is clipped as well, and an
+empty bucket is never clipped. When a running lane shows a clipped bucket's
+result at its open output, it sets IRQ bit POS_CLIP (Dordogne-BGE interface,
+Registers).
 
 Loop-gain scaler
 ~~~~~~~~~~~~~~~~

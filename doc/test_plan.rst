@@ -166,6 +166,74 @@ the physical plan and have no bench run.
        reset. Of the handshakes, the engine's is checked and the lanes' is
        not, see the last section
 
+Position clipping
+-----------------
+
+The registers run ends with the POS_CLIP checks, in turns of 32 groups. The
+traffic there keeps every difference within half its sum, so that no bucket
+clips at any gain word the bench writes, except the buckets that the run plans
+with a chosen difference and sum. The reference gives every result a clip flag
+from the specification's formulas, turns the flags into events at the cfg_clk
+edge after the cycle in which they leave, and follows IRQ_STATUS[5] edge by
+edge. While IRQ_ENABLE holds no other bit, cfg_irq is compared with it after
+every cfg_clk edge. The edge at which a W1C of bit 5 lands is measured once on
+cfg_irq, with the bit set and no clip near, and then used for every later W1C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - requirement
+     - run
+     - extent
+   * - a clipped position, a clipped output and both set POS_CLIP, in every
+       lane
+     - registers
+     - in full: one planned bucket at a time, each kind in each lane in both
+       directions, with the bit cleared before it and read back after it
+   * - an event in a core cycle that begins at a cfg_clk edge and in one that
+       falls between two
+     - registers
+     - in full: every kind in every lane in both phases, which the run
+       counts and requires
+   * - IRQ_ENABLE[5] set and clear, cfg_irq following
+     - registers
+     - in full: the enable alternates over the trials above
+   * - an event and a W1C of bit 5 in one cfg_clk cycle, and one edge apart
+       either way
+     - registers
+     - in full: the W1C lands one edge before, at and one edge after the
+       event, in both phases. The bit stays set in the first two cases, with
+       a one-cycle dip of cfg_irq in the first, and is clear in the third
+   * - no event from an empty bucket
+     - registers
+     - in full: sums of 0, -1, -1024 and -2048 with differences of 2047 and
+       -2048 under a full-scale gain and offset, in every lane and both
+       phases, planned and in every turn of the section
+   * - no event from a stopped lane
+     - registers
+     - in full: each lane stopped in turn with planned clips, and clipped
+       buckets still in the pipelines when the lock drops
+   * - clips in consecutive cycles and in several lanes leave one bit
+     - registers
+     - in full: clips in all four lanes, two of them in one cycle and one of
+       these again in the next, and one W1C clearing the bit for good
+   * - a W1C of the other bits leaves POS_CLIP
+     - registers
+     - in full
+   * - core reset and cfg reset
+     - registers
+     - in full: with every bucket clipping, a W1C during a core reset leaves
+       the bit clear until the lanes run again, and a cfg reset clears the
+       bit and IRQ_ENABLE[5]
+   * - ID reads 0x4247_4502
+     - registers, resets, shift
+     - in full, also at byte address 0x0003
+   * - the clip flag from the formulas
+     - model tests
+     - in full: position, output, both and empty buckets, and the flag
+       against both saturations over a grid of sums and differences
+
 RLS arithmetic and rounds
 -------------------------
 

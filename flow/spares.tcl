@@ -1,12 +1,14 @@
 # Spare-cell clusters and decap in the fill of the ECO database
-# Clusters go where flow/spare_sites.py plans them, each cell on free sites
-# near its cluster's centre whose Metal1 is clear of every routed net and
-# whose tied pins can be reached past the routed Metal2. Only the new tie nets
-# are routed, with every other net held (flow/eco_hold.tcl). Fill that no
-# spare takes becomes decap where its Metal1 keeps clear of the routed nets,
-# and plain fill elsewhere. The stage fails if any cell of the start moved, if
-# any net of the start was rerouted, or if the tie nets leave a router or
-# antenna violation.
+# Clusters go where flow/spare_sites.py plans them. Each cluster is four rows
+# of abutting cells, a tie cell in the middle of each row taking every input
+# of its row, placed on the free sites nearest the cluster's centre whose
+# Metal1 is clear of every routed net and which have no routed Metal2 over
+# them (or, failing that, no Metal2 over the tied pins and a free Metal3 track
+# across the row). Only the new tie nets are routed, with every other net held
+# (flow/eco_hold.tcl). Fill that no spare takes becomes decap where its Metal1
+# keeps clear of the routed nets, and plain fill elsewhere. The stage fails if
+# any cell of the start moved, if any net of the start was rerouted, or if the
+# tie nets leave a router or antenna violation.
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/6_eco.odb
 source $::env(BGE_FLOW)/fastroute.tcl

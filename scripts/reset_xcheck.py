@@ -247,14 +247,17 @@ def main():
     parser.add_argument("--break", dest="broken", action="store_true",
                         help="simulate a copy of the RTL whose AXI bvalid flop has no reset")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each tool run")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                        help="design description whose RTL files are simulated")
+    parser.add_argument("--testbench", type=Path, default=TESTBENCH, help="the reset bench")
     args = parser.parse_args()
 
     started = time.monotonic()
     work = args.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(args.design.read_text())
     files = [ROOT / name for name in design["files"]]
-    for path in [*files, *KIT_MODELS, TESTBENCH]:
+    for path in [*files, *KIT_MODELS, args.testbench]:
         if not path.is_file():
             stop(f"missing {path}")
     tools = {name: shutil.which(name) for name in ("iverilog", "vvp")}
@@ -290,7 +293,7 @@ def main():
     simulation = work / "reset_xcheck.vvp"
     simulation.unlink(missing_ok=True)
     command = [tools["iverilog"], "-g2012", "-gsupported-assertions", "-I", str(work), "-s", "reset_xcheck_tb",
-               "-o", str(simulation), str(TESTBENCH), *map(str, copies), *map(str, KIT_MODELS)]
+               "-o", str(simulation), str(args.testbench), *map(str, copies), *map(str, KIT_MODELS)]
     result, seconds = run(command, args.timeout, work / "compile.log")
     messages = [line for line in (result.stdout + result.stderr).splitlines() if "ifnone" not in line]
     if result.returncode != 0 or not simulation.is_file():

@@ -45,26 +45,43 @@ def reciprocal(s, table=SEED):
     return lz, reciprocal_of_m(m, table)
 
 
+def unsaturated_position(d, s):
+    """p before saturation, for a non-empty bucket."""
+    lz, r = reciprocal(s)
+    x = d * r
+    return (x + (1 << (10 - lz))) >> (11 - lz)
+
+
 def position(d, s):
     if s <= 0:
         return 0
-    lz, r = reciprocal(s)
-    x = d * r
-    p = (x + (1 << (10 - lz))) >> (11 - lz)
-    return saturate(p, -32768, 32767)
+    return saturate(unsaturated_position(d, s), -32768, 32767)
 
 
 def gain_word_fields(word):
     return to_signed(word >> 16, 16), to_signed(word, 16)
 
 
+def unsaturated_output(d, s, gain_word):
+    """Z + O before saturation, for a non-empty bucket."""
+    gain, offset = gain_word_fields(gain_word)
+    z = (position(d, s) * gain + (1 << 13)) >> 14
+    return z + offset
+
+
 def equalize(d, s, gain_word):
     """fb_pos of one bucket: position times gain, plus offset."""
     if s <= 0:
         return 0
-    gain, offset = gain_word_fields(gain_word)
-    z = (position(d, s) * gain + (1 << 13)) >> 14
-    return saturate(z + offset, -32768, 32767)
+    return saturate(unsaturated_output(d, s, gain_word), -32768, 32767)
+
+
+def clipped(d, s, gain_word):
+    """True when a non-empty bucket saturates its position or its output (IRQ bit POS_CLIP)."""
+    if s <= 0:
+        return False
+    inside = range(-32768, 32768)
+    return unsaturated_position(d, s) not in inside or unsaturated_output(d, s, gain_word) not in inside
 
 
 def loop_scale(q, q_lo, q_hi, slope):

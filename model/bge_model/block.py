@@ -56,6 +56,11 @@ class Output:
     turn: bool = False
     pos: list = field(default_factory=lambda: [0, 0, 0, 0])
     scale: list = field(default_factory=lambda: [0, 0, 0, 0])
+    clip: list = field(default_factory=lambda: [False, False, False, False])
+
+    @property
+    def clip_event(self):
+        return any(self.clip)
 
 
 @dataclass
@@ -140,6 +145,7 @@ class Block:
             if slot in self.pipeline:
                 self.pipeline[slot].pos[lane.number] = 0
                 self.pipeline[slot].scale[lane.number] = 0
+                self.pipeline[slot].clip[lane.number] = False
 
     def step(self, sample):
         config = self.config
@@ -206,4 +212,5 @@ class Block:
         })
 
         out.pos[k] = arith.equalize(d, s, self.gain_banks[k][index])
+        out.clip[k] = arith.clipped(d, s, self.gain_banks[k][index])
         out.scale[k] = arith.loop_scale(q_new, config.q_lo, config.q_hi, config.slope)

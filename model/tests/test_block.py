@@ -113,3 +113,55 @@ def test_no_beam_keeps_lanes_stopped():
     block, outputs = run(samples)
     assert all(out.valid for out in outputs[16 + LATENCY:])
     assert all(lane.phase == "stopped" for lane in block.lanes)
+
+
+def test_clip_flag_rides_with_lane_output():
+    samples = make_samples(6)
+    # lane 1 clips its position in group 5 of turn 3, lane 2 its output in group 9 of turn 4
+    clip_position = 3 * TURN_GROUPS + 5
+    clip_output = 4 * TURN_GROUPS + 9
+    samples[clip_position] = Sample(**{**samples[clip_position].__dict__,
+                                       "diff": (0, 1200, 0, 0), "sum": (1000, 1000, 1000, 1000)})
+    samples[clip_output] = Sample(**{**samples[clip_output].__dict__,
+                                     "diff": (0, 0, 900, 0), "sum": (1000, 1000, 1000, 1000)})
+    block = Block(Config(lane_enable=0xF, turn_groups=TURN_GROUPS))
+    block.gain_banks[2][9] = (0x6000 << 16) | 0x0800
+    _, outputs = run(samples, block=block)
+    events = [n for n, out in enumerate(outputs) if out.clip_event]
+    assert events == [clip_position + LATENCY, clip_output + LATENCY]
+    assert outputs[clip_position + LATENCY].clip == [False, True, False, False]
+    assert outputs[clip_output + LATENCY].clip == [False, False, True, False]
+    assert outputs[clip_position + LATENCY].pos[1] == 32767
+    assert outputs[clip_output + LATENCY].pos[2] == 32767
+
+
+def test_stopped_lane_gives_no_clip():
+    samples = make_samples(6)
+    for slot in range(len(samples)):
+        samples[slot] = Sample(**{**samples[slot].__dict__, "diff": (1500, 0, 0, 0)})
+    block = Block(Config(lane_enable=0xF, turn_groups=TURN_GROUPS))
+    _, head = run(samples[:60], block=block)
+    block.config.lane_enable = 0xE
+    _, tail = run(samples[60:], block=block)
+    outputs = head + tail
+    assert all(out.clip[0] for out in outputs[32 + LATENCY:60 - MASK_LEAD + LATENCY])
+    assert not any(out.clip_event for out in outputs[60 - MASK_LEAD + LATENCY:])
+
+
+def test_empty_bucket_gives_no_clip():
+    samples = make_samples(6)
+    block = Block(Config(lane_enable=0xF, turn_groups=TURN_GROUPS))
+    for k in range(4):
+        block.gain_banks[k][4] = 0x7FFF7FFF
+    empty = [turn * TURN_GROUPS + 4 for turn in (2, 3, 4)]
+    full = 5 * TURN_GROUPS + 4
+    for slot in empty:
+        samples[slot] = Sample(**{**samples[slot].__dict__,
+                                  "diff": (2047, -2048, 2047, -2048), "sum": (0, -1, -1024, -2048)})
+    samples[full] = Sample(**{**samples[full].__dict__, "diff": (300,) * 4, "sum": (1000,) * 4})
+    _, outputs = run(samples + make_samples(1), block=block)
+    for slot in empty:
+        assert outputs[slot + LATENCY].pos == [0, 0, 0, 0]
+        assert not outputs[slot + LATENCY].clip_event
+    # the same gain word clips a non-empty bucket of that group
+    assert outputs[full + LATENCY].clip == [True] * 4

@@ -1,0 +1,6 @@
+# Chain flops, clock leaves and nets that the change does not use: the
+# router found no access point on one of their pins once they were routed
+# again with the other nets held (DRT-1231)
+follower u_lane0/u_normalizer/scaled_s7[16]$_DFF_P_
+net u_lane0/output_open
+leaf clknet_3_7__leaf_cfg_root_tap_11_out

@@ -1,0 +1,394 @@
+#!/usr/bin/env python3
+"""Connection edits for POS_CLIP and the revision byte on release 1.3's routed
+netlist, made of spare cells and existing nets only."""
+import argparse
+import collections
+import json
+import sys
+
+import netsim
+
+parser = argparse.ArgumentParser()
+parser.add_argument('--netlist', required=True)
+parser.add_argument('--def', dest='def_file', required=True)
+parser.add_argument('--liberty', required=True)
+parser.add_argument('--spares', required=True)
+parser.add_argument('--chains', required=True)
+parser.add_argument('--nets', required=True, help='nets found by find_nets.py')
+parser.add_argument('--edits', required=True)
+parser.add_argument('--record', required=True, help='table of the spare cells used')
+parser.add_argument('--avoid', help='chain flops, clock leaves and nets that the change may not use')
+args = parser.parse_args()
+
+design = netsim.Netlist(netsim.read_verilog(args.netlist), args.liberty)
+places = netsim.read_places(args.def_file)
+registers = design.register_outputs()
+found = json.load(open(args.nets))
+MAX_FANOUT = 8
+
+
+class Names:
+    """The netlist under the short names used below."""
+    insts = design.cells
+    drv = design.driver
+    loads = design.loads
+
+
+s = Names
+
+
+def place(inst):
+    return places[inst]
+
+
+def net_place(net):
+    return place(s.drv[net][0])
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+spares = {}
+for line in open(args.spares):
+    if line.startswith('#'):
+        continue
+    name, cell, x, y, region, cluster = line.rstrip('\n').split('\t')
+    spares[name] = dict(cell=cell[len('sg13g2_'):], place=(float(x), float(y)), region=region, cluster=cluster)
+
+used = {}
+added_loads = collections.Counter()
+moved_pins = []      # (inst, pin, old net, new net)
+cells = []           # (role, spare, kind, {pin: net})
+new_nets = set()
+
+
+# Pins whose nets the router could not route again in a trial (DRT-1231)
+avoided = collections.defaultdict(set)
+if args.avoid:
+    for line in open(args.avoid):
+        if line.strip() and not line.startswith('#'):
+            kind, name = line.split()[:2]
+            avoided[kind].add(name)
+
+
+def loads(net):
+    return len(s.loads.get(net, [])) + added_loads[net]
+
+
+def tap(candidates, anchor):
+    """Nearest net of the candidates with room for one more load."""
+    anchor = getattr(anchor, 'anchor', anchor)
+    room = [net for net in candidates if loads(net) < MAX_FANOUT and net not in avoided['net']]
+    if not room:
+        sys.exit(f'no room on {candidates}')
+    net = min(room, key=lambda net: distance(net_place(net), anchor))
+    added_loads[net] += 1
+    return net
+
+
+def use(net):
+    if net in s.drv:
+        if loads(net) >= MAX_FANOUT:
+            sys.exit(f'{net} has {loads(net)} loads')
+        added_loads[net] += 1
+    return net
+
+
+def copies(net):
+    """The net and the outputs of buffers on it, recursively."""
+    found = [net]
+    for inst, pin in s.loads.get(net, []):
+        if s.insts[inst][0].startswith('sg13g2_buf') and not inst.startswith('spare_'):
+            found += copies(s.insts[inst][1]['X'])
+    return found
+
+
+def spare(kind, anchor):
+    free = [name for name, cell in spares.items() if cell['cell'] == kind and name not in used]
+    return min(free, key=lambda name: distance(spares[name]['place'], anchor))
+
+
+OUTPUT = {'sdfrbpq_1': 'Q', 'buf_4': 'X', 'mux2_1': 'X', 'xor2_1': 'X'}
+
+
+class Group:
+    """Cells of one small circuit, taken from the nearest cluster that has all of them."""
+
+    def __init__(self, anchor, kinds):
+        self.anchor = anchor
+        need = collections.Counter(kinds)
+        best = None
+        for cluster in sorted(set(cell['cluster'] for cell in spares.values())):
+            free = collections.defaultdict(list)
+            for name, cell in spares.items():
+                if cell['cluster'] == cluster and name not in used:
+                    free[cell['cell']].append(distance(cell['place'], anchor))
+            if any(len(free[kind]) < count for kind, count in need.items()):
+                continue
+            cost = sum(sum(sorted(free[kind])[:count]) for kind, count in need.items())
+            if best is None or cost < best[0]:
+                best = (cost, cluster)
+        if best is None:
+            sys.exit(f'no cluster has {dict(need)}')
+        self.cluster = best[1]
+        self.cells = collections.defaultdict(list)
+        for kind, count in need.items():
+            free = [name for name, cell in spares.items()
+                    if cell['cell'] == kind and cell['cluster'] == self.cluster and name not in used]
+            for name in sorted(free, key=lambda name: distance(spares[name]['place'], anchor))[:count]:
+                self.cells[kind].append(name)
+                used[name] = 'reserved'
+
+
+def cell(role, kind, anchor, pins, out):
+    if isinstance(anchor, Group):
+        name = anchor.cells[kind].pop(0)
+    else:
+        name = spare(kind, anchor)
+    used[name] = role
+    pins = dict(pins)
+    pins[OUTPUT.get(kind, 'Y')] = out
+    new_nets.add(out)
+    cells.append((role, name, kind, pins))
+    return name
+
+
+def nets_of(key, polarity):
+    return [net for net, sign in found[key] if sign == polarity]
+
+
+# Lanes: position clip at n + 6, carried to n + 7, joined with the output
+# clip and the group tag at n + 8, and shown at n + 9 with the output mask
+flops = []
+lane_events = []
+for lane in range(4):
+    prefix = f'u_lane{lane}/'
+    normalizer = prefix + 'u_normalizer/'
+    below_low = nets_of(f'lane{lane} below', '-')
+    west = net_place(below_low[0])
+    above_low = [net for net in nets_of(f'lane{lane} above', '-') if loads(net) < MAX_FANOUT]
+    west = Group(west, ['a21oi_1', 'sdfrbpq_1', 'sdfrbpq_1'] + ([] if above_low else ['inv_1']))
+    if above_low:
+        above_low = tap(above_low, west.anchor)
+    else:
+        above_high = tap(nets_of(f'lane{lane} above', '+'), west.anchor)
+        above_low = prefix + 'pos_clip_above_n'
+        cell(f'lane{lane} above, inverted', 'inv_1', west, {'A': above_high}, above_low)
+    below_low = tap(below_low, west)
+    empty = tap(copies(registers[normalizer + 'empty_s5']), west.anchor)
+    clip6 = normalizer + 'position_clip_s6'
+    clip7 = normalizer + 'position_clip_s7'
+    cell(f'lane{lane} position clip', 'a21oi_1', west,
+         {'A1': above_low, 'A2': below_low, 'B1': empty}, prefix + 'pos_clip_d6')
+    flops.append((cell(f'lane{lane} position_clip_s6', 'sdfrbpq_1', west, {'D': prefix + 'pos_clip_d6'}, clip6), f'lane{lane}'))
+    flops.append((cell(f'lane{lane} position_clip_s7', 'sdfrbpq_1', west, {'D': clip6}, clip7), f'lane{lane}'))
+
+    sign, over_term, under_term = found[f'lane{lane} output clip mux']
+    east = Group(net_place(sign), ['mux2_1', 'o21ai_1', 'inv_1', 'sdfrbpq_1', 'sdfrbpq_1'])
+    active = tap(copies(registers[prefix + 'active_s7']), east.anchor)
+    cell(f'lane{lane} output clip', 'mux2_1', east,
+         {'S': use(sign), 'A0': use(over_term), 'A1': use(under_term)}, prefix + 'out_clip')
+    cell(f'lane{lane} clip and tag', 'o21ai_1', east,
+         {'A1': clip7, 'A2': prefix + 'out_clip', 'B1': active}, prefix + 'clip_d8_n')
+    cell(f'lane{lane} clip and tag, inverted', 'inv_1', east, {'A': prefix + 'clip_d8_n'}, prefix + 'clip_d8')
+    clip8 = prefix + 'clip_s8'
+    clip9 = prefix + 'clip_s9'
+    flops.append((cell(f'lane{lane} clip_s8', 'sdfrbpq_1', east, {'D': prefix + 'clip_d8'}, clip8), f'lane{lane}'))
+    # clip_s9 takes the output mask's next value, the D net of output_open,
+    # so that output_open itself is not routed again: its scan load on lane
+    # 0 (scaled_s7[16]/SCD) has no access point once rerouted (DRT-1231).
+    # The mux's A1 stays on its tie net.
+    mask_next_low = tap(nets_of(f'lane{lane} output mask next', '-'), east.anchor)
+    gate = Group(east.anchor, ['mux2_1'])
+    cell(f'lane{lane} clip under the output mask', 'mux2_1', gate,
+         {'S': mask_next_low, 'A0': clip8}, prefix + 'clip_d9')
+    flops.append((cell(f'lane{lane} clip_s9', 'sdfrbpq_1', east, {'D': prefix + 'clip_d9'}, clip9), f'lane{lane}'))
+    lane_events.append((clip9, east.anchor))
+
+# Four lanes to one event, stretched to two core cycles
+south = ((lane_events[0][1][0] + lane_events[1][1][0]) / 2, (lane_events[0][1][1] + lane_events[1][1][1]) / 2)
+north = ((lane_events[2][1][0] + lane_events[3][1][0]) / 2, (lane_events[2][1][1] + lane_events[3][1][1]) / 2)
+middle = ((south[0] + north[0]) / 2, (south[1] + north[1]) / 2)
+middle = Group(middle, ['nand2_1', 'sdfrbpq_1', 'mux2_1'])
+cell('lanes 0 and 1 clip, inverted', 'nor2_1', south, {'A': lane_events[0][0], 'B': lane_events[1][0]}, 'pos_clip_south_n')
+cell('lanes 2 and 3 clip, inverted', 'nor2_1', north, {'A': lane_events[2][0], 'B': lane_events[3][0]}, 'pos_clip_north_n')
+cell('any lane clip', 'nand2_1', middle, {'A': 'pos_clip_south_n', 'B': 'pos_clip_north_n'}, 'pos_clip_any')
+flops.append((cell('clip_seen', 'sdfrbpq_1', middle, {'D': 'pos_clip_any'}, 'clip_seen'), 'ungated'))
+cell('stretched clip', 'mux2_1', middle, {'S': 'clip_seen', 'A0': 'pos_clip_any', 'A1': 'clip_seen'}, 'pos_clip')
+
+# Register block
+regs = found['regs']
+status_place = place([inst for inst in s.insts if inst.startswith('u_regs/irq_status[4]$')][0])
+def buffered(nets, root):
+    return [net for net in nets if net == root or s.insts[s.drv[net][0]][0].startswith(('sg13g2_buf', 'sg13g2_inv'))]
+
+
+rst = buffered(regs['rst'], 'cfg_rst_n_sync')
+rst_low = buffered(regs['rst_low'], None)
+wdata5 = use(registers['u_regs/bank_req_wdata[5]'])
+enable_group = Group(status_place, ['mux2_1', 'a21oi_1', 'inv_1', 'sdfrbpq_1'])
+status_group = Group(status_place, ['nand2_1', 'a21oi_1', 'nor2_1', 'sdfrbpq_1'])
+cell('status clear', 'nand2_1', status_group, {'A': tap(regs['status_write'], status_place), 'B': wdata5}, 'u_regs/irq_clear5_n')
+cell('status next, inverted', 'a21oi_1', status_group,
+     {'A1': 'u_regs/irq_status[5]', 'A2': 'u_regs/irq_clear5_n', 'B1': 'pos_clip'}, 'u_regs/irq_status5_hold_n')
+new_nets.add('u_regs/irq_status[5]')
+cell('status next', 'nor2_1', status_group, {'A': 'u_regs/irq_status5_hold_n', 'B': tap(rst_low, status_place)}, 'u_regs/irq_status5_d')
+flops.append((cell('irq_status[5]', 'sdfrbpq_1', status_group, {'D': 'u_regs/irq_status5_d'}, 'u_regs/irq_status[5]'), 'regs'))
+cell('enable next', 'mux2_1', enable_group,
+     {'S': tap(regs['enable_write'], status_place), 'A0': 'u_regs/irq_enable[5]', 'A1': wdata5}, 'u_regs/irq_enable5_m')
+new_nets.add('u_regs/irq_enable[5]')
+cell('enable next, reset', 'a21oi_1', enable_group,
+     {'A1': tap(rst, status_place), 'A2': 'u_regs/irq_enable5_m', 'B1': None}, 'u_regs/irq_enable5_d_n')
+cell('enable next', 'inv_1', enable_group, {'A': 'u_regs/irq_enable5_d_n'}, 'u_regs/irq_enable5_d')
+flops.append((cell('irq_enable[5]', 'sdfrbpq_1', enable_group, {'D': 'u_regs/irq_enable5_d'}, 'u_regs/irq_enable[5]'), 'regs'))
+
+
+def flop_named(register):
+    return [inst for inst in s.insts if inst.startswith(register + '$') and 'dfrbp' in s.insts[inst][0]][0]
+
+
+def reroute_d(register):
+    """The flop's D pin leaves its net, which is returned for the new gate."""
+    inst = flop_named(register)
+    old = s.insts[inst][1]['D']
+    new = register + '_d_eco'
+    moved_pins.append((inst, 'D', old, new))
+    added_loads[old] -= 1
+    return inst, old, new
+
+
+irq_flop, irq_old, irq_new = reroute_d('u_regs/cfg_irq')
+irq_place = Group(place(irq_flop), ['a21oi_1', 'inv_1'])
+cell('interrupt, inverted', 'a21oi_1', irq_place,
+     {'A1': 'u_regs/irq_status5_d', 'A2': 'u_regs/irq_enable5_d', 'B1': irq_old}, 'u_regs/cfg_irq_d_n')
+cell('interrupt', 'inv_1', irq_place, {'A': 'u_regs/cfg_irq_d_n'}, irq_new)
+
+# Read data. The register mux and the read data register's enable are kept;
+# the new terms join at the register's D pin. Bit 5 ORs in the interrupt
+# bits on a read of IRQ_STATUS or IRQ_ENABLE, and a read of ID clears bit 0
+# and sets bit 1.
+read5_flop, read5_old, read5_new = reroute_d('u_regs/s_axi_rdata[5]')
+read_place = Group(place(read5_flop), ['mux2_1', 'o21ai_1', 'nand2_1', 'nor2_1', 'a21oi_1', 'inv_1'])
+cell('status or enable bit', 'mux2_1', read_place,
+     {'S': use(registers['u_regs/transfer_addr[2]']), 'A0': 'u_regs/irq_enable[5]', 'A1': 'u_regs/irq_status[5]'}, 'u_regs/irq_read5')
+cell('interrupt register read, inverted', 'o21ai_1', read_place,
+     {'A1': tap(regs['status_address'], read_place.anchor), 'A2': tap(regs['enable_address'], read_place.anchor),
+      'B1': tap(regs['register_read'], read_place.anchor)}, 'u_regs/irq_read_n')
+cell('executing out of reset, inverted', 'nand2_1', read_place,
+     {'A': use(registers['u_regs/bus_state[6]']), 'B': tap(rst, read_place.anchor)}, 'u_regs/execute_n')
+cell('interrupt register read', 'nor2_1', read_place, {'A': 'u_regs/irq_read_n', 'B': 'u_regs/execute_n'}, 'u_regs/irq_read')
+cell('read data 5, inverted', 'a21oi_1', read_place,
+     {'A1': 'u_regs/irq_read', 'A2': 'u_regs/irq_read5', 'B1': read5_old}, 'u_regs/rdata5_d_n')
+cell('read data 5', 'inv_1', read_place, {'A': 'u_regs/rdata5_d_n'}, read5_new)
+
+read0_flop, read0_old, read0_new = reroute_d('u_regs/s_axi_rdata[0]')
+id_place = Group(place(read0_flop), ['nand2_1', 'nor2_1', 'inv_1'])
+bit_group = Group(place(flop_named('u_regs/s_axi_rdata[1]')), ['a21oi_1', 'inv_1', 'nor2_1'])
+cell('ID address read, inverted', 'nand2_1', id_place,
+     {'A': tap(regs['id_address'], id_place.anchor), 'B': tap(regs['register_read'], id_place.anchor)}, 'u_regs/id_address_read_n')
+cell('ID read', 'nor2_1', id_place, {'A': 'u_regs/id_address_read_n', 'B': tap(regs['execute_low'], id_place.anchor)}, 'u_regs/id_read')
+cell('read data 0, inverted', 'inv_1', id_place, {'A': read0_old}, 'u_regs/rdata0_d_n')
+cell('read data 0', 'nor2_1', bit_group, {'A': 'u_regs/id_read', 'B': 'u_regs/rdata0_d_n'}, read0_new)
+read1_flop, read1_old, read1_new = reroute_d('u_regs/s_axi_rdata[1]')
+cell('read data 1, inverted', 'a21oi_1', bit_group,
+     {'A1': 'u_regs/id_read', 'A2': tap(rst, bit_group.anchor), 'B1': read1_old}, 'u_regs/rdata1_d_n')
+cell('read data 1', 'inv_1', bit_group, {'A': 'u_regs/rdata1_d_n'}, read1_new)
+
+# Clock, reset pin, scan enable and chain place of each new flop
+clock_sinks = collections.Counter()
+for inst, (kind, pins) in s.insts.items():
+    if 'dfrbp' in kind or 'lgcp' in kind:
+        clock_sinks[pins.get('CLK')] += 1
+
+
+def clock_root(net):
+    for _ in range(64):
+        driver = s.drv.get(net)
+        if driver is None:
+            return 'port'
+        inst = driver[0]
+        kind = s.insts[inst][0]
+        if 'lgcp' in kind:
+            return inst.split('/')[0].replace('u_lane', 'lane').replace('u_rls', 'rls')
+        if 'clock_mux' in inst:
+            return 'regs' if 'cfg' in inst else 'ungated'
+        if kind.startswith(('sg13g2_buf', 'sg13g2_inv', 'sg13g2_dlygate')):
+            net = s.insts[inst][1]['A']
+            continue
+        return 'other'
+    return 'other'
+
+
+leaves = collections.defaultdict(list)
+for net, count in clock_sinks.items():
+    if net in s.drv and s.insts[s.drv[net][0]][0].startswith('sg13g2_buf'):
+        leaves[clock_root(net)].append(net)
+
+chain_of = {}
+for line in open(args.chains):
+    chain, name = line.split()
+    chain_of[name.replace('\\', '')] = int(chain)
+
+taken_links = set(avoided['follower'])
+clock_added = collections.Counter()
+for name, domain in flops:
+    where = spares[name]['place']
+    room = [net for net in leaves[domain] if clock_sinks[net] + clock_added[net] < MAX_FANOUT
+            and net not in avoided['leaf']]
+    leaf = min(room, key=lambda net: distance(net_place(net), where))
+    clock_added[leaf] += 1
+    # Next flop on a chain of the same clock domain, nearest, whose scan
+    # input net is one the new flop can take over
+    best = None
+    for inst, (kind, pins) in s.insts.items():
+        if 'sdfrbpq' not in kind or inst.startswith('spare_') or inst in taken_links:
+            continue
+        if inst not in chain_of or clock_root(pins['CLK']) != domain:
+            continue
+        scan_net = pins['SCD']
+        if scan_net not in s.drv or loads(pins['SCE']) >= MAX_FANOUT:
+            continue
+        cost = distance(place(inst), where) + distance(net_place(scan_net), where)
+        if best is None or cost < best[0]:
+            best = (cost, inst, scan_net)
+    _, follower, scan_net = best
+    taken_links.add(follower)
+    out = [pins for role, spare_name, kind, pins in cells if spare_name == name][0]['Q']
+    moved_pins.append((follower, 'SCD', scan_net, out))
+    scan_enable = s.insts[follower][1]['SCE']
+    if loads(scan_enable) >= MAX_FANOUT:
+        sys.exit(f'{name}: scan enable {scan_enable} of {follower} is full')
+    added_loads[scan_enable] += 1
+    reset_tie = s.insts[follower][1]['RESET_B']
+    pins = [pins for role, spare_name, kind, pins in cells if spare_name == name][0]
+    pins.update(CLK=leaf, SCD=scan_net, SCE=scan_enable, RESET_B=reset_tie)
+    print(f'{name}: clock {leaf} ({clock_sinks[leaf]} sinks), chain {chain_of[follower]} before {follower}, '
+          f'{distance(place(follower), where):.0f} um')
+
+# Fanout of every net touched
+for net in list(added_loads):
+    if net in s.drv and loads(net) > MAX_FANOUT:
+        sys.exit(f'{net}: {loads(net)} loads')
+
+with open(args.edits, 'w') as out:
+    out.write('# Generated by eco/pos_clip/plan.py from release 1.3\'s routed netlist; do not edit\n')
+    for net in sorted(new_nets):
+        if net not in s.drv:
+            out.write(f'net\t{net}\n')
+    for role, name, kind, pins in cells:
+        for pin, net in sorted(pins.items()):
+            if net is None:
+                continue
+            out.write(f'connect\t{name}\t{pin}\t{net}\n')
+    for inst, pin, old, new in moved_pins:
+        out.write(f'connect\t{inst}\t{pin}\t{new}\n')
+with open(args.record, 'w') as out:
+    out.write('# Generated by eco/pos_clip/plan.py: the spare cells the change uses and the pins it moves\n')
+    out.write('# spare\tcell\tcluster\tregion\trole\tpins\n')
+    for role, name, kind, pins in cells:
+        connections = ' '.join(f'{pin}={net}' for pin, net in sorted(pins.items()) if net is not None)
+        out.write(f"{name}\t{kind}\t{spares[name]['cluster']}\t{spares[name]['region']}\t{role}\t{connections}\n")
+    for inst, pin, old, new in moved_pins:
+        out.write(f'{inst}\t-\t-\t-\tpin moved\t{pin}: {old} -> {new}\n')
+print(f'{len(cells)} spare cells, {len(moved_pins)} pins moved, {len(new_nets)} new nets')
