@@ -309,9 +309,10 @@ power-sources: $(if $(filter metal%,$(FLOW_VARIANT)),metal,$(if $(filter eco%,$(
 	cmp $(WORK_HOME)/power_sources.toml signoff/power_sources.toml
 
 # The database of record is the ECO variant's, made from the base variant's
-# routed database. The command's verdict is kept while the own scripts run,
-# so that every miss is seen.
-SIGNOFF_VARIANT ?= metal
+# routed database (release 1.3); SIGNOFF_VARIANT=metal signs off release
+# 1.4's metal change on it. The command's verdict is kept while the own
+# scripts run, so that every miss is seen.
+SIGNOFF_VARIANT ?= eco
 signoff:
 	$(MAKE) --no-print-directory signoff-variant FLOW_VARIANT=$(SIGNOFF_VARIANT)
 

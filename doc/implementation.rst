@@ -489,3 +489,7 @@ or removed, if a net it did not edit changed its wiring, if the supply
 wiring changed, if an edited net has no wires, or on any router or antenna
 violation. Router violations name held nets, which the next pass routes
 again, up to three passes.
+
+The stage does not route clean yet. Its development passes on route-10's
+database, and the setup misses on the cfg_clk endpoints that the edited
+nets feed, are in runs/metal-1.rst.

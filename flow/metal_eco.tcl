@@ -11,11 +11,6 @@ source $::env(BGE_FLOW)/fastroute.tcl
 set ::bge_eco 1
 source $::env(BGE_FLOW)/pre_grt.tcl
 source $::env(BGE_FLOW)/eco_hold.tcl
-# The edited signal nets stay on Metal2 to Metal4, so that each is joined to
-# its driver by the time Metal4 is made and a long run cannot break the
-# cumulative antenna rule at Metal4 or Metal5 (trial metal-1 pass 9: 13
-# violations at Metal3 and Metal4 on nets that ran on Metal5)
-set_routing_layers -signal Metal2-Metal4 -clock Metal4-Metal5
 
 set block [ord::get_db_block]
 
@@ -52,7 +47,7 @@ foreach net [$block getNets] {
 # A held net routed again keeps its pins, so the incremental global route
 # leaves it out: its route guides are made from its old wire, 1.5 um around
 # each segment and via, on Metal2 and up
-proc reconnect {net} {
+proc guides_from_wire {net} {
     set tech [[ord::get_db] getTech]
     set wire [$net getWire]
     if {$wire eq "NULL"} return
@@ -207,8 +202,9 @@ foreach name [lsort -unique $blocking] {
 }
 puts "Metal ECO: [llength [lsort -unique $blocking]] held nets over pins of edited nets are routed again: [lsort -unique $blocking]"
 global_route -end_incremental
-foreach net $guided {
-    reconnect $net
+foreach net [lsort -unique $guided] {
+    if {[$net getWire] eq "NULL"} continue
+    guides_from_wire $net
     odb::dbWire_destroy [$net getWire]
 }
 

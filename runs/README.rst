@@ -265,3 +265,14 @@ ABC inserts, which the flow removes at the floorplan.
      - 69,444
      - core 2,463.84 x 1,644.30 um
      - :doc:`route-10`
+   * - metal-1
+     - a11b2ec with eco/pos_clip/rtl_bench.patch
+     - release 1.4 in development: POS_CLIP and the revision byte in metal on route-10's database, 16 passes of the metal stage (66 spare cells, 23 pins moved, no cell moved); the edits pass equiv, structure and frozen before routing
+     - -1.932 (pass 15, flow's final timing with the sign-off extraction; four cfg_clk endpoints fed from core_clk)
+     - -3.591
+     - +0.081 (fast corner)
+     - 0
+     - pass 15: 1 router violation and 14 antenna violations on edited nets
+     - 69,444 (no cell added)
+     - core 2,463.84 x 1,644.30 um
+     - :doc:`metal-1`

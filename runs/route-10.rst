@@ -220,3 +220,61 @@ with a comment that still describes the first placement rule (each cell
 alone, tied pins reachable); the rules are those of its ``spare_place``
 procedure and of doc/implementation.rst. The comment is left as it is,
 because the file is an input of the release's stages.
+
+Traces made after the release
+-----------------------------
+
+The IR figures were traced on copies of route-9's and route-10's final
+databases, with analyze_power_grid run as the flow's final report runs it
+(slow corner, the pins as sources, each run's own SPEF). The reruns repeat
+the logged figures exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - VDD worst
+     - at
+   * - route-9
+     - 87.1 mV, 7.26%
+     - FILLER_386_854 (420.48, 1474.20 um), a rail fed by one strap
+   * - route-10
+     - 215 mV, 17.89%
+     - decap_105360 (11.77, 1571.88 um)
+   * - route-10 with every decap cell deleted in memory
+     - 87.1 mV, 7.25%
+     - as route-9
+
+Both databases have the same 66,491 VDD and VSS shapes and vias and the same
+supply pins, every decap and spare cell has VDD on VDD and VSS on VSS, PSM
+reports every shape of both nets connected, and the stub's current is
+0.26 mA in both. What differs is PSM's model of the rail. It merges each
+Metal1 rail with the Metal1 supply pins of the cells on it and slices the
+polygon at every pin edge. Where a decap_8 pin stub overlaps a neighbour's
+stub by 5 nm, the slice is 5 nm wide, and PSM puts a 387 ohm resistor in
+series with the rail there (``R=386.95`` between decap_105369 and
+``_3830_`` beside the via at 61.48 um). The west 51 um of the rail at
+y = 1572.48 um then reads 1,018 ohm to its via stack instead of 235 ohm,
+while the real rail is an unbroken 0.44 um Metal1 line with the pin metal in
+parallel. VDD Metal1 resistors over 200 ohm number 428 on route-9 and 1,951
+on route-10. The report also takes Metal1 at 1.367 ohm a square, the
+platform's estimate, against the technology LEF's 0.135; with the LEF's
+values it reads 1.54% and 2.20%.
+
+The sign-off's ir rise from 0.136% to 0.162% on VDD has the same cause: with
+the decap deleted it reads 0.13% again. Its netlist has a 38 ohm slice
+between decap_17419 and spare_c53_nand2_1_0 beside the worst point's west
+via stack (core_gate_1_drive_east), and the spare cells add 0.19 uW. Neither
+figure is a fault of the design, and no metal change is needed: a change on
+Metal1 to Metal5 would only move the slices. The flow's report is not used
+for sign-off, and its IR figure is not quoted as one.
+
+The opening comment of ``flow/spares.tcl`` was corrected to the placement
+rules that the stage uses (commit a11b2ec). The spares stage then ran again
+from route-10's ECO database in a clone whose ``build/`` held route-10's
+stamps, base and ECO stages kept, at 8 threads. Its ``6_1_fill.odb``,
+``6_final.odb``, ``6_final.def``, ``6_final.v`` and ``spares.tsv`` are
+route-10's byte for byte. ``6_final.gds`` differs in 2,040 bytes, all in the
+creation and modification dates of its library and cell records; KLayout's
+layout comparison of the two files finds the same 339 cells with the same
+geometry.

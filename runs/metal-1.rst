@@ -1,0 +1,246 @@
+metal-1: POS_CLIP and the revision byte in metal on route-10's database
+=======================================================================
+
+Release 1.4's change was developed on a copy of route-10's final database
+(release 1.3, the spares stage's ``6_final.odb``) in the metal variant, at 8
+threads. The stage's inputs are the committed plan in ``eco/pos_clip`` and
+``flow/metal_eco.tcl``. Each trial ran the whole stage from route-10's
+database. This record covers the development passes; the release run from an
+empty ``build/`` has not been made yet.
+
+The plan
+--------
+
+``eco/pos_clip/find_nets.py`` found every function that the change needs in
+route-10's netlist (``eco/pos_clip/nets.json``). ``eco/pos_clip/plan.py``
+then took 66 of the 680 spare logic cells and flops and moved 23 pins of
+existing cells (the D pins of ``cfg_irq`` and ``s_axi_rdata[0]``, ``[1]``
+and ``[5]``, and the scan inputs of the chain flops that now follow a new
+flop). No spare in the RLS engine's region was needed apart from three in
+its central clusters, and none in lane 1's own clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - cells used
+     - function
+   * - spare_c04, spare_c11, spare_c45, spare_c44
+     - inverter (not lane 2), AOI21, two flops
+     - lanes 0, 1, 2, 3: position clip at n + 6 and n + 7
+   * - spare_c07, spare_c06, spare_c39, spare_c47
+     - mux, OAI21, inverter, two flops
+     - lanes 0, 1, 2, 3: output clip joined with the tag at n + 8, and
+       clip_s9
+   * - spare_c08, spare_c65, spare_c40, spare_c41
+     - mux
+     - lanes 0, 1, 2, 3: clip under the output mask's next value
+   * - spare_c14, spare_c39
+     - NOR2
+     - lanes 0 and 1, lanes 2 and 3
+   * - spare_c59
+     - NAND2, flop, mux
+     - any lane, clip_seen, the two-cycle stretch
+   * - spare_c37
+     - NAND2, AOI21, NOR2, flop
+     - IRQ_STATUS[5] with its W1C clear and the cfg reset
+   * - spare_c28
+     - mux, AOI21, inverter, flop
+     - IRQ_ENABLE[5]
+   * - spare_c61
+     - AOI21, inverter
+     - cfg_irq with bit 5
+   * - spare_c43
+     - mux, OAI21, NAND2, NOR2, AOI21, inverter
+     - read data bit 5
+   * - spare_c36, spare_c60
+     - NAND2, NOR2, inverter; NOR2, AOI21, inverter
+     - the ID read, read data bits 0 and 1
+
+Spare cells left after the change (tie cells not counted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - before
+     - used
+     - left
+   * - lane0
+     - 120
+     - 17
+     - 103
+   * - lane1
+     - 80
+     - 0
+     - 80
+   * - lane2
+     - 110
+     - 10
+     - 100
+   * - lane3
+     - 110
+     - 18
+     - 92
+   * - rls
+     - 180
+     - 3
+     - 177
+   * - regs
+     - 10
+     - 0
+     - 10
+   * - column
+     - 60
+     - 18
+     - 42
+   * - ungated
+     - 10
+     - 0
+     - 10
+   * - total
+     - 680
+     - 66
+     - 614
+
+Every new flop joined a chain: the 16 lane flops join chains 0, 1, 5 and 6
+in front of a flop of their own lane's gated tree, clip_seen chain 3 and the
+two register flops chain 7.
+
+Equivalence before routing
+--------------------------
+
+The edits were first made without routing and the result run through
+``signoff run signoff/dordogne_bge_metal.toml --only equiv`` against the
+changed RTL, synthesized. The first plan failed three registers:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 110 s
+           fail registers: 3 of 6584 registers' next states differ from the synthesised netlist: u_regs.s_axi_rdata[0], u_regs.s_axi_rdata[1], u_regs.s_axi_rdata[5]
+
+The counterexamples had several bits of the one-hot bus state set at once.
+The check compares next states in every state, and the first plan replaced
+the read data bits outright on an ID or interrupt register read, where the
+synthesized RTL ORs the register mux with the bank and state read paths. Bit
+5 now ORs its term into the old D value, which matched the synthesized RTL
+on 65,536 random states with mixed bus states. For ID, no net of the
+layout gives the other read paths without the ID term, so the RTL of
+release 1.4 keeps release 1.3's bits 1:0 in the register mux and sets them
+at the read data register, which is what the metal does. The search had
+also taken for ``EXECUTE and a read of ID`` a net that is part of another
+bit's logic and agreed with it only over one-hot states; with mixed states
+drawn it no longer matched, and the ID read is now built from the address
+decode, the register-read net and EXECUTE. After that:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 26 s
+   PASS  equiv        6 of 6 items passed, 51 s
+   PASS  frozen       4 of 4 items passed, 110 s
+
+Routing
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - change
+     - outcome
+   * - 1
+     - first plan (cells taken one by one from the nearest cluster)
+     - 12 router violations, 8 antenna violations; cells of one circuit up
+       to 400 um apart
+   * - 2 to 8
+     - circuits from one cluster each; antenna repair by jumpers on every
+       net (``repair_antennas -jumper_only``)
+     - stopped at pin access (DRT-1231) on ``scaled_s7[16]/SCD`` of lane 0
+       and then on the output of ``clkbuf_3_7__f_cfg_root_tap_11_out``; routing
+       the held nets around them again did not help, and moving off those
+       nets (``eco/pos_clip/avoid.txt``) only moved the stop
+   * - 9
+     - no jumpers
+     - pin access passed; 11 router violations, 13 antenna violations at
+       Metal3 and Metal4 on long edited nets that ran on Metal5, and the
+       held nets named for a second route had no wires, since the
+       incremental global route leaves out nets whose pins did not change
+   * - 10 to 12
+     - jumpers on the edited signal nets only, with the held nets special
+       and the edited clock nets kept out; held nets routed again inside
+       guides made from their old wires
+     - 1 router violation, 8 antenna violations at Metal3 and Metal4
+   * - 13, 14
+     - edited signal nets routed globally on Metal2 to Metal4
+     - stopped: a jumper's Metal5 guide outside the range (DRT-0155), then
+       a deprecated router option (DRT-0509)
+   * - 15
+     - as 13, with the router's layer range set back to Metal5 after the
+       global route (the database timed and signed off below)
+     - 1 short (Metal5, ``u_regs/irq_status5_hold_n`` with the held
+       ``net42234``), 14 antenna violations at Metal3 and Metal4 with
+       cumulative ratios of 202 to 369 against 200; keeping the nets off
+       Metal5 did not help, and the misses are on long nets on whatever
+       layers they ran
+   * - 16
+     - as 12 (jumpers on the edited signal nets, Metal2 to Metal5), with
+       ``eco/pos_clip/free_nets.txt``; the committed flow
+     - 0 router violations, 8 antenna violations at Metal3 and Metal4
+       (cumulative ratios 236 to 382), on lane 1's and lane 2's position
+       clip nets and six register block nets
+
+Pass 15's report:
+
+.. code-block:: text
+
+   Edits: 66 new nets, 286 pins connected, 238 nets routed, 9 tie nets removed
+   Cells moved or added 0, removed 0; untouched nets rerouted 0; supply wiring unchanged
+   Router violations 1; antenna violations 14; edited nets without wires 0
+
+Timing of pass 15's database
+----------------------------
+
+Pass 15's database was finished (report, GDS) and timed with the sign-off's
+extraction (``make final-timing``). Every edge and corner of the shift mode
+and the fast and typical corners of the functional mode meet; the slow
+functional corner misses on four cfg_clk endpoints fed from core_clk flops:
+
+.. code-block:: text
+
+   wns max -1.932
+   tns max -3.591
+       -1.932  spare_c47_sdfrbpq_1_1/Q               u_regs/cfg_irq$_SDFF_PN0_/D
+       -1.333  u_core_reset_sync/stage2$_DFF_P_/Q    u_regs/s_axi_rdata[0]$_SDFFE_PN0P_/D
+       -0.223  u_core_reset_sync/stage2$_DFF_P_/Q    u_regs/s_axi_rdata[1]$_SDFFE_PN0P_/D
+       -0.104  u_lane3/bank_ack_error$_SDFFE_PN0P_/Q u_regs/s_axi_rdata[5]$_SDFFE_PN0P_/D
+   hold at the fast corner +0.081 ns (functional), +0.086 ns (shift)
+
+The worst path is lane 3's clip_s9 through the four-lane OR and the stretch
+into IRQ_STATUS[5]'s next value and on to ``cfg_irq``. It has 8.4 ns, one
+core_clk period, and takes 9.2 ns, most of it in two weak cells driving
+long wires:
+
+.. code-block:: text
+
+   fanout  cap(pF)  slew   delay   time
+        2    0.264  3.373  2.999  16.396 ^ spare_c37_nor2_1_0/Y (sg13g2_nor2_1)
+        1    0.109  1.663  2.441  18.836 v spare_c61_a21oi_1_0/Y (sg13g2_a21oi_1)
+
+``spare_c37_nor2_1_0`` sits 270 um from the rest of its cluster, and the
+interrupt's AOI21 another 450 um away. The read data misses are the same
+kind: release 1.3's D net of ``s_axi_rdata[0]`` now runs 316 um to an
+inverter in spare_c36 and on 700 um to a NOR2 in spare_c60 and back.
+
+Cause and next step
+-------------------
+
+A cluster's four rows can lie up to 240 um from its centre, so taking a
+circuit from one cluster does not keep it short. The router violations were
+solved by routing held nets again inside guides made from their old wires.
+What is left is the plan's geometry: the antenna misses and the setup misses
+are all on edited nets of 300 um and more driven by a single spare gate. The
+next plan picks each cell by its place, next to the flop or net it serves
+(the read data and ID gates beside their flops, the interrupt logic beside
+``cfg_irq``), and puts a spare ``sg13g2_buf_4`` on each net that still runs
+over about 250 um, to split the metal area under each gate and drive the
+wire. Nothing of this was tried yet.
