@@ -189,6 +189,11 @@ Routing
        (cumulative ratios 236 to 382), on lane 1's and lane 2's position
        clip nets and six register block nets
 
+A seventeenth pass put a spare ``sg13g2_buf_4`` on each edited net of over
+250 um (57 of them, 123 spare cells in all). It routed with 0 router
+violations but left 11 antenna violations, since the buffers nearest the
+nets' middles were themselves far off; it was not kept.
+
 Pass 15's report:
 
 .. code-block:: text
@@ -230,6 +235,44 @@ long wires:
 interrupt's AOI21 another 450 um away. The read data misses are the same
 kind: release 1.3's D net of ``s_axi_rdata[0]`` now runs 316 um to an
 inverter in spare_c36 and on 700 um to a NOR2 in spare_c60 and back.
+
+Sign-off of pass 15's database
+------------------------------
+
+``signoff run signoff/dordogne_bge_metal.toml -j 6`` on pass 15's finished
+database (changed RTL synthesized as ``files.synth``):
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 72 s
+   FAIL  antenna      0 of 1 items passed, 87 s
+   PASS  equiv        6 of 6 items passed, 222 s
+   PASS  crossings    4 of 4 items passed, 240 s
+   PASS  frozen       4 of 4 items passed, 315 s
+   PASS  bench        17 of 17 items passed, 403 s
+   FAIL  electrical   9 of 19 items passed, 483 s
+           fail slew/func/slow_1p08V_125C: 26 pins over; worst spare_c37_sdfrbpq_1_0/D 3.384 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_regs/place38324/X 302.6 fF (at most 300)
+           fail fanout/func/slow_1p08V_125C: 6 pins over; worst clkbuf_3_1__f_core_gate_1_drive_tap_14_out/X 9 (at most 8)
+   FAIL  slack        29 of 30 items passed, 484 s
+   PASS  power        4 of 4 items passed, 706 s
+   FAIL  lvs          10 of 11 items passed, 858 s
+           fail shorts: 1 shorts: net42234 [...] with u_regs/irq_status5_hold_n [...]
+   PASS  clocks       13 of 13 items passed, 1039 s
+   FAIL  routing      4 of 6 items passed, 1724 s
+           fail shorts: 1 shorts: net42234 to u_regs/irq_status5_hold_n on Metal5 at 1481.180 1065.540 um
+   PASS  ir           2 of 2 items passed, 2123 s
+   PASS  gatesim      24 of 24 items passed, 2194 s
+   PASS  mutants      2 of 2 items passed, 2398 s
+   PASS  rtl          7 of 7 items passed, 2537 s
+
+The frozen check's four kept items (base layers, pins, pin order, outline)
+pass, so the stage changed no cell and no supply shape. The LVS short is the
+router's short of pass 15, which pass 16 no longer has. The fanout misses are
+the plan's: it counted a clock leaf's flops and clock gates but not the
+tree's dummy loads (``clkload*``), and gave six leaves a ninth load. The
+plan now counts every load on a leaf (``eco/pos_clip/edits.tsv`` changed
+for six flops); that plan was not routed.
 
 Cause and next step
 -------------------

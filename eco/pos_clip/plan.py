@@ -334,7 +334,9 @@ taken_links = set(avoided['follower'])
 clock_added = collections.Counter()
 for name, domain in flops:
     where = spares[name]['place']
-    room = [net for net in leaves[domain] if clock_sinks[net] + clock_added[net] < MAX_FANOUT
+    # Every load counts, the tree's dummy loads (clkload*) too: counting
+    # flops alone gave six leaves nine loads (runs/metal-1.rst)
+    room = [net for net in leaves[domain] if len(s.loads[net]) + clock_added[net] < MAX_FANOUT
             and net not in avoided['leaf']]
     leaf = min(room, key=lambda net: distance(net_place(net), where))
     clock_added[leaf] += 1
@@ -363,7 +365,7 @@ for name, domain in flops:
     reset_tie = s.insts[follower][1]['RESET_B']
     pins = [pins for role, spare_name, kind, pins in cells if spare_name == name][0]
     pins.update(CLK=leaf, SCD=scan_net, SCE=scan_enable, RESET_B=reset_tie)
-    print(f'{name}: clock {leaf} ({clock_sinks[leaf]} sinks), chain {chain_of[follower]} before {follower}, '
+    print(f'{name}: clock {leaf} ({len(s.loads[leaf])} loads), chain {chain_of[follower]} before {follower}, '
           f'{distance(place(follower), where):.0f} um')
 
 # Fanout of every net touched
