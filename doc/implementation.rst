@@ -488,7 +488,17 @@ is moved and no fill is taken out. The stage fails if a cell moved, was added
 or removed, if a net it did not edit changed its wiring, if the supply
 wiring changed, if an edited net has no wires, or on any router or antenna
 violation. Router violations name held nets, which the next pass routes
-again, up to three passes.
+again, up to three passes; the nets that the development passes named are
+routed again from the first pass (``eco/pos_clip/free_nets.txt``). The
+incremental global route leaves out a net whose pins did not change, so such
+a net is routed inside guides made from its old wire, 1.5 um around each
+segment and via. Long edited signal nets get jumpers to a higher layer near
+the gate that breaks the antenna rule (``repair_antennas -jumper_only``),
+with every held net special and the edited clock nets kept out, because a
+jumper near a clock buffer left its output without an access point
+(DRT-1231). Chain flops, leaves and nets that the router could not reach
+again in a trial are listed in ``eco/pos_clip/avoid.txt``, and the plan
+leaves them out.
 
 The stage does not route clean yet. Its development passes on route-10's
 database, and the setup misses on the cfg_clk endpoints that the edited

@@ -397,13 +397,15 @@ is sampled at exactly one cfg edge.
 The POS_CLIP event follows the bucket through the lane. The normalizer flags a
 saturated position at edge n + 6 (position_clip_s6) and carries the flag to
 n + 7. Its output saturation, ahead of edge n + 8, joins the flag there, and
-the lane registers the result with the group tag at n + 8 (clip_s8) and again
-beside the output registers at n + 9 (clip_s9). clip_event is clip_s9 under
-the output mask. The top ORs the four lanes' events and stretches them by one
-core cycle with the ungated flop clip_seen, so that pos_clip reaches the
-register block for two core cycles, like the other event pulses. None of
-these flops is reset, because active_s7 and output_open are, and a reset
-outlasts the pipeline.
+the lane registers the result with the group tag at n + 8 (clip_s8). At
+n + 9, beside the output registers, clip_s9 takes clip_s8 under the output
+mask's next value (core reset released and running_q), so clip_event, which
+is clip_s9, is high exactly while fb_pos shows a clipped bucket at an open
+output. The top ORs the four lanes' events and stretches them by one core
+cycle with the ungated flop clip_seen, so that pos_clip reaches the register
+block for two core cycles, like the other event pulses. None of these flops
+is reset, because active_s7 and running_q are, and a reset outlasts the
+pipeline.
 
 Release 1.4 added POS_CLIP and the revision byte in metal, on release 1.3's
 layout. The register block's RTL keeps release 1.3's ID bits 1:0 in its
