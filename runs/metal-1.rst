@@ -103,6 +103,15 @@ Spare cells left after the change (tie cells not counted):
      - 66
      - 614
 
+.. image:: metal-1.png
+   :width: 450
+
+Pass 15's database, cells coloured by unit as in the README's picture, the
+spare cells in use in yellow (drawn 8 um larger than they are) and the
+unused ones in magenta (``scripts/layout_dump.tcl`` with
+``BGE_SPARES_USED=eco/pos_clip/spares_used.tsv``, and
+``scripts/layout_picture.py``).
+
 Every new flop joined a chain: the 16 lane flops join chains 0, 1, 5 and 6
 in front of a flop of their own lane's gated tree, clip_seen chain 3 and the
 two register flops chain 7.

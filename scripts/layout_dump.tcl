@@ -1,6 +1,17 @@
 # Placed instances by unit, for the layout picture: openroad -exit scripts/layout_dump.tcl
-# with BGE_ODB and BGE_DUMP set
+# with BGE_ODB and BGE_DUMP set; BGE_SPARES_USED may name a table of spare
+# cells in use (eco/pos_clip/spares_used.tsv)
 read_db $::env(BGE_ODB)
+array set spare_used {}
+if {[info exists ::env(BGE_SPARES_USED)]} {
+    set channel [open $::env(BGE_SPARES_USED) r]
+    while {[gets $channel line] >= 0} {
+        set fields [split $line \t]
+        if {[string match "#*" $line] || [lindex $fields 1] eq "-"} continue
+        set spare_used([lindex $fields 0]) 1
+    }
+    close $channel
+}
 set block [ord::get_db_block]
 set units {u_lane0 u_lane1 u_lane2 u_lane3 u_rls u_regs u_slot_tracker}
 set out [open $::env(BGE_DUMP) w]
@@ -15,6 +26,8 @@ foreach inst [$block getInsts] {
     set kind other
     if {[$master isBlock]} {
         set kind macro
+    } elseif {[info exists spare_used($name)]} {
+        set kind spare_used
     } elseif {[string match "spare_*" $name]} {
         set kind spare
     } else {
