@@ -53,7 +53,8 @@ SPARES_INPUTS = $(STAMPS)/eco flow/spares.tcl flow/spare_sites.py flow/eco_hold.
 METAL_FROM ?= eco
 METAL_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dordogne_bge/$(METAL_FROM)
 METAL_INPUTS = $(WORK_HOME)/stamps/$(METAL_FROM)/spares $(STAMPS)/synth flow/metal_eco.tcl flow/eco_hold.tcl \
-	flow/fastroute.tcl flow/pre_grt.tcl flow/route.mk flow/final_timing.tcl $(CHANGE)/edits.tsv $(CHANGE)/free_nets.txt
+	flow/fastroute.tcl flow/pre_grt.tcl flow/route.mk flow/final_timing.tcl $(CHANGE)/edits.tsv $(CHANGE)/free_nets.txt \
+	$(CHANGE)/plan.py $(CHANGE)/netsim.py $(CHANGE)/nets.json $(CHANGE)/avoid.txt
 FINAL_STAGE = $(if $(filter metal%,$(FLOW_VARIANT)),metal,$(if $(filter eco%,$(FLOW_VARIANT)),spares,finish))
 SIGNOFF_CONFIG = $(if $(filter metal%,$(FLOW_VARIANT)),signoff/dordogne_bge_metal.toml,signoff/dordogne_bge.toml)
 
@@ -244,6 +245,13 @@ run-metal:
 	cp $(METAL_RESULTS)/6_final.sdc $(RESULTS)/6_start.sdc
 	cp $(addprefix $(METAL_RESULTS)/,2_floorplan.odb 5_route.sdc) $(RESULTS)/
 	grep -v '^#' $(CHANGE)/free_nets.txt > $(RESULTS)/metal_free_all.txt
+# The plan again from the start's netlist: it must give the committed edits,
+# and it gives the chain list after the change, which the scan flush checks
+	python3 $(CHANGE)/plan.py --netlist $(METAL_RESULTS)/6_final.v --def $(METAL_RESULTS)/6_final.def \
+		--liberty $(TYP_STDCELL) --spares $(METAL_RESULTS)/spares.tsv --chains $(METAL_RESULTS)/scan_chains.txt \
+		--nets $(CHANGE)/nets.json --avoid $(CHANGE)/avoid.txt --edits $(RESULTS)/edits.tsv \
+		--record $(RESULTS)/spares_used.tsv --chains-out $(RESULTS)/scan_chains.txt
+	cmp $(RESULTS)/edits.tsv $(CHANGE)/edits.tsv
 	for pass in 1 2 3; do \
 		rm -f $(RESULTS)/metal_free_nets.txt; \
 		if $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal$$([ $$pass = 1 ] || echo _pass$$pass) \
@@ -265,7 +273,8 @@ metal-plan: spares
 	python3 $(CHANGE)/find_nets.py --netlist $(RESULTS)/6_final.v --liberty $(TYP_STDCELL) --out $(CHANGE)/nets.json
 	python3 $(CHANGE)/plan.py --netlist $(RESULTS)/6_final.v --def $(RESULTS)/6_final.def --liberty $(TYP_STDCELL) \
 		--spares $(RESULTS)/spares.tsv --chains $(RESULTS)/scan_chains.txt --nets $(CHANGE)/nets.json \
-		--edits $(CHANGE)/edits.tsv --record $(CHANGE)/spares_used.tsv --avoid $(CHANGE)/avoid.txt
+		--edits $(CHANGE)/edits.tsv --record $(CHANGE)/spares_used.tsv --avoid $(CHANGE)/avoid.txt \
+		--chains-out $(RESULTS)/scan_chains_after.txt
 
 # CI: through global placement, then the constraint, legality and supply checks
 ci-flow: global_place

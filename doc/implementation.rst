@@ -478,7 +478,10 @@ the same clock region: that flop's scan input moves to the new flop's Q, and
 the new flop takes the scan input's old net and the flop's scan enable net.
 The plan is ``eco/pos_clip/edits.tsv`` (new nets and pin connections) and
 ``eco/pos_clip/spares_used.tsv`` (each spare cell used, its cluster and its
-role). ``make metal-plan`` writes both again from the routed netlist.
+role). ``make metal-plan`` writes both again from the routed netlist. The
+metal stage runs the plan again from release 1.3's netlist, fails if it
+does not give the committed edits, and writes the chain list after the
+change, which the scan flush checks the netlist against.
 
 ``flow/metal_eco.tcl`` (``make metal FLOW_VARIANT=metal``) makes the edits on
 the spares stage's final database. A tie net left without loads is removed

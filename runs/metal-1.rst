@@ -274,6 +274,10 @@ database (changed RTL synthesized as ``files.synth``):
    PASS  gatesim      24 of 24 items passed, 2194 s
    PASS  mutants      2 of 2 items passed, 2398 s
    PASS  rtl          7 of 7 items passed, 2537 s
+   PASS  drc          3 of 3 items passed, 2950 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for dordogne_bge_metal: run once with --record, and commit it
+   SIGNOFF FAIL dordogne_bge_metal (not signed off): 25 passed; failed: routing, antenna, lvs, slack, electrical, record; not applicable: rebuilt, levels, faults
 
 The frozen check's four kept items (base layers, pins, pin order, outline)
 pass, so the stage changed no cell and no supply shape. The LVS short is the
@@ -282,6 +286,17 @@ the plan's: it counted a clock leaf's flops and clock gates but not the
 tree's dummy loads (``clkload*``), and gave six leaves a ninth load. The
 plan now counts every load on a leaf (``eco/pos_clip/edits.tsv`` changed
 for six flops); that plan was not routed.
+
+The project's own checks on the same database: the scan flush shifts all
+eight chains cleanly (lengths 876, 870, 866, 870, 866, 871, 871 and 487, 2,628
+shift cycles, 117 spare flops still tied low off the chains) and matches the
+chain list that the plan writes with each new flop in front of its follower.
+The clock report with the new flops on their leaves reads core_clk
+insertion 2.628 ns (route-10: 2.623) and skew 0.572 ns (0.569), cfg_clk
+2.398 ns and 0.062 ns, gate inputs spread 0.070 ns, 93.7% of the core_clk
+flops behind the regional gates, and every SRAM ahead of its first DOUT
+capture by 0.079 ns or more. The gate enable report, the reset simulation
+and the floorplan check were not run on it.
 
 Cause and next step
 -------------------
