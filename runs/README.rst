@@ -265,6 +265,17 @@ ABC inserts, which the flow removes at the floorplan.
      - 69,444
      - core 2,463.84 x 1,644.30 um
      - :doc:`route-10`
+   * - spares-2
+     - 71b89ff (RTL); flow at a11b2ec
+     - the spares stage again from route-10's ECO database after its opening comment was corrected, base and ECO stages kept: 6_1_fill.odb, 6_final.odb, .def, .v and spares.tsv route-10's byte for byte, the GDS the same geometry with other record dates
+     - as route-10
+     - as route-10
+     - as route-10
+     - 0
+     - as route-10
+     - 69,444
+     - core 2,463.84 x 1,644.30 um
+     - :doc:`route-10` (section Traces made after the release)
    * - metal-1
      - a11b2ec with eco/pos_clip/rtl_bench.patch
      - release 1.4 in development: POS_CLIP and the revision byte in metal on route-10's database, 16 passes of the metal stage (66 spare cells, 23 pins moved, no cell moved); the edits pass equiv, structure and frozen before routing

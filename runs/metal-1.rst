@@ -203,6 +203,13 @@ A seventeenth pass put a spare ``sg13g2_buf_4`` on each edited net of over
 violations but left 11 antenna violations, since the buffers nearest the
 nets' middles were themselves far off; it was not kept.
 
+Passes 9 to 16 used the edits committed at a11b2ec. Pass 15 ran
+``flow/metal_eco.tcl`` of commit 85baea1 with the Metal2-to-Metal4 setting
+that that commit removed again; pass 16 ran the script of 85baea1 itself,
+with the held nets of ``eco/pos_clip/free_nets.txt`` and ``net42234``, the
+net of pass 15's short. The plan committed at f347531 and later differs
+from a11b2ec's in the leaves of six flops, and has not been routed.
+
 Pass 15's report:
 
 .. code-block:: text
