@@ -268,7 +268,7 @@ run-metal:
 
 # The change's net search and connection plan on release 1.3's routed
 # netlist; their outputs are committed in $(CHANGE)
-.PHONY: metal-plan
+.PHONY: metal-plan metal-estimate
 metal-plan: spares
 	python3 $(CHANGE)/find_nets.py --netlist $(RESULTS)/6_final.v --liberty $(TYP_STDCELL) --out $(CHANGE)/nets.json
 	python3 $(CHANGE)/plan.py --netlist $(RESULTS)/6_final.v --def $(RESULTS)/6_final.def --liberty $(TYP_STDCELL) \
@@ -369,3 +369,10 @@ print-%:
 
 include flow/gates.mk
 include flow/handoff.mk
+
+# Setup slack of the committed plan before routing (placement parasitics,
+# slow corner), on release 1.3's final database
+metal-estimate:
+	BGE_START=$(METAL_RESULTS)/6_final.odb BGE_EDITS=$(ROOT)/$(CHANGE)/edits.tsv BGE_ROOT=$(ROOT) \
+		openroad -exit -no_init -threads 2 $(CHANGE)/estimate.tcl
+

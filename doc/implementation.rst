@@ -465,17 +465,49 @@ every mixed state cannot be done from these nets, so the RTL of release 1.4
 keeps release 1.3's ID bits in the mux and sets bits 1:0 at the read data
 register, as the metal does.
 
-``eco/pos_clip/plan.py`` picks the cells. Each small circuit (a lane's
-position clip and its two flops, a lane's output clip with its flops, the
-four-lane OR with the stretch flop, and the interrupt status, enable, read
-data and ID logic) takes its cells from the one cluster nearest to the nets
-it joins that has all of them. A tapped net must have room for one more
-load under the kit's fanout limit of 8, else a buffered copy of it is taken.
-Each new flop gets its clock from the nearest leaf of its own region's tree
-with fewer than 8 sinks, its reset pin from the tie-high net of a nearby
-flop, and its place on a scan chain in front of the nearest chain flop of
-the same clock region: that flop's scan input moves to the new flop's Q, and
-the new flop takes the scan input's old net and the flop's scan enable net.
+``eco/pos_clip/plan.py`` picks the cells. The first plan took each small
+circuit from the one cluster nearest to the nets it joins that had all of
+its cells; a cluster's rows lie up to 240 um from its centre, so single x1
+gates came to drive nets of 300 to 700 um, and the routed trial missed
+setup by 1.9 ns on ``cfg_irq`` and broke the antenna rule on 8 to 14 nets
+(runs/metal-1.rst). The plan now chooses each cell by place:
+
+- Each cell moves to the free spare that makes its nets shortest, counted as
+  a spanning tree over each net's pins. A net driven by a new x1 cell or
+  flop weighs 3, one driven by a spare ``sg13g2_buf_4`` 1, an existing net
+  that gets a new load 6 (its branch loads a driver placed for other loads).
+  The read data bits' D nets, the interrupt's and each lane's output clip
+  nets, which have the least slack, weigh four times as much, and a pin more
+  than 350 um from the rest of its net costs 6 a micron over that. Two cells
+  of one function swap places when that helps.
+- Every input of a spare is tied low, and a pin that the plan leaves alone
+  stays so. An inverter may therefore also be a NOR2 on A or an AOI21 on B1,
+  and a NAND2 an AOI21 on A1 and A2 or an OAI21 on A1 and B1. Read data bit 0
+  is one MUX2 (the ID read on S, the old value on A0, A1 on its tie), and
+  bits 1 and 5 are one MUX2 each, the old value on A1 and the new term, as a
+  NAND2 on S, selecting A0 on the tie-high net of a nearby flop's reset, so
+  that one cell stands in each read data path.
+- Loads still more than 350 um from the rest of their net are reached
+  through repeaters: the shortest path over the free spare ``sg13g2_buf_4``
+  cells (or, off the paths with little slack, XOR2 cells with B on their tie
+  and MUX2 cells with S on theirs), a hop over 350 um costing five times its
+  excess. Far loads in different directions get a chain each. A net that
+  broke the antenna rule in a routed trial with no repeater in reach is named
+  ``short`` in ``eco/pos_clip/avoid.txt`` and is split from 175 um on, ahead
+  of the others, so that the few spares between the register block's two
+  rows of clusters serve it.
+
+A tapped net must have room for one more load under the kit's fanout limit
+of 8, else another copy of it is taken; each tapped pin takes the nearest
+copy with room once its cell is placed. Each new flop gets its clock from
+the nearest leaf of its own region's tree with fewer than 8 loads, its reset
+pin from the tie-high net of a nearby flop, and its place on a scan chain in
+front of the nearest chain flop of the same clock region: that flop's scan
+input moves to the new flop's Q, and the new flop takes the scan input's old
+net and the flop's scan enable net. ``make metal-estimate`` times the
+committed plan before routing (the edits in memory on release 1.3's
+database, placement parasitics, slow corner), which is how plans were
+compared before a routed trial.
 The plan is ``eco/pos_clip/edits.tsv`` (new nets and pin connections) and
 ``eco/pos_clip/spares_used.tsv`` (each spare cell used, its cluster and its
 role). ``make metal-plan`` writes both again from the routed netlist. The

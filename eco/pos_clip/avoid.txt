@@ -4,3 +4,7 @@
 follower u_lane0/u_normalizer/scaled_s7[16]$_DFF_P_
 net u_lane0/output_open
 leaf clknet_3_7__leaf_cfg_root_tap_11_out
+# Nets to keep short: over 550 um with no spare buffer in reach, they broke
+# the antenna rule at Metal4 in a routed trial (runs/metal-1.rst, pass 21)
+short u_regs/irq_read5
+short u_regs/id_read

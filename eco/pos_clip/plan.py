@@ -77,14 +77,20 @@ def loads(net):
     return len(s.loads.get(net, [])) + added_loads[net]
 
 
+class TapNet(str):
+    """A pin that may take any of several copies of one signal: the nearest with
+    room is chosen once the cell's spare is known."""
+    candidates = ()
+
+
 def tap(candidates, anchor):
-    """Nearest net of the candidates with room for one more load."""
+    """Nearest net of the candidates with room for one more load, for now."""
     anchor = getattr(anchor, 'anchor', anchor)
     room = [net for net in candidates if loads(net) < MAX_FANOUT and net not in avoided['net']]
     if not room:
         sys.exit(f'no room on {candidates}')
-    net = min(room, key=lambda net: distance(net_place(net), anchor))
-    added_loads[net] += 1
+    net = TapNet(min(room, key=lambda net: distance(net_place(net), anchor)))
+    net.candidates = tuple(room)
     return net
 
 
@@ -111,6 +117,23 @@ def spare(kind, anchor):
 
 
 OUTPUT = {'sdfrbpq_1': 'Q', 'buf_4': 'X', 'mux2_1': 'X', 'xor2_1': 'X'}
+# Every input of a spare is tied low, and a pin that the plan leaves alone
+# stays so. An inverter is then also a NOR2 on A, or an AOI21 on B1; a NAND2
+# is also an AOI21 on A1 and A2, or an OAI21 on A1 and B1. The plan names
+# each cell by its function (the first kind) and its pins by that kind's.
+VARIANTS = {
+    'inv_1': {'inv_1': {'A': 'A'}, 'nor2_1': {'A': 'A'}, 'a21oi_1': {'A': 'B1'}},
+    'nand2_1': {'nand2_1': {'A': 'A', 'B': 'B'}, 'a21oi_1': {'A': 'A1', 'B': 'A2'}, 'o21ai_1': {'A': 'A1', 'B': 'B1'}},
+}
+family = {}     # cell index -> its function
+
+
+def physical_pins(index):
+    role, name, kind, pins = cells[index]
+    mapping = VARIANTS.get(family[index], {}).get(kind)
+    if mapping is None:
+        return pins
+    return {('Y' if pin == 'Y' else mapping[pin]): net for pin, net in pins.items()}
 
 
 class Group:
@@ -151,7 +174,8 @@ def cell(role, kind, anchor, pins, out):
     pins = dict(pins)
     pins[OUTPUT.get(kind, 'Y')] = out
     new_nets.add(out)
-    cells.append((role, name, kind, pins))
+    family[len(cells)] = kind
+    cells.append([role, name, kind, pins])
     return name
 
 
@@ -228,7 +252,7 @@ def buffered(nets, root):
 rst = buffered(regs['rst'], 'cfg_rst_n_sync')
 rst_low = buffered(regs['rst_low'], None)
 wdata5 = use(registers['u_regs/bank_req_wdata[5]'])
-enable_group = Group(status_place, ['mux2_1', 'a21oi_1', 'inv_1', 'sdfrbpq_1'])
+enable_group = Group(status_place, ['mux2_1', 'nand2_1', 'inv_1', 'sdfrbpq_1'])
 status_group = Group(status_place, ['nand2_1', 'a21oi_1', 'nor2_1', 'sdfrbpq_1'])
 cell('status clear', 'nand2_1', status_group, {'A': tap(regs['status_write'], status_place), 'B': wdata5}, 'u_regs/irq_clear5_n')
 cell('status next, inverted', 'a21oi_1', status_group,
@@ -239,8 +263,8 @@ flops.append((cell('irq_status[5]', 'sdfrbpq_1', status_group, {'D': 'u_regs/irq
 cell('enable next', 'mux2_1', enable_group,
      {'S': tap(regs['enable_write'], status_place), 'A0': 'u_regs/irq_enable[5]', 'A1': wdata5}, 'u_regs/irq_enable5_m')
 new_nets.add('u_regs/irq_enable[5]')
-cell('enable next, reset', 'a21oi_1', enable_group,
-     {'A1': tap(rst, status_place), 'A2': 'u_regs/irq_enable5_m', 'B1': None}, 'u_regs/irq_enable5_d_n')
+cell('enable next, reset', 'nand2_1', enable_group,
+     {'A': tap(rst, status_place), 'B': 'u_regs/irq_enable5_m'}, 'u_regs/irq_enable5_d_n')
 cell('enable next', 'inv_1', enable_group, {'A': 'u_regs/irq_enable5_d_n'}, 'u_regs/irq_enable5_d')
 flops.append((cell('irq_enable[5]', 'sdfrbpq_1', enable_group, {'D': 'u_regs/irq_enable5_d'}, 'u_regs/irq_enable[5]'), 'regs'))
 
@@ -270,7 +294,7 @@ cell('interrupt', 'inv_1', irq_place, {'A': 'u_regs/cfg_irq_d_n'}, irq_new)
 # bits on a read of IRQ_STATUS or IRQ_ENABLE, and a read of ID clears bit 0
 # and sets bit 1.
 read5_flop, read5_old, read5_new = reroute_d('u_regs/s_axi_rdata[5]')
-read_place = Group(place(read5_flop), ['mux2_1', 'o21ai_1', 'nand2_1', 'nor2_1', 'a21oi_1', 'inv_1'])
+read_place = Group(place(read5_flop), ['mux2_1', 'o21ai_1', 'nand2_1', 'nor2_1'])
 cell('status or enable bit', 'mux2_1', read_place,
      {'S': use(registers['u_regs/transfer_addr[2]']), 'A0': 'u_regs/irq_enable[5]', 'A1': 'u_regs/irq_status[5]'}, 'u_regs/irq_read5')
 cell('interrupt register read, inverted', 'o21ai_1', read_place,
@@ -279,22 +303,361 @@ cell('interrupt register read, inverted', 'o21ai_1', read_place,
 cell('executing out of reset, inverted', 'nand2_1', read_place,
      {'A': use(registers['u_regs/bus_state[6]']), 'B': tap(rst, read_place.anchor)}, 'u_regs/execute_n')
 cell('interrupt register read', 'nor2_1', read_place, {'A': 'u_regs/irq_read_n', 'B': 'u_regs/execute_n'}, 'u_regs/irq_read')
-cell('read data 5, inverted', 'a21oi_1', read_place,
-     {'A1': 'u_regs/irq_read', 'A2': 'u_regs/irq_read5', 'B1': read5_old}, 'u_regs/rdata5_d_n')
-cell('read data 5', 'inv_1', read_place, {'A': 'u_regs/rdata5_d_n'}, read5_new)
+cell('bit 5 of an interrupt register read, inverted', 'nand2_1', place(read5_flop),
+     {'A': 'u_regs/irq_read', 'B': 'u_regs/irq_read5'}, 'u_regs/rdata5_term_n')
+# The old value passes the mux's A1 and the term sets the bit through A0 on a
+# tie-high net nearby (a flop's reset tie): one cell in the read data path,
+# which has 1.9 ns of slack on route-10
+tie_high = [net for net, (inst, pin) in s.drv.items() if s.insts[inst][0] == 'sg13g2_tiehi'
+            and distance(place(inst), place(read5_flop)) < 150]
+cell('read data 5', 'mux2_1', place(read5_flop),
+     {'S': 'u_regs/rdata5_term_n', 'A0': tap(tie_high, place(read5_flop)), 'A1': read5_old}, read5_new)
 
 read0_flop, read0_old, read0_new = reroute_d('u_regs/s_axi_rdata[0]')
-id_place = Group(place(read0_flop), ['nand2_1', 'nor2_1', 'inv_1'])
-bit_group = Group(place(flop_named('u_regs/s_axi_rdata[1]')), ['a21oi_1', 'inv_1', 'nor2_1'])
+id_place = Group(place(read0_flop), ['nand2_1', 'nor2_1', 'mux2_1'])
+bit_group = Group(place(flop_named('u_regs/s_axi_rdata[1]')), ['nand2_1'])
 cell('ID address read, inverted', 'nand2_1', id_place,
      {'A': tap(regs['id_address'], id_place.anchor), 'B': tap(regs['register_read'], id_place.anchor)}, 'u_regs/id_address_read_n')
 cell('ID read', 'nor2_1', id_place, {'A': 'u_regs/id_address_read_n', 'B': tap(regs['execute_low'], id_place.anchor)}, 'u_regs/id_read')
-cell('read data 0, inverted', 'inv_1', id_place, {'A': read0_old}, 'u_regs/rdata0_d_n')
-cell('read data 0', 'nor2_1', bit_group, {'A': 'u_regs/id_read', 'B': 'u_regs/rdata0_d_n'}, read0_new)
+# A read of ID clears bit 0: the mux's A1 stays on its tie-low net, so one
+# cell stands in the read data path, which has 1.9 ns of slack on route-10
+cell('read data 0', 'mux2_1', id_place, {'S': 'u_regs/id_read', 'A0': read0_old}, read0_new)
 read1_flop, read1_old, read1_new = reroute_d('u_regs/s_axi_rdata[1]')
-cell('read data 1, inverted', 'a21oi_1', bit_group,
-     {'A1': 'u_regs/id_read', 'A2': tap(rst, bit_group.anchor), 'B1': read1_old}, 'u_regs/rdata1_d_n')
-cell('read data 1', 'inv_1', bit_group, {'A': 'u_regs/rdata1_d_n'}, read1_new)
+cell('bit 1 of an ID read out of reset, inverted', 'nand2_1', bit_group,
+     {'A': 'u_regs/id_read', 'B': tap(rst, bit_group.anchor)}, 'u_regs/rdata1_term_n')
+# As bit 5: the old value through A1, the ID term through A0 on a tie-high net
+tie_high1 = [net for net, (inst, pin) in s.drv.items() if s.insts[inst][0] == 'sg13g2_tiehi'
+             and distance(place(inst), place(read1_flop)) < 150]
+cell('read data 1', 'mux2_1', place(read1_flop),
+     {'S': 'u_regs/rdata1_term_n', 'A0': tap(tie_high1, place(read1_flop)), 'A1': read1_old}, read1_new)
+
+# Spare choice by place. The groups above give a first choice; a cluster's
+# rows lie up to 240 um from its centre and each cluster has one cell of each
+# kind, so the cells of one circuit came out up to 700 um apart, with single
+# x1 gates driving the long nets (runs/metal-1.rst, pass 15). Each cell now
+# moves to the free spare of its function (VARIANTS) that makes its nets
+# shortest (spanning tree over the pins, weighted by how weak the driver is,
+# and a pin more than HOP um from the rest of its net costing more), and two
+# cells of one function swap places, until no move helps. The repeaters
+# below then split the nets that still reach over HOP um; the nets that a
+# new x1 cell still drives over LONG_NET um are listed.
+LONG_NET = 250.0
+HOP = 350.0      # longest hop between a net's pins (see the repeaters below)
+WEAK = 3.0       # weight of a net driven by a new x1 gate or flop
+# Weight of an existing net that gets a new load: its branch loads a driver
+# placed for other loads, and at 2 the router's antenna misses of metal-1's
+# passes 19 and 20 were all on such branches (net14760, u_regs/net36374)
+EXISTING = 6.0
+moved_d = {(inst, pin) for inst, pin, old, new in moved_pins}
+
+
+def new_pin_places():
+    """net -> places of the new cells' pins on it, and of moved pins"""
+    found = collections.defaultdict(list)
+    for role, name, kind, pins in cells:
+        for pin, net in pins.items():
+            if net is not None and not isinstance(net, TapNet):
+                found[net].append(spares[name]['place'])
+    for inst, pin, old, new in moved_pins:
+        found[new].append(place(inst))
+    return found
+
+
+fixed_places = {}
+
+
+def fixed_pins(net):
+    if net not in fixed_places:
+        pins = ([s.drv[net]] if net in s.drv else []) + list(s.loads.get(net, []))
+        fixed_places[net] = [place(inst) for inst, pin in pins if (inst, pin) not in moved_d and inst in places]
+    return fixed_places[net]
+
+
+def spanning(points):
+    if len(points) < 2:
+        return 0.0
+    rest = list(points[1:])
+    best = [distance(points[0], p) for p in rest]
+    total = 0.0
+    while rest:
+        i = min(range(len(rest)), key=best.__getitem__)
+        total += best[i]
+        p = rest.pop(i)
+        best.pop(i)
+        best = [min(b, distance(p, q)) for b, q in zip(best, rest)]
+    return total
+
+
+def driver_kind(net):
+    for role, name, kind, pins in cells:
+        if pins.get(OUTPUT.get(kind, 'Y')) == net:
+            return kind
+    return None
+
+
+# Nets on the paths with the least slack: the read data bits' D nets (1.9 to
+# 2.3 ns on route-10) and the interrupt's, which takes the lanes' clips in
+# one core_clk period
+CRITICAL = 4.0
+critical_nets = set()
+
+
+def weight(net):
+    factor = CRITICAL if net in critical_nets else 1.0
+    if net in s.drv:
+        return EXISTING * factor
+    return factor * (1.0 if driver_kind(net) == 'buf_4' else WEAK)
+
+
+def tap_cost(net, where):
+    return EXISTING * min(min((distance(where, p) for p in fixed_pins(c)), default=1e6) for c in net.candidates)
+
+
+def cell_cost(index, where, new_places):
+    role, name, kind, pins = cells[index]
+    cost = 0.0
+    here = spares[name]['place']
+    counts = collections.Counter(net for net in pins.values() if net is not None and not isinstance(net, TapNet))
+    for pin, net in pins.items():
+        if isinstance(net, TapNet):
+            cost += tap_cost(net, where)
+    for net, count in counts.items():
+        others = list(new_places[net])
+        for _ in range(count):
+            others.remove(here)
+        rest = fixed_pins(net) + others
+        cost += weight(net) * spanning(rest + [where] * count)
+        # a pin more than a hop from the rest of its net needs a repeater
+        if rest:
+            cost += 6 * max(0.0, min(distance(where, p) for p in rest) - HOP)
+    return cost
+
+
+def choose_spares():
+    """Moves of one cell to a free spare, then swaps of two cells of one kind,
+    until neither helps"""
+    for sweep in range(30):
+        moves = 0
+        for index, (role, name, kind, pins) in enumerate(cells):
+            if index in fixed_cells:
+                continue
+            new_places = new_pin_places()
+            taken = {c[1] for c in cells}
+            kinds = VARIANTS.get(family[index], {kind: None})
+            free = [n for n, c in spares.items() if c['cell'] in kinds and (n == name or n not in taken)]
+            best = min(free, key=lambda n: (cell_cost(index, spares[n]['place'], new_places), n))
+            if best != name and cell_cost(index, spares[best]['place'], new_places) < \
+                    cell_cost(index, spares[name]['place'], new_places) - 1e-6:
+                cells[index][1] = best
+                cells[index][2] = spares[best]['cell']
+                moves += 1
+        for first in range(len(cells)):
+            for second in range(first + 1, len(cells)):
+                if family[first] != family[second] or first in fixed_cells or second in fixed_cells:
+                    continue
+                before = total_cost([first, second])
+                cells[first][1:3], cells[second][1:3] = cells[second][1:3], cells[first][1:3]
+                if total_cost([first, second]) < before - 1e-6:
+                    moves += 1
+                else:
+                    cells[first][1:3], cells[second][1:3] = cells[second][1:3], cells[first][1:3]
+        if not moves:
+            return sweep
+
+
+def total_cost(indices):
+    """Cost of every net of the given cells, as placed now"""
+    new_places = new_pin_places()
+    nets = set()
+    cost = 0.0
+    for index in indices:
+        role, name, kind, pins = cells[index]
+        for pin, net in pins.items():
+            if isinstance(net, TapNet):
+                cost += tap_cost(net, spares[name]['place'])
+            elif net is not None:
+                nets.add(net)
+    for net in nets:
+        points = fixed_pins(net) + new_places[net]
+        cost += weight(net) * spanning(points)
+        for index in indices:
+            here = spares[cells[index][1]]['place']
+            if net in cells[index][3].values():
+                rest = list(points)
+                rest.remove(here)
+                if rest:
+                    cost += 6 * max(0.0, min(distance(here, p) for p in rest) - HOP)
+    return cost
+
+
+def long_weak_nets():
+    new_places = new_pin_places()
+    found = []
+    for role, name, kind, pins in cells:
+        if kind == 'buf_4':
+            continue
+        net = pins[OUTPUT.get(kind, 'Y')]
+        length = spanning(fixed_pins(net) + new_places[net])
+        if length > LONG_NET and net not in buffered_nets:
+            found.append((length, net, role))
+    return sorted(found, reverse=True)
+
+
+buffered_nets = set()
+fixed_cells = set()
+for inst, pin, old, new in moved_pins:
+    if pin == 'D':
+        critical_nets.update([old, new])
+# and each lane's output clip, at the end of the normalizer's longest paths
+for lane in range(4):
+    critical_nets.update(found[f'lane{lane} output clip mux'])
+    critical_nets.update(f'u_lane{lane}/{net}' for net in ('out_clip', 'clip_d8_n', 'clip_d8'))
+critical_nets.update(['u_regs/cfg_irq_d_n'])
+first_names = [c[1] for c in cells]
+sweeps = choose_spares()
+# Taps: each pin takes the nearest copy with room
+for role, name, kind, pins in cells:
+    for pin, net in list(pins.items()):
+        if isinstance(net, TapNet):
+            room = [c for c in net.candidates if loads(c) < MAX_FANOUT]
+            if not room:
+                sys.exit(f'{name}/{pin}: no room on {net.candidates}')
+            chosen = min(room, key=lambda c: (min(distance(spares[name]['place'], p) for p in fixed_pins(c)), c))
+            added_loads[chosen] += 1
+            pins[pin] = chosen
+
+
+# Repeaters. A long net on one x1 input collects more metal than the
+# antenna rule allows (ratios of 236 to 408 against 200 on nets of 300 um
+# and more in runs/metal-1.rst, pass 16), and no diode can be added in
+# metal. Loads more than HOP um from every pin of their net's near part are
+# reached through a chain of spare sg13g2_buf_4 cells, each hop at most HOP
+# um where the spares allow, found as the shortest path over the free
+# buffers.
+# A spare XOR2 with B on its tie, and a MUX2 with S on its tie, are buffers
+# too, weaker: they serve where no sg13g2_buf_4 is free in reach
+REPEATER_COST = {'buf_4': 30.0, 'xor2_1': 80.0, 'mux2_1': 80.0}
+REPEATER_INPUT = {'buf_4': 'A', 'xor2_1': 'A', 'mux2_1': 'A0'}
+
+
+def hop_path(start, goal, free):
+    """Shortest path over the free buffers, a hop over HOP um costing four
+    times its excess"""
+    nodes = {'start': start, 'goal': goal}
+    nodes.update({n: spares[n]['place'] for n in free})
+    best = {'start': 0.0}
+    back = {}
+    todo = {'start'}
+    while todo:
+        here = min(todo, key=best.__getitem__)
+        todo.remove(here)
+        if here == 'goal':
+            break
+        for there, where in nodes.items():
+            if there in ('start', here):
+                continue
+            step = distance(nodes[here], where)
+            cost = best[here] + step + 4 * max(0.0, step - HOP) + (0 if there == 'goal' else REPEATER_COST[spares[there]['cell']])
+            if cost < best.get(there, 1e18):
+                best[there] = cost
+                back[there] = here
+                todo.add(there)
+    path = []
+    here = 'goal'
+    while back[here] != 'start':
+        here = back[here]
+        path.append(here)
+    if not path and distance(start, goal) > HOP:
+        # No chain pays for its detour: the one repeater that most shortens
+        # the longer of the two pieces, if it shortens it by a fifth
+        one = min(free, key=lambda n: (max(distance(start, nodes[n]), distance(nodes[n], goal)), n))
+        if max(distance(start, nodes[one]), distance(nodes[one], goal)) < 0.8 * distance(start, goal):
+            path = [one]
+    return list(reversed(path))
+
+
+def far_loads():
+    """(net, [(load, place)], near places) for every net with loads far from its near part"""
+    found = []
+    nets = collections.defaultdict(list)
+    sources = collections.defaultdict(list)
+    for index, (role, name, kind, pins) in enumerate(cells):
+        out = OUTPUT.get(kind, 'Y')
+        for pin, net in pins.items():
+            if net is None or isinstance(net, TapNet):
+                continue
+            if pin == out:
+                sources[net].append(spares[name]['place'])
+            else:
+                nets[net].append((('cell', index, pin), spares[name]['place']))
+    for number, (inst, pin, old, new) in enumerate(moved_pins):
+        nets[new].append((('moved', number, pin), place(inst)))
+    for net, pins in sorted(nets.items()):
+        near = sources[net] + fixed_pins(net)
+        if not near:
+            continue
+        reach = HOP / 2 if net in avoided['short'] else HOP
+        far = [(load, where) for load, where in pins if min(distance(where, p) for p in near) > reach]
+        # far loads in different directions get a chain each
+        while far:
+            group = [item for item in far if distance(item[1], far[0][1]) <= HOP]
+            far = [item for item in far if item not in group]
+            found.append((net, group, near))
+    return found
+
+
+for round_ in range(3):
+    found = far_loads()
+    if not found:
+        break
+    # the nets named short first, then the longest, so that the few spares
+    # between the register block's two rows of clusters serve them
+    found.sort(key=lambda item: (item[0] not in avoided['short'],
+                                 -max(min(distance(w, p) for p in item[2]) for l, w in item[1]), item[0]))
+    for net, far, near in found:
+        taken = {c[1] for c in cells}
+        # a net on a path with little slack takes sg13g2_buf_4 repeaters only
+        kinds = ('buf_4',) if net in critical_nets else tuple(REPEATER_COST)
+        free = [n for n, c in spares.items() if c['cell'] in kinds and n not in taken]
+        goal = (sum(w[0] for l, w in far) / len(far), sum(w[1] for l, w in far) / len(far))
+        start = min(near, key=lambda p: distance(p, goal))
+        path = hop_path(start, goal, free)
+        if not path:
+            print(f'{net}: {distance(start, goal):.0f} um to its far loads, no repeater helps')
+            continue
+        used = {c[1]: c[0] for c in cells}
+        source = net
+        for number, name in enumerate(path):
+            out = f'{net}_r{round_}{number}'
+            while out in new_nets:
+                out += 'x'
+            kind = spares[name]['cell']
+            family[len(cells)] = kind
+            cells.append([f'repeater {number + 1} of {len(path)} on {net}', name, kind, {REPEATER_INPUT[kind]: source, 'X': out}])
+            new_nets.add(out)
+            used[name] = cells[-1][0]
+            if source == net and net in s.drv:
+                added_loads[net] += 1
+            fixed_cells.add(len(cells) - 1)
+            first_names.append(name)
+            source = out
+        for (what, number, pin), where in far:
+            if what == 'cell':
+                cells[number][3][pin] = source
+                if net in s.drv:
+                    added_loads[net] -= 1
+            else:
+                inst, pin_, old, new = moved_pins[number]
+                moved_pins[number] = (inst, pin_, old, source)
+    if round_ < 2:
+        sweeps = choose_spares()
+print(f'spare choice: {sweeps} sweeps; nets over {LONG_NET:.0f} um still driven by x1 cells: '
+      + (', '.join(f'{net} {length:.0f} um' for length, net, role in long_weak_nets()) or 'none'))
+print(f'loads still over {HOP:.0f} um from their nets: '
+      + (', '.join(f'{net} ({len(far)})' for net, far, near in far_loads()) or 'none'))
+rename = dict(zip(first_names, [c[1] for c in cells]))
+flops = [(rename[name], domain) for name, domain in flops]
+used = {c[1]: c[0] for c in cells}
 
 # Clock, reset pin, scan enable and chain place of each new flop
 clock_sinks = collections.Counter()
@@ -379,8 +742,8 @@ with open(args.edits, 'w') as out:
     for net in sorted(new_nets):
         if net not in s.drv:
             out.write(f'net\t{net}\n')
-    for role, name, kind, pins in cells:
-        for pin, net in sorted(pins.items()):
+    for index, (role, name, kind, pins) in enumerate(cells):
+        for pin, net in sorted(physical_pins(index).items()):
             if net is None:
                 continue
             out.write(f'connect\t{name}\t{pin}\t{net}\n')
@@ -403,8 +766,8 @@ if args.chains_out:
 with open(args.record, 'w') as out:
     out.write('# Generated by eco/pos_clip/plan.py: the spare cells the change uses and the pins it moves\n')
     out.write('# spare\tcell\tcluster\tregion\trole\tpins\n')
-    for role, name, kind, pins in cells:
-        connections = ' '.join(f'{pin}={net}' for pin, net in sorted(pins.items()) if net is not None)
+    for index, (role, name, kind, pins) in enumerate(cells):
+        connections = ' '.join(f'{pin}={net}' for pin, net in sorted(physical_pins(index).items()) if net is not None)
         out.write(f"{name}\t{kind}\t{spares[name]['cluster']}\t{spares[name]['region']}\t{role}\t{connections}\n")
     for inst, pin, old, new in moved_pins:
         out.write(f'{inst}\t-\t-\t-\tpin moved\t{pin}: {old} -> {new}\n')
