@@ -317,11 +317,11 @@ power-sources: $(if $(filter metal%,$(FLOW_VARIANT)),metal,$(if $(filter eco%,$(
 		openroad -exit -no_init scripts/power_sources.tcl
 	cmp $(WORK_HOME)/power_sources.toml signoff/power_sources.toml
 
-# The database of record is the ECO variant's, made from the base variant's
-# routed database (release 1.3); SIGNOFF_VARIANT=metal signs off release
-# 1.4's metal change on it. The command's verdict is kept while the own
+# The database of record is the metal variant's: release 1.4's change in
+# metal on the ECO variant's database with its spares (release 1.3, which
+# SIGNOFF_VARIANT=eco signs off). The command's verdict is kept while the own
 # scripts run, so that every miss is seen.
-SIGNOFF_VARIANT ?= eco
+SIGNOFF_VARIANT ?= metal
 signoff:
 	$(MAKE) --no-print-directory signoff-variant FLOW_VARIANT=$(SIGNOFF_VARIANT)
 

@@ -8,3 +8,7 @@ leaf clknet_3_7__leaf_cfg_root_tap_11_out
 # the antenna rule at Metal4 in a routed trial (runs/metal-1.rst, pass 21)
 short u_regs/irq_read5
 short u_regs/id_read
+# Nets that take an antenna load: 373 um from a repeater into a NOR2 input,
+# the global route's estimate gave no jumper and the routed net read 217.63
+# against 200 at Metal4 (runs/metal-1.rst, passes 22 and 23)
+gate u_regs/irq_read_n_r00

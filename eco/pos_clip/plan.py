@@ -659,6 +659,31 @@ rename = dict(zip(first_names, [c[1] for c in cells]))
 flops = [(rename[name], domain) for name, domain in flops]
 used = {c[1]: c[0] for c in cells}
 
+# Antenna loads. A net that broke the antenna rule in a routed trial, with no
+# repeater in reach and no jumper from the global route ('gate' in
+# avoid.txt), takes one input of the nearest free spare beside its far load
+# as well: the charge that its metal collects during etch is then shared by
+# two gates. The spare's other inputs stay on their tie and its output stays
+# open, as for any spare in reserve.
+ANTENNA_INPUT = {'buf_4': 'A', 'nor2_1': 'A', 'inv_1': 'A', 'xor2_1': 'A', 'mux2_1': 'A0'}
+for net in sorted(avoided['gate']):
+    on_net = [(index, pin) for index, (role, name, kind, pins) in enumerate(cells)
+              for pin, value in pins.items() if value == net and pin != OUTPUT.get(kind, 'Y')]
+    drivers = [spares[c[1]]['place'] for c in cells if c[3].get(OUTPUT.get(c[2], 'Y')) == net]
+    if not on_net or not drivers:
+        sys.exit(f'antenna load: {net} is not a new net with a new load')
+    far = max(on_net, key=lambda item: (distance(spares[cells[item[0]][1]]['place'], drivers[0]), item))
+    where = spares[cells[far[0]][1]]['place']
+    taken = {c[1] for c in cells}
+    free = [n for n, c in spares.items() if c['cell'] in ANTENNA_INPUT and n not in taken]
+    name = min(free, key=lambda n: (distance(spares[n]['place'], where), n))
+    kind = spares[name]['cell']
+    family[len(cells)] = kind
+    cells.append([f'antenna load on {net}', name, kind, {ANTENNA_INPUT[kind]: net}])
+    used[name] = cells[-1][0]
+    print(f'{net}: antenna load on {name}/{ANTENNA_INPUT[kind]}, '
+          f'{distance(spares[name]["place"], where):.0f} um from {cells[far[0]][1]}/{far[1]}')
+
 # Clock, reset pin, scan enable and chain place of each new flop
 clock_sinks = collections.Counter()
 for inst, (kind, pins) in s.insts.items():
