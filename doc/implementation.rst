@@ -535,6 +535,17 @@ jumper near a clock buffer left its output without an access point
 again in a trial are listed in ``eco/pos_clip/avoid.txt``, and the plan
 leaves them out.
 
-The stage does not route clean yet. Its development passes on route-10's
-database, and the setup misses on the cfg_clk endpoints that the edited
-nets feed, are in runs/metal-1.rst.
+With the plan by place the stage routes without router violations and
+left one antenna violation: ``u_regs/irq_read_n_r00``, 373 um from a spare
+buffer into a NOR2 input, read 217.63 against 200 at Metal4, and the global
+route's estimate put it under the limit, so it got no jumper. The register
+block is where spares are fewest: its interrupt and ID logic sits in the
+clusters on either side of it, about 400 um apart, and three nets cross
+between them over the two spare buffers in the rows between. The charge
+that a net's metal collects during etch is shared by every gate on it, so a
+net named ``gate`` in ``eco/pos_clip/avoid.txt`` also takes the input of the
+free spare nearest its far load (here an ``sg13g2_buf_4`` 114 um beyond
+the NOR2), whose other inputs stay tied and whose output stays open, like
+any spare in reserve. The stage then passes with no router or antenna
+violation. The development passes, and what each changed, are in
+runs/metal-1.rst.

@@ -452,6 +452,71 @@ base layers where their Metal1 keeps clear of the routed nets, and plain fill
 takes the gaps that are left. Decap and fill are not spare logic and must not
 be removed by a metal-only change.
 
+Release 1.4 made one such change: IRQ_STATUS[5] POS_CLIP with IRQ_ENABLE[5],
+and the revision byte of ID raised to 0x02 (Dordogne-BGE interface). It was
+made on release 1.3's database by the metal stage (``make metal
+FLOW_VARIANT=metal``, Dordogne-BGE implementation notes, "Metal-only change
+(release 1.4)"), which rewires 88 spare cells and moves 23 pins of existing
+cells: the D pins of ``cfg_irq`` and of read data bits 0, 1 and 5, and the
+scan inputs of the 19 chain flops that now follow a new flop. The steps
+above were followed, with two differences. Each new flop joined a scan chain
+in metal, in front of the nearest chain flop of its clock region, and takes
+that flop's scan enable, and its reset pin takes the tie-high net of that
+flop's, as for every register of the design without an asynchronous reset:
+where the RTL resets a new register, it does so through the register's D
+logic. And one long net in the register block takes the input of a spare
+buffer beside its far load as a second gate, to share its antenna charge.
+``eco/pos_clip/spares_used.tsv`` lists every spare used, by cluster, with
+its function. Spare cells left after the change, tie cells not counted
+(run metal-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - spare cells
+     - used by release 1.4
+     - left
+   * - lane0
+     - 120
+     - 20
+     - 100
+   * - lane1
+     - 80
+     - 10
+     - 70
+   * - lane2
+     - 110
+     - 12
+     - 98
+   * - lane3
+     - 110
+     - 15
+     - 95
+   * - rls
+     - 180
+     - 6
+     - 174
+   * - regs
+     - 10
+     - 3
+     - 7
+   * - column
+     - 60
+     - 22
+     - 38
+   * - ungated
+     - 10
+     - 0
+     - 10
+   * - total
+     - 680
+     - 88
+     - 592
+
+The register block is where a further change will find the fewest spares:
+release 1.4 used both spare buffers in the rows between its two sides.
+
 What was checked
 ----------------
 

@@ -277,13 +277,13 @@ ABC inserts, which the flow removes at the floorplan.
      - core 2,463.84 x 1,644.30 um
      - :doc:`route-10` (section Traces made after the release)
    * - metal-1
-     - a11b2ec with eco/pos_clip/rtl_bench.patch
-     - release 1.4 in development: POS_CLIP and the revision byte in metal on route-10's database, 16 passes of the metal stage (66 spare cells, 23 pins moved, no cell moved); the edits pass equiv, structure and frozen before routing
-     - -1.932 (pass 15, flow's final timing with the sign-off extraction; four cfg_clk endpoints fed from core_clk)
-     - -3.591
-     - +0.081 (fast corner)
+     - a11b2ec (passes 1 to 17), 8dbb498 (pass 22), fd69992 (pass 25), with eco/pos_clip/rtl_bench.patch
+     - release 1.4 in development: POS_CLIP and the revision byte in metal on route-10's database, 25 passes of the metal stage; pass 25 (88 spare cells chosen by place, 23 pins moved, no cell added, moved or removed) routes clean
+     - +0.069 (pass 25, flow's final timing with the sign-off extraction; cfg_irq +0.399); pass 15: -1.932
+     - 0 (pass 25); pass 15: -3.591
+     - +0.062 (fast corner, pass 25)
      - 0
-     - pass 15: 1 router violation and 14 antenna violations on edited nets
+     - pass 25: 0 router, 0 antenna violations; pass 23's sign-off: one antenna net, all else passing
      - 69,444 (no cell added)
      - core 2,463.84 x 1,644.30 um
      - :doc:`metal-1`

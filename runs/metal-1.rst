@@ -3,15 +3,16 @@ metal-1: POS_CLIP and the revision byte in metal on route-10's database
 
 Release 1.4's change was developed on a copy of route-10's final database
 (release 1.3, the spares stage's ``6_final.odb``) in the metal variant, at 8
-threads. The stage's inputs are the committed plan in ``eco/pos_clip`` and
+threads (passes 1 to 17) and 4 threads (passes 18 to 23; passes 24 and 25 at 8). The stage's inputs are the committed plan in ``eco/pos_clip`` and
 ``flow/metal_eco.tcl``. Each trial ran the whole stage from route-10's
 database. This record covers the development passes; the release run from an
 empty ``build/`` has not been made yet.
 
-The plan
---------
+The first plan
+--------------
 
-``eco/pos_clip/find_nets.py`` found every function that the change needs in
+This section is the plan of passes 1 to 17; the plan by place that replaced
+it is further down. ``eco/pos_clip/find_nets.py`` found every function that the change needs in
 route-10's netlist (``eco/pos_clip/nets.json``). ``eco/pos_clip/plan.py``
 then took 66 of the 680 spare logic cells and flops and moved 23 pins of
 existing cells (the D pins of ``cfg_irq`` and ``s_axi_rdata[0]``, ``[1]``
@@ -102,15 +103,6 @@ Spare cells left after the change (tie cells not counted):
      - 680
      - 66
      - 614
-
-.. image:: metal-1.png
-   :width: 450
-
-Pass 15's database, cells coloured by unit as in the README's picture, the
-spare cells in use in yellow (drawn 8 um larger than they are) and the
-unused ones in magenta (``scripts/layout_dump.tcl`` with
-``BGE_SPARES_USED=eco/pos_clip/spares_used.tsv``, and
-``scripts/layout_picture.py``).
 
 Every new flop joined a chain: the 16 lane flops join chains 0, 1, 5 and 6
 in front of a flop of their own lane's gated tree, clip_seen chain 3 and the
@@ -305,16 +297,218 @@ flops behind the regional gates, and every SRAM ahead of its first DOUT
 capture by 0.079 ns or more. The gate enable report, the reset simulation
 and the floorplan check were not run on it.
 
-Cause and next step
--------------------
+The plan by place (passes 18 to 25)
+-----------------------------------
+
+Pass 15 showed that the misses came from the plan's geometry, so the plan
+was rewritten to choose each cell by its place (``eco/pos_clip/plan.py``;
+the method is in the implementation notes, "Metal-only change (release
+1.4)"). Each cell moves to the free spare of its function that makes its
+nets shortest, weighted by how weak the driver is and how little slack the
+path has; two cells of one function swap places when that helps; an
+inverter may also be a NOR2 or AOI21 and a NAND2 an AOI21 or OAI21, with the
+other inputs on their ties; read data bits 0, 1 and 5 take one MUX2 each;
+loads more than 350 um from the rest of their net are reached through
+repeater chains over free spare ``sg13g2_buf_4`` cells (and XOR2 or MUX2
+cells off the critical paths). Plans were compared before routing with
+``make metal-estimate`` (the edits in memory on route-10's database,
+placement parasitics, slow corner), and the promising ones routed. Passes 18
+to 20 ran the stage script on the development plans (``run_metal`` with the
+edits given directly); passes 21 to 24 ran ``make run-metal`` itself, which
+runs the plan again and compares it with the committed edits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - plan
+     - spare cells
+     - global route: antenna, jumpers, left
+     - after detailed routing
+   * - 18
+     - by place, a spare buffer after each x1 driver of a long net
+     - 87
+     - 8, 5, 3
+     - 2 router violations; 4 antenna (``net14760``, ``u_regs/net36829``,
+       ``u_regs/_0545_``, ``u_regs/irq_enable5_d``)
+   * - 19
+     - repeater chains, functions on other kinds, swaps, muxes in the read
+       data paths
+     - 91
+     - 8, 3, 5
+     - 3 router; 3 antenna (``net14760``, ``u_regs/net36374``,
+       ``u_regs/irq_enable[5]``)
+   * - 20
+     - critical paths weighted, XOR2 and MUX2 repeaters
+     - 96
+     - 7, 5, 2
+     - 4 router; 2 antenna (``net14760`` 220.5, ``u_regs/net36374`` 244.1,
+       both existing nets with a long new branch)
+   * - 21
+     - an existing net's branch weighs 6 (from 2)
+     - 90
+     - 5, 3, 2
+     - 0 router; 2 antenna (``u_regs/irq_read5``, ``u_regs/id_read``, new
+       nets of 665 and 574 um across the register block with no repeater in
+       reach)
+   * - 22
+     - those two named ``short`` in ``avoid.txt``: split from 175 um, ahead
+       of the other nets
+     - 87
+     - 2, 2, 0
+     - 0 router; 1 antenna: ``u_regs/irq_read_n_r00``, 373 um from a
+       repeater into a NOR2 input, cumulative ratio 217.63 against 200 at
+       Metal4
+   * - 23
+     - as 22; the jumper repair given ``-ratio_margin 20``
+     - 87
+     - 2, 2, 0
+     - the same: the margin found no further net at global route, and was
+       not kept
+   * - 24
+     - the interrupt read's term and the ID decode beside the interrupt
+       registers, inverting repeater pairs, a shorter last hop in the
+       register block
+     - 90
+     - 2, 1, 1
+     - pass 1: 11 router; 3 antenna (``u_regs/_0545_``,
+       ``u_regs/bus_state[6]``, ``u_lane0/u_normalizer/position_clip_s6``);
+       stopped in pass 2
+   * - 25
+     - pass 22's plan, and ``u_regs/irq_read_n_r00`` named ``gate`` in
+       ``avoid.txt``: the free spare ``sg13g2_buf_4`` 114 um beyond its NOR2
+       takes the net on its input as a second gate (commit fd69992)
+     - 88
+     - 2, 2, 0
+     - 0 router, 0 antenna: the stage passes
+
+A pass 20b with 300 um hops took 108 cells and stayed at 18 violations in
+the router's stubborn-tile passes, and a trial of pass 22's plan with
+``-ratio_margin 60`` found the same two nets at global route; both were
+stopped. Passes 24 and 20b were also stopped by hand.
+
+The last violation of passes 22 and 23 is on a net that the register block
+cannot shorten: its interrupt and ID logic sit in the clusters on either
+side of the block, about 400 um apart, and three nets cross between them
+(``u_regs/irq_read_n``, ``u_regs/irq_read5``, ``u_regs/id_read``) over the
+two spare buffers in the rows between. Moving the crossings elsewhere (pass
+24) moved the misses with them. The charge that a net's metal collects
+during etch is shared by every gate on it, so pass 25 hangs the net also on
+the input of a free spare next to its far end; that spare's other inputs
+stay tied and its output open, like any spare in reserve. The plan of pass
+25 is the release's: 88 spare cells, 65 of them logic, 22 repeaters (16
+``sg13g2_buf_4``, 3 XOR2, 3 MUX2) and one antenna load, and 23 pins moved.
+Spare cells left, tie cells not counted:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - before
+     - used
+     - left
+   * - lane0
+     - 120
+     - 20
+     - 100
+   * - lane1
+     - 80
+     - 10
+     - 70
+   * - lane2
+     - 110
+     - 12
+     - 98
+   * - lane3
+     - 110
+     - 15
+     - 95
+   * - rls
+     - 180
+     - 6
+     - 174
+   * - regs
+     - 10
+     - 3
+     - 7
+   * - column
+     - 60
+     - 22
+     - 38
+   * - ungated
+     - 10
+     - 0
+     - 10
+   * - total
+     - 680
+     - 88
+     - 592
+
+Pass 22's estimate before routing (``make metal-estimate``, slow corner,
+placement parasitics): read data bit 5 +0.432 ns, bit 1 +0.515 ns, bit 0
++0.741 ns, ``cfg_irq`` +1.142 ns, every new flop +1.7 ns or more; route-10
+itself reads -0.073 ns on one core_clk path under this estimate, which the
+sign-off extraction passes. The unrouted edits pass equiv and structure
+against the changed RTL.
+
+.. image:: metal-1.png
+   :width: 450
+
+Pass 23's database, cells coloured by unit as in the README's picture, the
+spare cells in use in yellow (drawn 8 um larger than they are) and the
+unused ones in magenta (``scripts/layout_dump.tcl`` with
+``BGE_SPARES_USED=eco/pos_clip/spares_used.tsv``, and
+``scripts/layout_picture.py``).
+
+Sign-off of pass 23's database
+------------------------------
+
+Pass 23's database (pass 22's plan; its stage run failed only on the one
+antenna violation) was finished (report, GDS) in a development variant and
+signed off with ``signoff run signoff/dordogne_bge_metal.toml -j 8``, with
+the six pending rows of pass 15 still in ``signoff/pending``:
+
+.. code-block:: text
+
+   FAIL  slack        30 of 31 items passed, 155 s
+           fail pending/*: nothing fails under the pending row dordogne_bge_metal:slack: remove the row
+   FAIL  electrical   19 of 20 items passed, 155 s
+           fail pending/*: nothing fails under the pending row dordogne_bge_metal:electrical: remove the row
+   FAIL  lvs          11 of 12 items passed, 972 s
+           fail pending/*: nothing fails under the pending row dordogne_bge_metal:lvs: remove the row
+   FAIL  routing      6 of 7 items passed, 1116 s
+           fail pending/*: nothing fails under the pending row dordogne_bge_metal:routing: remove the row
+           fail nets: 1 nets break an antenna rule: u_regs/irq_read_n_r00 on Metal4 at spare_c61_nor2_1_0/A (ratio 217.63, at most 200.00)
+   PASS  drc          3 of 3 items passed, 2499 s
+   SIGNOFF FAIL dordogne_bge_metal (not signed off): 25 passed; failed: routing, lvs, slack, electrical; open: antenna, record; not applicable: rebuilt, levels, faults
+
+Slack, electrical, lvs and routing fail only because their pending rows
+found nothing to fail: the plan by place closed them. The antenna check
+names the same net as the stage. Equiv, rtl, gatesim (24 of 24), frozen,
+clocks, crossings, power, ir, drc, structure, bench, coverage and mutants
+pass. The scan flush on the same database shifts all eight chains cleanly
+(875, 871, 866, 869, 867, 871, 871 and 487 flops, 2,625 shift cycles)
+against the plan's chain list.
+
+Pass 25's database, timed by ``make run-metal`` with the sign-off's
+extraction: the slow functional corner's worst setup is route-10's own SRAM
+path, +0.069 ns; on cfg_clk the changed endpoints read ``cfg_irq`` +0.399
+ns, read data bit 5 +0.543 ns, bit 1 +0.826 ns and bit 0 +1.093 ns (pass
+15: -1.932, -0.104, -0.223 and -1.333 ns). Hold at the fast corner is
++0.062 ns in both modes, on the scan input after a new flop
+(``spare_c53_sdfrbpq_1_1`` to ``u_lane1/gain_b_enable``); route-10 read
++0.077 ns.
+
+Cause and what changed
+----------------------
 
 A cluster's four rows can lie up to 240 um from its centre, so taking a
-circuit from one cluster does not keep it short. The router violations were
-solved by routing held nets again inside guides made from their old wires.
-What is left is the plan's geometry: the antenna misses and the setup misses
-are all on edited nets of 300 um and more driven by a single spare gate. The
-next plan picks each cell by its place, next to the flop or net it serves
-(the read data and ID gates beside their flops, the interrupt logic beside
-``cfg_irq``), and puts a spare ``sg13g2_buf_4`` on each net that still runs
-over about 250 um, to split the metal area under each gate and drive the
-wire. Nothing of this was tried yet.
+circuit from one cluster did not keep it short, and the misses of passes 1
+to 17 were on edited nets of 300 um and more driven by single spare gates.
+The router violations were solved by routing held nets again inside guides
+made from their old wires. Choosing every cell by place, with repeaters on
+the long nets, closed setup (pass 15's -1.932 ns became +0.399 ns), slew,
+capacitance and fanout, and took the antenna misses from 8 to 1; the last
+one, in the register block where spares are fewest, took a second gate.
+
+The release run of commit fd69992 is not recorded here yet.
