@@ -10,8 +10,9 @@ clocks and resets are on the north edge. The test ports are on the south
 edge.
 
 Every figure here names the run it comes from. The views are taken from
-route-10's routed database after its ECO and spares stage, the database of
-record of release 1.3 (Dordogne-BGE README, Status).
+release 1.4's database: route-10's routed database after its ECO and spares
+stage (release 1.3) with release 1.4's change made in metal (run metal-1,
+Dordogne-BGE README, Status).
 
 Views
 -----
@@ -520,9 +521,19 @@ release 1.4 used both spare buffers in the rows between its two sides.
 What was checked
 ----------------
 
-``make handoff FLOW_VARIANT=eco`` ran on route-10's database (after the ECO
-and the spares stage), with the sign-off extraction of its final timing, at
-2 threads, and wrote every view above. The LEF passed its check against the
+``make handoff FLOW_VARIANT=metal`` ran on release 1.4's database (commit
+77c2091, the database of the release run of commit fd69992), with the
+sign-off extraction of its final timing, at 2 threads, and wrote every view
+above; its spare list holds the 864 spare and tie cells that the change left
+unused. The same checks passed as on route-10's views for release 1.3: the
+LEF against the pin plan (416 signal pins on their planned edges and layers,
+supplies on TopMetal1 alone, TopMetal2 free, 611 pin openings), and the
+slow-corner Liberty abstract against the flat timing (506 setup and 506 hold
+figures within 0.1 ps, 292 clock to output within 4.1 ps, the insertion of
+both clocks within 0.0 ps). For release 1.3, ``make handoff
+FLOW_VARIANT=eco`` ran on route-10's database (after the ECO and the spares
+stage), with the sign-off extraction of its final timing, at 2 threads, and
+wrote every view above. The LEF passed its check against the
 pin plan (416 signal pins on their planned edges and layers, supplies on
 TopMetal1 alone, TopMetal2 free, 611 pin openings in the obstructions). The
 Liberty abstract check passed at the slow corner (506 setup and 506 hold
@@ -533,5 +544,5 @@ again on route-10's. The typical and fast abstracts were written the same
 way but not compared with the flat timing. No chip-level run has used the
 views yet, so the pin openings have not been tried by a router, and the
 abstract has not been timed against the block's own sign-off at chip level.
-No metal-only change has been made on the spare cells yet, so the steps in
-Spare cells and metal-only changes have not been tried.
+Release 1.4's change is the first made on the spare cells; how it was made
+is in Spare cells and metal-only changes.
