@@ -278,12 +278,12 @@ ABC inserts, which the flow removes at the floorplan.
      - :doc:`route-10` (section Traces made after the release)
    * - metal-1
      - a11b2ec (passes 1 to 17), 8dbb498 (pass 22), fd69992 (pass 25), with eco/pos_clip/rtl_bench.patch
-     - release 1.4 in development: POS_CLIP and the revision byte in metal on route-10's database, 25 passes of the metal stage; pass 25 (88 spare cells chosen by place, 23 pins moved, no cell added, moved or removed) routes clean
-     - +0.069 (pass 25, flow's final timing with the sign-off extraction; cfg_irq +0.399); pass 15: -1.932
-     - 0 (pass 25); pass 15: -3.591
-     - +0.062 (fast corner, pass 25)
+     - release 1.4: POS_CLIP and the revision byte in metal on route-10's database, 25 passes of the metal stage; pass 25's plan (88 spare cells chosen by place, 23 pins moved, no cell added or moved) routes clean, and the release run signs it off (SIGNOFF PASS with --record at fd69992 and --release at 77c2091; stages to the spares stage kept from a build made from empty at 2c637e7)
+     - +0.069 (sign-off, release run; cfg_irq +0.399 in the flow's final timing); pass 15: -1.932
+     - 0 (release run); pass 15: -3.591
+     - +0.062 (sign-off, fast corner)
      - 0
-     - pass 25: 0 router, 0 antenna violations; pass 23's sign-off: one antenna net, all else passing
+     - 0 (release run: drc, antenna, routing and lvs pass); pass 15: 1 router and 14 antenna violations
      - 69,444 (no cell added)
      - core 2,463.84 x 1,644.30 um
      - :doc:`metal-1`

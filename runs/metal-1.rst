@@ -454,7 +454,8 @@ against the changed RTL.
 .. image:: metal-1.png
    :width: 450
 
-Pass 23's database, cells coloured by unit as in the README's picture, the
+The release run's database (pass 25's plan, commit fd69992), cells
+coloured by unit as in the README's picture, the
 spare cells in use in yellow (drawn 8 um larger than they are) and the
 unused ones in magenta (``scripts/layout_dump.tcl`` with
 ``BGE_SPARES_USED=eco/pos_clip/spares_used.tsv``, and
@@ -511,4 +512,64 @@ the long nets, closed setup (pass 15's -1.932 ns became +0.399 ns), slew,
 capacitance and fanout, and took the antenna misses from 8 to 1; the last
 one, in the register block where spares are fewest, took a second gate.
 
-The release run of commit fd69992 is not recorded here yet.
+The release run
+---------------
+
+In a fresh clone with ``build/`` a link to an empty folder, ``make spares
+FLOW_VARIANT=eco NUM_CORES=8`` at commit 2c637e7 built release 1.3's stages
+from synthesis to the spares stage (22:51 to 00:29); ``6_final.odb``,
+``6_final.def``, ``6_final.v`` and ``spares.tsv`` came out with route-10's
+SHA-256; the GDS was not compared again (in run spares-2 it differed only
+in its record dates). The
+clone was brought to commit fd69992, whose inputs to those stages are the
+same files, and ``make signoff NUM_CORES=8`` (01:44 to 02:46) kept them by
+content hash, synthesized the changed RTL and ran the metal stage, which
+ran the plan again (the same edits as committed) and routed in one pass:
+
+.. code-block:: text
+
+   Edits: 87 new nets, 331 pins connected, 296 nets routed, 8 tie nets removed
+   Cells moved or added 0, removed 0; untouched nets rerouted 0; supply wiring unchanged
+   Router violations 0; antenna violations 0; edited nets without wires 0
+
+The sign-off, ``signoff run signoff/dordogne_bge_metal.toml -D
+variant=metal -j 8 --record``:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed, 82 s
+   PASS  equiv        6 of 6 items passed, 203 s
+   PASS  electrical   19 of 19 items passed, 212 s
+   PASS  slack        30 of 30 items passed, 220 s
+   PASS  frozen       4 of 4 items passed, 319 s
+   PASS  clocks       13 of 13 items passed, 347 s
+   PASS  lvs          11 of 11 items passed, 822 s
+   PASS  routing      6 of 6 items passed, 1157 s
+   PASS  gatesim      24 of 24 items passed, 1178 s
+   PASS  drc          3 of 3 items passed, 2443 s
+   SIGNOFF PASS dordogne_bge_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures: setup +0.069 ns (release 1.3's SRAM path), hold +0.062 ns
+(fast corner, the scan input after the new flop ``spare_c53_sdfrbpq_1_1``),
+111.2 mW, IR drop 0.162%, 27,429 timed endpoints; frozen: cells added 0,
+moved 0, resized 0, removed 8, nets routed again 300. The frozen check's own
+listings of the start and final databases hold the same 247,477 instances
+in the same places; the 8 are taken to be the tie cells whose nets the stage
+removed once the change had taken all their loads, and a metal-only change
+should read 0 (README, Open work). The project's own checks: the scan flush
+(chains of 875, 871, 866, 869, 867, 871, 871 and 487 flops, 2,625 shift
+cycles, 117 spare flops tied low), the reset simulation, the clock report
+(core_clk 2.626 ns and 0.570 ns, cfg_clk 2.396 ns and 0.061 ns, gate inputs
+0.631 to 0.700 ns, 93.7% gated, every SRAM ahead of its DOUT capture by
+0.079 ns at the slow corner and 0.053 ns at the fast), the gate enable
+report and the floorplan check all pass. The database is therefore not
+release 1.4's from an empty ``build/`` at its commit in the strict sense:
+its first stages were made from empty at 2c637e7, with the same inputs.
+
+``signoff run signoff/dordogne_bge_metal.toml -D variant=metal -j 8
+--release`` on the same database at commit 77c2091, which commits the
+``--record`` run's row in ``runs/signoff.csv``: SIGNOFF PASS, 31 passed,
+record 17 of 17 items (22 minutes, drc 1,007 s). ``make handoff
+FLOW_VARIANT=metal`` then wrote the views from the database (integration
+notes, What was checked).
+
