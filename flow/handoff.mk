@@ -75,8 +75,10 @@ $(HANDOFF)/spares/dordogne_bge_spares.tsv: $(HANDOFF_SPARES) $(HANDOFF_WORK)/sou
 
 $(HANDOFF_WORK)/spares_left.tsv: $(METAL_RESULTS)/spares.tsv $(HANDOFF_RESULTS)/spares_used.tsv
 	@mkdir -p $(@D)
-	awk -F'\t' 'NR == FNR { if ($$1 !~ /^#/) used[$$1] = 1; next } !($$1 in used)' $(HANDOFF_RESULTS)/spares_used.tsv $< > $@
-	test $$(grep -vc '^#' $@) -lt $$(grep -vc '^#' $<)
+	awk -F'\t' 'FILENAME == ARGV[1] { if ($$1 !~ /^#/ && $$2 != "-") used[$$1] = 1; next } !($$1 in used)' \
+		$(HANDOFF_RESULTS)/spares_used.tsv $< > $@
+	used=$$(grep -v '^#' $(HANDOFF_RESULTS)/spares_used.tsv | awk -F'\t' '$$2 != "-"' | wc -l); \
+	test $$used -gt 0 && test $$(grep -vc '^#' $@) -eq $$(( $$(grep -vc '^#' $<) - used ))
 
 # Mode constraints as committed
 $(HANDOFF)/sdc/dordogne_bge_%.sdc: constraints/dordogne_bge_%.sdc $(HANDOFF_WORK)/source
