@@ -516,8 +516,10 @@ does not give the committed edits, and writes the chain list after the
 change, which the scan flush checks the netlist against.
 
 ``flow/metal_eco.tcl`` (``make metal FLOW_VARIANT=metal``) makes the edits on
-the spares stage's final database. A tie net left without loads is removed
-and its tie cell's output left open. Every net whose pins changed is routed
+the spares stage's final database. A tie net left without loads keeps its
+tie cell and loses its wire (release 1.4's run removed such nets, which left
+their tie cells on no net, and the sign-off counted them as 8 cells
+removed). Every net whose pins changed is routed
 again, with every other net held as in the ECO, on Metal2 to Metal5; no cell
 is moved and no fill is taken out. The stage fails if a cell moved, was added
 or removed, if a net it did not edit changed its wiring, if the supply

@@ -138,13 +138,14 @@ close $channel
 foreach object [lsort -unique $untouchable] { $object setDoNotTouch true }
 puts "Metal ECO: $new_count new nets, $moved_count pins connected, [dict size $touched] nets touched"
 
-# A tie net left with its tie cell alone goes, and the tie cell's output is
-# left open like that of any unused spare
+# A tie net left with its tie cell alone keeps the cell and loses its wire,
+# and is not routed. Removing such nets left their tie cells on no net, which
+# the sign-off counted as 8 cells removed (runs/metal-1.rst, the release run);
+# kept, it counts none.
 set emptied {}
 dict for {name net} $touched {
     set inputs [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
     if {[llength $inputs] == 0} {
-        foreach iterm [$net getITerms] { $iterm disconnect }
         lappend emptied $name
     }
 }
@@ -152,9 +153,8 @@ foreach name $emptied {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     dict unset touched $name
-    odb::dbNet_destroy $net
 }
-puts "Metal ECO: [llength $emptied] nets left without loads were removed: $emptied"
+puts "Metal ECO: [llength $emptied] tie nets left without loads keep only their tie cell: $emptied"
 
 # Held nets that a router violation of an earlier pass named are routed
 # again with the edited ones
@@ -312,7 +312,7 @@ set removed_cells [lmap name [array names start_cells] {expr {[$block findInst $
 set rerouted {}
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[dict exists $touched $name] || ![info exists start_wiring($name)]} continue
+    if {[dict exists $touched $name] || ![info exists start_wiring($name)] || $name in $emptied} continue
     if {[wire_print $net] ne $start_wiring($name)} { lappend rerouted $name }
 }
 set supply_now {}
@@ -361,7 +361,7 @@ dict for {name net} $touched {
 }
 set report [open $::env(REPORTS_DIR)/metal_eco.rpt w]
 puts $report "Metal-only change on the spares stage's database"
-puts $report "Edits: $new_count new nets, $moved_count pins connected, [dict size $touched] nets routed, [llength $emptied] tie nets removed"
+puts $report "Edits: $new_count new nets, $moved_count pins connected, [dict size $touched] nets routed, [llength $emptied] tie nets left without loads"
 puts $report "Cells moved or added [llength $moved_cells], removed [llength $removed_cells]; untouched nets rerouted [llength $rerouted]; supply wiring [expr {$supply_now eq $supply_print ? "unchanged" : "CHANGED"}]"
 puts $report "Router violations $drc_violations; antenna violations $antenna_violations; edited nets without wires [llength $unrouted]"
 puts $report "Shapes of the edited nets by layer:"
