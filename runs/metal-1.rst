@@ -566,6 +566,14 @@ report and the floorplan check all pass. The database is therefore not
 release 1.4's from an empty ``build/`` at its commit in the strict sense:
 its first stages were made from empty at 2c637e7, with the same inputs.
 
+A trial after the release run kept those tie nets with their cells (each
+loses its wire and is not routed) and ran the stage on pass 25's plan in a
+development variant at 6 threads: 0 router and 0 antenna violations, and
+``signoff run ... --only frozen,routing,lvs,structure`` passed all four,
+with cells added, moved, removed and resized 0 and 300 nets routed again.
+The stage keeps them from commit 1f5c72e on; its full sign-off is part of
+the next release run.
+
 ``signoff run signoff/dordogne_bge_metal.toml -D variant=metal -j 8
 --release`` on the same database at commit 77c2091, which commits the
 ``--record`` run's row in ``runs/signoff.csv``: SIGNOFF PASS, 31 passed,
