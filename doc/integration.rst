@@ -52,9 +52,10 @@ that corner and the functional SDC without its ``set_driving_cell`` lines
 (a driving cell on the clock port would be counted into every arc). They
 carry no derates, so the chip applies its own. The supplies are ``pg_pin``
 groups and the area is the outline.
-``scripts/check_liberty_abstract.py`` times the slow-corner abstract in a
+``scripts/check_liberty_abstract.py`` times each corner's abstract in a
 wrapper and compares the slack at every port, and the insertion of both
-clocks, with the flat timing of the block. ``make handoff`` fails when they
+clocks, with the flat timing of the block at that corner (up to release
+1.4's hand-off, the slow corner alone). ``make handoff`` fails when they
 differ by more than 10 ps (setup, hold, insertion) or 20 ps (clock to
 output). On route-10 the largest differences were 0.1 ps for setup and hold,
 4.0 ps for clock to output (``s_axi_rdata[24]``) and 0.0 ps for insertion,
@@ -530,7 +531,13 @@ LEF against the pin plan (416 signal pins on their planned edges and layers,
 supplies on TopMetal1 alone, TopMetal2 free, 611 pin openings), and the
 slow-corner Liberty abstract against the flat timing (506 setup and 506 hold
 figures within 0.1 ps, 292 clock to output within 4.1 ps, the insertion of
-both clocks within 0.0 ps). For release 1.3, ``make handoff
+both clocks within 0.0 ps). The typical and fast abstracts of those views
+were then compared with the flat timing by the same script, with the
+arguments that ``make handoff`` now gives it: typical 0.1 ps for setup and
+hold, 4.0 ps for clock to output, 0.1 ps for insertion; fast 0.1 ps, 4.1 ps
+and 0.0 ps, so the fast view carries the fast corner's clock to output (slack
+at ``s_axi_rdata[24]`` 7.368 ns flat, against 5.657 ns at the slow corner).
+For release 1.3, ``make handoff
 FLOW_VARIANT=eco`` ran on route-10's database (after the ECO and the spares
 stage), with the sign-off extraction of its final timing, at 2 threads, and
 wrote every view above. The LEF passed its check against the

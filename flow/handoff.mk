@@ -6,7 +6,10 @@ HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_PARASITICS ?= $(ROOT)/build/signoff/parasitics_$(FLOW_VARIANT)/parasitics
 HANDOFF_THREADS ?= 2
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_CHECK_CORNER := slow_1p08V_125C
+# Every corner's view is checked against the flat timing: a view written with
+# another corner loaded carries that corner's delays, and a fast view with the
+# slow clock-to-output would hide hold misses at the chip's top
+HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/check_$(corner).passed)
 HANDOFF_MODES := func shift
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
@@ -28,11 +31,11 @@ HANDOFF_VIEWS := $(HANDOFF)/gds/dordogne_bge.gds \
 
 .PHONY: handoff handoff-check handoff-source
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/check_$(HANDOFF_CHECK_CORNER).passed
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS)) > SHA256SUMS
 	@echo "Handoff views of $(HANDOFF_ODB) in $(HANDOFF)"
 
-handoff-check: $(HANDOFF_WORK)/check_$(HANDOFF_CHECK_CORNER).passed
+handoff-check: $(HANDOFF_CHECKS)
 
 # Every view depends on where the database and extraction come from, so that
 # a change of variant rebuilds them even when the new files are older
