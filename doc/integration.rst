@@ -64,9 +64,12 @@ as on route-9.
 A clock-to-output arc holds the latest path only, so a hold check at the
 chip against a block output reads the latest path too. At the fast corner
 on route-4 the earliest flat clock to output on ``fb_*`` was 1.40 ns against
-the abstract's smallest 1.47 ns; on route-9 and route-10 the abstract's
-smallest is 1.14 ns, and the flat figure was not measured again. The chip should keep
-0.1 ns of hold margin on paths from the block's outputs or check them flat.
+the abstract's smallest 1.47 ns. On release 1.4's views, with the source
+latency and derates taken off as in the abstract check, the earliest flat
+arrival on ``fb_*`` is 1.157 ns (``fb_pos[9]``) and the abstract's earliest
+1.183 ns (``fb_valid``), 26 ps later (a one-off OpenSTA measurement, its
+script not kept). The chip should keep 0.1 ns of hold margin on paths from
+the block's outputs or check them flat.
 
 The abstracts cover the functional mode only. The committed SDC files source
 the sign-off's helper (``/opt/signoff/sdc.tcl``), which places the port
