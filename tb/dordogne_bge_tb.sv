@@ -2748,9 +2748,467 @@ module dordogne_bge_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Both resets against core-cfg transfers
+    // ------------------------------------------------------------------
+    typedef enum int {CUT_GAIN_WRITE, CUT_GAIN_READ, CUT_CHARGE_READ, CUT_STATE_READ} cut_kind_t;
+    typedef enum int {ROUND_OLD, ROUND_NEW, ROUND_DIRTY} round_result_t;
+
+    // Pin edges of the last joint reset, watches armed by the run
+    longint cfg_edge_count = 0;
+    bit     joint_watch = 1'b0;
+    longint joint_fall_cycle = 0;
+    longint joint_rise_cycle = 0;
+    longint joint_fall_edge = 0;
+    longint joint_rise_edge = 0;
+    bit     bvalid_watch = 1'b0;
+    bit     rvalid_watch = 1'b0;
+    bit     request_watch = 1'b0;
+    longint request_cycle = -1;
+    longint response_cycle = -1;
+
+    always @(posedge cfg_clk) cfg_edge_count++;
+
+    // Ports are held in reset from the third edge after the pins fall to the second edge after they rise, in
+    // each domain. A response of the cut transfer may still leave before the third cfg edge, but none may follow
+    // until the next transfer has been accepted.
+    always @(negedge core_clk) begin
+        // Feedback stream
+        if (joint_watch && cycle >= joint_fall_cycle + 3 && cycle <= joint_rise_cycle + 2) begin
+            if (fb_valid !== 1'b0 || fb_turn !== 1'b0 || fb_pos !== 64'h0 || fb_scale !== 32'h0)
+                fail($sformatf("feedback stream %b %b %h %h at core edge %0d of a joint reset", fb_valid, fb_turn,
+                               fb_pos, fb_scale, cycle - joint_fall_cycle));
+        end
+
+        // AXI port and cfg_irq
+        if (joint_watch && cfg_clk === 1'b1 && cfg_edge_count >= joint_fall_edge + 3
+            && cfg_edge_count <= joint_rise_edge + 2) begin
+            if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+                fail($sformatf("AXI ready %b%b%b at cfg edge %0d of a joint reset", s_axi_awready, s_axi_wready,
+                               s_axi_arready, cfg_edge_count - joint_fall_edge));
+            if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+                fail($sformatf("AXI response at cfg edge %0d of a joint reset", cfg_edge_count - joint_fall_edge));
+            if (cfg_irq !== 1'b0)
+                fail($sformatf("cfg_irq high at cfg edge %0d of a joint reset", cfg_edge_count - joint_fall_edge));
+        end
+
+        // No late response
+        if (cfg_clk === 1'b1 && cfg_edge_count >= joint_fall_edge + 3) begin
+            if (bvalid_watch && s_axi_bvalid !== 1'b0)
+                fail($sformatf("BVALID at cfg edge %0d after a joint reset, with no write accepted since",
+                               cfg_edge_count - joint_fall_edge));
+            if (rvalid_watch && s_axi_rvalid !== 1'b0)
+                fail($sformatf("RVALID at cfg edge %0d after a joint reset, with no read accepted since",
+                               cfg_edge_count - joint_fall_edge));
+        end
+
+        // Request and response cycles
+        if (request_watch && request_cycle < 0 && (s_axi_awvalid === 1'b1 || s_axi_arvalid === 1'b1))
+            request_cycle = cycle;
+        if (request_watch && request_cycle >= 0 && response_cycle < 0
+            && (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1))
+            response_cycle = cycle;
+    end
+
+    // Both pins low together for 16 core cycles, which is 8 cfg cycles. Unlike both_reset this may fall next to
+    // a marker: the core reset stops the tracker and the lanes before the cfg reset can change what they see.
+    task automatic joint_reset();
+        @(negedge core_clk);
+        joint_fall_cycle = cycle;
+        joint_fall_edge = cfg_edge_count;
+        joint_rise_cycle = FOREVER;
+        joint_rise_edge = FOREVER;
+        bvalid_watch = 1'b1;
+        rvalid_watch = 1'b1;
+
+        // Clearing the valids below can hide a request driven at the last edge from the monitor
+        if (request_watch && request_cycle < 0 && (s_axi_awvalid === 1'b1 || s_axi_arvalid === 1'b1))
+            request_cycle = cycle;
+        core_rst_n = 1'b0;
+        cfg_rst_n = 1'b0;
+        cfg_in_reset = 1'b1;
+        axi_abort = 1'b1;
+        for (int l = 0; l < 4; l++) if (cfg_enable[l]) stop_window_from[l] = cycle;
+        config_defaults();
+        s_axi_awvalid <= 1'b0;
+        s_axi_wvalid <= 1'b0;
+        s_axi_arvalid <= 1'b0;
+        repeat (16) @(negedge core_clk);
+        core_rst_n = 1'b1;
+        cfg_rst_n = 1'b1;
+        cfg_in_reset = 1'b0;
+        axi_abort = 1'b0;
+        joint_rise_cycle = cycle;
+        joint_rise_edge = cfg_edge_count;
+    endtask
+
+    // Read presented while both pins are still low, so that it waits through the end of the reset. It must be
+    // accepted by the fourth cfg edge after the pins rise and answered within its bound.
+    task automatic held_read(input logic [15:0] addr, input int bound, output logic [31:0] data);
+        logic [1:0] resp;
+        bit accepted;
+        bit done;
+        longint accept_edge;
+        axi_acquire();
+        @(posedge cfg_clk);
+        s_axi_araddr <= addr;
+        s_axi_arvalid <= 1'b1;
+        accepted = 1'b0;
+        done = 1'b0;
+        accept_edge = 0;
+        data = 32'hx;
+        resp = 2'bxx;
+        for (int i = 0; i < 1500 && !done; i++) begin
+            before_cfg_edge();
+            if (s_axi_rvalid === 1'b1 && accepted) begin
+                data = s_axi_rdata;
+                resp = s_axi_rresp;
+                done = 1'b1;
+                if (2 * (cfg_edge_count - accept_edge) > bound)
+                    fail($sformatf("AXI read %h after a joint reset: %0d cycles, bound %0d", addr,
+                                   2 * (cfg_edge_count - accept_edge), bound));
+            end
+            if (!accepted && s_axi_arready === 1'b1) begin
+                accepted = 1'b1;
+                accept_edge = cfg_edge_count + 1;
+                if (accept_edge <= joint_rise_edge)
+                    fail($sformatf("AXI read %h accepted during a joint reset", addr));
+                else if (accept_edge > joint_rise_edge + 4)
+                    fail($sformatf("AXI read %h accepted at cfg edge %0d after the pins rose, bound 4", addr,
+                                   accept_edge - joint_rise_edge));
+            end
+            @(posedge cfg_clk);
+            if (accepted) begin
+                s_axi_arvalid <= 1'b0;
+                rvalid_watch = 1'b0;
+            end
+        end
+        s_axi_arvalid <= 1'b0;
+        axi_busy = 1'b0;
+        bvalid_watch = 1'b0;
+        if (!done) fail($sformatf("AXI read %h after a joint reset: no response", addr));
+        else if (resp !== OKAY) fail($sformatf("AXI read %h after a joint reset: response %b", addr, resp));
+    endtask
+
+    // Running lanes again, LOCK_ACQUIRED onto cfg_irq
+    task automatic joint_recover(input int groups);
+        reconfigure(groups, 4'hF);
+        register_write(ADDR_IRQ_ENABLE, 32'h2);
+        while (!(phase[0] == ACTIVE && phase[1] == ACTIVE && phase[2] == ACTIVE && phase[3] == ACTIVE))
+            @(posedge core_clk);
+        wait_markers(1);
+    endtask
+
+    // One transfer cut by a joint reset whose pins fall delay cycles after the call. Returns the fall's offset
+    // from the cycle that drove the request, and how the transfer ended: 0 OKAY, 1 SLVERR, 2 no response.
+    task automatic cut_transfer(input cut_kind_t kind, input int index, input int delay, output int offset,
+                                output int outcome);
+        int lane;
+        int group;
+        int word;
+        logic [15:0] addr;
+        logic [31:0] old_word;
+        logic [31:0] new_word;
+        logic [31:0] data;
+        logic [31:0] first;
+        logic [31:0] upper;
+        logic [1:0] resp;
+        int latency;
+        bit done;
+        lane = index % 4;
+        group = 300 + (7 * index) % 52;
+        word = 48 + index % 16;
+        case (kind)
+            CUT_GAIN_WRITE, CUT_GAIN_READ: begin
+                addr = gain_address(lane, group);
+                old_word = gain_now[lane][group];
+            end
+            CUT_CHARGE_READ: begin
+                group = 26;
+                addr = charge_address(lane, group);
+            end
+            default: begin
+                addr = state_address(word, 1'b0);
+                old_word = keep_state[word - 48][31:0];
+            end
+        endcase
+        new_word = $urandom;
+        for (int l = 0; l < 4; l++) if (!running[l]) fail($sformatf("test timing: lane %0d stopped before a cut", l));
+        if (cfg_irq !== 1'b1) fail("test timing: cfg_irq low before a joint reset");
+
+        request_cycle = -1;
+        response_cycle = -1;
+        request_watch = 1'b1;
+        joint_watch = 1'b1;
+        fork
+            begin
+                if (kind == CUT_GAIN_WRITE) axi_write(addr, new_word, 4'hF, resp, latency, done);
+                else axi_read(addr, data, resp, latency, done);
+            end
+            begin
+                wait_cycles(delay);
+                joint_reset();
+            end
+            begin
+                wait (core_rst_n === 1'b0);
+                wait_cycles(8);
+                case (kind)
+                    CUT_CHARGE_READ: held_read(charge_address(lane, 400 + index % 8), GAIN_BOUND, first);
+                    CUT_STATE_READ: held_read(addr, STATE_BOUND, first);
+                    default: held_read(addr, GAIN_BOUND, first);
+                endcase
+            end
+        join
+        request_watch = 1'b0;
+        offset = int'(joint_fall_cycle - request_cycle);
+        outcome = !done ? 2 : (resp === OKAY) ? 0 : 1;
+
+        // Answer given before the reset reached the port
+        if (done && resp !== OKAY && resp !== SLVERR)
+            fail($sformatf("AXI %h cut by a joint reset: response %b", addr, resp));
+        if (done && kind != CUT_GAIN_WRITE && resp === SLVERR && data !== 32'h0)
+            fail($sformatf("AXI read %h cut by a joint reset: SLVERR with data %h", addr, data));
+        if (done && resp === OKAY) begin
+            case (kind)
+                CUT_GAIN_READ, CUT_STATE_READ: if (data !== old_word)
+                    fail($sformatf("read %h cut by a joint reset: %h, expected %h", addr, data, old_word));
+                CUT_CHARGE_READ: if (data !== charge_now[lane][group] && data !== charge_before[lane][group]
+                                     && !(charge_alt_valid[lane][group] && data === charge_alt[lane][group]))
+                    fail($sformatf("charge read cut by a joint reset: %h, expected %h", data,
+                                   charge_now[lane][group]));
+                default: ;
+            endcase
+        end
+
+        // First access after the reset, then the words around the cut one
+        case (kind)
+            CUT_GAIN_WRITE: begin
+                if (done && resp === OKAY && first !== new_word)
+                    fail($sformatf("gain write answered OKAY before a joint reset, word %h, expected %h", first,
+                                   new_word));
+                else if (first !== old_word && first !== new_word)
+                    fail($sformatf("gain word %0d/%0d after a cut write: %h, expected %h or %h", lane, group, first,
+                                   old_word, new_word));
+                gain_now[lane][group] = first;
+                gain_check(lane, group);
+            end
+            CUT_GAIN_READ: if (first !== old_word)
+                fail($sformatf("gain word %0d/%0d after a cut read: %h, expected %h", lane, group, first, old_word));
+            CUT_CHARGE_READ: if (first !== keep_charge[lane][index % 8])
+                fail($sformatf("charge word %0d/%0d after a joint reset: %h, expected %h", lane, 400 + index % 8,
+                               first, keep_charge[lane][index % 8]));
+            default: begin
+                if (first !== old_word)
+                    fail($sformatf("state word %0d after a cut read: low half %h, expected %h", word, first, old_word));
+                read_value(state_address(word, 1'b1), upper, REGISTER_BOUND);
+                if (upper !== keep_state[word - 48][63:32])
+                    fail($sformatf("state word %0d after a cut read: high half %h, expected %h", word, upper,
+                                   keep_state[word - 48][63:32]));
+            end
+        endcase
+        if (kind == CUT_GAIN_WRITE || kind == CUT_GAIN_READ) begin
+            gain_check(lane, 300 + (7 * index + 1) % 52);
+            gain_check(lane, 400 + index % 8);
+        end
+        joint_watch = 1'b0;
+    endtask
+
+    // Every cycle of one transfer kind. An uncut transfer first gives the span from request to response, and
+    // the sweep must then place a fall at every offset from the request's cycle to the response's.
+    task automatic cut_sweep(input cut_kind_t kind, input string name, input int groups, inout int index);
+        logic [31:0] data;
+        int span;
+        int offset;
+        int outcome;
+        int counts[3];
+        bit hit[64];
+        request_cycle = -1;
+        response_cycle = -1;
+        wait_position(4);
+        request_watch = 1'b1;
+        case (kind)
+            CUT_GAIN_WRITE: gain_write(0, 299, $urandom);
+            CUT_GAIN_READ: gain_check(0, 299);
+            CUT_CHARGE_READ: charge_check(0, 26, groups + 24);
+            default: read_value(state_address(48, 1'b0), data, STATE_BOUND);
+        endcase
+        request_watch = 1'b0;
+        span = int'(response_cycle - request_cycle);
+        counts = '{0, 0, 0};
+        for (int i = 0; i < 64; i++) hit[i] = 1'b0;
+        for (int d = 0; d <= span + 3 && d < 60; d++) begin
+            wait_position(4);
+            cut_transfer(kind, index, d, offset, outcome);
+            if (verbose) note($sformatf("%s: joint reset at offset %0d, outcome %0d", name, offset, outcome));
+            index++;
+            if (offset >= 0 && offset < 64) hit[offset] = 1'b1;
+            counts[outcome]++;
+            joint_recover(groups);
+        end
+        for (int i = 0; i <= span && i < 64; i++)
+            if (!hit[i]) fail($sformatf("test timing: no joint reset %0d cycles into a %s", i, name));
+        note($sformatf("%s cut by a joint reset: span %0d cycles, %0d answered OKAY, %0d SLVERR, %0d abandoned",
+                       name, span, counts[0], counts[1], counts[2]));
+    endtask
+
+    // A round of channel 0 cut by a joint reset delay cycles after its start marker. The state is left as it was,
+    // as the update made it, or without the signature, and each gain word of lane 0 is old or swept.
+    task automatic round_cut(input int groups, input int delay, output round_result_t result);
+        logic [31:0] low;
+        logic [31:0] high;
+        logic [31:0] data;
+        logic [63:0] words[16];
+        rls_state_t old_state;
+        bit is_old;
+        bit is_new;
+        if (!rls_model[0].committed) rls_state_write(0, custom_state(5));
+        while (turns_active[0] < 2) @(posedge core_clk);
+        old_state = rls_model[0];
+        rls_prepare(0);
+        control_write(control_word() | 32'h10, 2);
+        wait_markers(1);
+        joint_watch = 1'b1;
+        fork
+            begin
+                wait_cycles(delay);
+                joint_reset();
+            end
+            begin
+                wait (core_rst_n === 1'b0);
+                wait_cycles(8);
+                held_read(state_address(15, 1'b0), STATE_BOUND, low);
+            end
+        join
+        joint_watch = 1'b0;
+
+        // Gains old or swept, state words as they stand
+        for (int g = 0; g < groups; g++) begin
+            read_value(gain_address(0, g), data, GAIN_BOUND);
+            if (data !== gain_now[0][g] && data !== {rls_gain_new[0][g], gain_now[0][g][15:0]})
+                fail($sformatf("gain word 0/%0d after a joint reset in a round: %h, expected %h or %h", g, data,
+                               gain_now[0][g], {rls_gain_new[0][g], gain_now[0][g][15:0]}));
+            gain_now[0][g] = data;
+        end
+        for (int w = 0; w < 16; w++) state_read_pair(w, words[w][31:0], words[w][63:32]);
+        if (words[15][31:0] !== low)
+            fail($sformatf("status word of channel 0 moved after a joint reset: %h, then %h", low, words[15][31:0]));
+
+
+        // Old, new or uncommitted state
+        result = ROUND_DIRTY;
+        if (words[15][63:32] === 32'hC3A5_5A3C) begin
+            is_old = 1'b1;
+            is_new = 1'b1;
+            for (int w = 0; w < 16; w++) begin
+                if (words[w] !== rls_word(old_state, w)) is_old = 1'b0;
+                if (words[w] !== rls_word(rls_next[0], w)) is_new = 1'b0;
+            end
+            if (is_new) begin
+                rls_model[0] = rls_next[0];
+                result = ROUND_NEW;
+            end else if (is_old) begin
+                result = ROUND_OLD;
+            end else begin
+                fail($sformatf("joint reset %0d cycles into a round: committed state neither old nor new", delay));
+                rls_model[0].committed = 1'b0;
+            end
+        end else begin
+            rls_model[0].committed = 1'b0;
+        end
+        rls_alt[0] = 1'b0;
+
+        // No sweep write after the reset
+        joint_recover(groups);
+        register_write(ADDR_RLS_CONTROL, 32'h0006_0008);
+        for (int g = 0; g < groups; g++) gain_check(0, g);
+    endtask
+
+    // Traffic stopped and the generator's faults cleared before the next run of a sequence
+    task automatic run_gap();
+        rls_watch = 1'b0;
+        traffic_on = 1'b0;
+        skip_markers = 0;
+        misplace_markers = 0;
+        gap_permille = 0;
+        jitter = 0;
+        step_permille = 0;
+        marker_gap = 0;
+        wait_cycles(40);
+    endtask
+
+    task automatic run_both_resets();
+        int groups;
+        int index;
+        int counts[3] = '{0, 0, 0};
+        int first_dirty;
+        int first_new;
+        round_result_t result;
+        groups = 32;
+        diff_mode = 1;
+        for (int l = 0; l < 4; l++) pilot_level[l] = 16'(15000 + 900 * l);
+        gen_turn_next = groups;
+        gen_turn = groups;
+        gen_pos = 0;
+        fill_sums(2);
+
+        // Bring-up with the words that every reset must keep
+        both_reset(16);
+        wait_cycles(4);
+        configure(groups);
+        write_gains(groups);
+        keep_words_write();
+        for (int l = 0; l < 4; l++) for (int g = 299; g < 352; g++) gain_write(l, g, $urandom);
+        register_write(ADDR_CONTROL, 32'hF);
+        register_write(ADDR_IRQ_ENABLE, 32'h2);
+
+        // Traffic until every lane runs
+        gen_pos = groups / 2;
+        traffic_on = 1'b1;
+        while (!(phase[0] == ACTIVE && phase[1] == ACTIVE && phase[2] == ACTIVE && phase[3] == ACTIVE))
+            @(posedge core_clk);
+        wait_markers(1);
+
+        // Bank and state transfers, each cut in every cycle
+        index = 0;
+        cut_sweep(CUT_GAIN_WRITE, "gain write", groups, index);
+        cut_sweep(CUT_GAIN_READ, "gain read", groups, index);
+        cut_sweep(CUT_CHARGE_READ, "charge read", groups, index);
+        cut_sweep(CUT_STATE_READ, "state read", groups, index);
+
+        // Rounds of channel 0 from one committed state, so that every trial has the same program timing. The
+        // resets fall every fourth cycle from the start marker through the update program and the sweep's first
+        // turn, then in each of the three cycles before the first trial that found the status word cleared and
+        // before the first that found the new state committed.
+        register_write(ADDR_RLS_CONTROL, 32'h0006_0008);
+        rls_state_write(0, custom_state(5));
+        first_dirty = -1;
+        first_new = -1;
+        for (int d = 0; d < 300; d += 4) begin
+            round_cut(groups, d, result);
+            if (verbose) note($sformatf("joint reset %0d cycles into a round: %s", d, result.name()));
+            if (result == ROUND_DIRTY && first_dirty < 0) first_dirty = d;
+            if (result == ROUND_NEW && first_dirty >= 0 && first_new < 0) first_new = d;
+            counts[result]++;
+        end
+        if (first_dirty < 0 || first_new < 0) fail("test timing: the joint resets did not span the update program");
+        for (int i = 0; i < 2; i++) begin
+            for (int d = (i == 0 ? first_dirty : first_new) - 3; d >= 0 && d % 4 != 0; d++) begin
+                round_cut(groups, d, result);
+                if (verbose) note($sformatf("joint reset %0d cycles into a round: %s", d, result.name()));
+                counts[result]++;
+            end
+        end
+        note($sformatf("joint resets in a round: %0d old, %0d new, %0d uncommitted (from %0d, new from %0d)",
+                       counts[ROUND_OLD], counts[ROUND_NEW], counts[ROUND_DIRTY], first_dirty, first_new));
+
+        keep_words_check();
+    endtask
+
+    // ------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------
     initial begin
+        string run_name;
+        int    run_from;
         core_rst_n = 1'b0;
         cfg_rst_n = 1'b0;
         smp_valid = 1'b0;
@@ -2852,21 +3310,31 @@ module dordogne_bge_tb;
         fork
             rls_monitor();
         join_none
-        case (test_name)
-            "workload": run_workload();
-            "rls": run_rls();
-            "registers": run_registers();
-            "shift": run_shift();
-            "cfg_reset_words": run_cfg_reset_words();
-            "rls_curve": run_rls_curve();
-            "lanes": run_lanes();
-            "banks": run_banks();
-            "resets": run_resets();
-            "rls_reset": run_rls_reset();
-            "rls_limits": run_rls_limits();
-            "rls_observe": run_rls_observe();
-            default: fail($sformatf("unknown test %s", test_name));
-        endcase
+
+        // One run, or several in turn with + between their names
+        run_from = 0;
+        for (int i = 0; i <= test_name.len(); i++) begin
+            if (i < test_name.len() && test_name.getc(i) != 8'h2B) continue;
+            run_name = test_name.substr(run_from, i - 1);
+            if (run_from > 0) run_gap();
+            run_from = i + 1;
+            case (run_name)
+                "workload": run_workload();
+                "rls": run_rls();
+                "registers": run_registers();
+                "shift": run_shift();
+                "cfg_reset_words": run_cfg_reset_words();
+                "rls_curve": run_rls_curve();
+                "lanes": run_lanes();
+                "banks": run_banks();
+                "resets": run_resets();
+                "rls_reset": run_rls_reset();
+                "rls_limits": run_rls_limits();
+                "rls_observe": run_rls_observe();
+                "both_resets": run_both_resets();
+                default: fail($sformatf("unknown test %s", run_name));
+            endcase
+        end
         wait_cycles(20);
         note($sformatf("%0d emitted groups checked", checked_groups));
         if (checked_groups == 0 && test_name != "registers") fail("no emitted group was checked");
