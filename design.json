@@ -67,7 +67,7 @@
       "+test=banks",
       "+test=rls",
       "+test=rls_reset",
-      "+test=resets",
+      "+test=resets+both_resets",
       "+test=registers",
       "+test=rls_curve",
       "+test=shift",
