@@ -3,10 +3,13 @@ Test plan
 
 The chip testbench (``tb/dordogne_bge_tb.sv``) drives Dordogne-BGE from its
 pins only and checks every output against a reference written from the
-specification. Each bench run is one ``+test=`` name, and the sign-off runs
-all twelve of them for the bench, coverage, mutant and gate-level checks.
-This plan lists each verification requirement with the run that covers it.
-A row whose run covers only part of the requirement says what is left out.
+specification. Each bench run is one ``+test=`` name. The sign-off allows
+twelve runs, so one of its twelve entries, ``+test=resets+both_resets``,
+runs resets and then both_resets in one simulation, and the others name one
+run each. All of them take part in the bench, coverage, mutant and
+gate-level checks. This plan lists each verification requirement with the
+run that covers it. A row whose run covers only part of the requirement says
+what is left out.
 
 The RTL runs start from all zeros, because the sign-off's Verilator build
 randomizes nothing at time zero unless a run asks for it, and no run does.
@@ -42,8 +45,12 @@ Resets
 The minimum lengths are 16 core_clk cycles for core_rst_n and 8 cfg_clk
 cycles for cfg_rst_n. The bench's ``core_reset(16)`` and ``cfg_reset(8)``
 apply exactly these, and ``both_reset(16)`` applies both together. The runs
-other than ``resets`` begin with ``both_reset(20)``, which is longer than
-the minimum.
+other than ``resets`` and ``both_resets`` begin with ``both_reset(20)``,
+which is longer than the minimum. The both_resets run cuts its transfers
+with ``joint_reset()``, which holds both pins low for 16 core cycles from
+the same cycle. Unlike ``both_reset`` it may fall next to a marker, because
+the core reset stops the tracker and the lanes before the cfg reset can
+change what they see.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +79,14 @@ the minimum.
      - none
      - not covered. Core and cfg resets alone are applied at minimum length
        only to a block that has already been reset, and the gate-level
-       check's random starts are followed by both resets together
+       check's random starts are followed by both resets together. The
+       bench cannot set a random state through the ports. Verilator gives
+       random initial values to a build with ``--x-initial unique``, as the
+       sign-off's is, when the run is started with
+       ``+verilator+rand+reset+2``. Such a run would need a sign-off entry
+       of its own, and all twelve are in use. It would also randomize the
+       bench's own variables, and not every run sets all of them before
+       use
    * - both resets at their minimum length together, from a random start
        state
      - resets, with the gate-level check
@@ -91,8 +105,31 @@ the minimum.
        lane (resets); a state read in flight at several points of a round
        (rls_reset); charge reads are not cut by a cfg reset
    * - both resets in each cycle of a core-cfg transfer
-     - none
-     - not covered; both resets fall only at random points of the traffic
+     - both_resets
+     - in part. Both pins fall together at their minimum length in every
+       cycle from two before the request to one after the response of a
+       gain write, a gain read, a charge read of group 26 requested at group
+       4 and a state read with the engine idle, all with every lane
+       running. An uncut transfer of each kind first gives the span, and
+       the run fails if an offset in it is missed. In a round of channel 0
+       the pins fall every fourth cycle from the start marker to 299 cycles
+       after it, which spans the status check, the update with its
+       write-back and the start of the sweep, and in every cycle of the two
+       four-cycle steps in which the status word is cleared and in which the
+       new state is committed. After each reset the run
+       checks the feedback stream, the AXI readies, BVALID, RVALID and
+       cfg_irq from the third edge of each domain to the second after the
+       pins rise, and that no response follows once the reset has reached
+       the port. A read presented during the reset must be accepted by the
+       fourth cfg edge after the pins rise and answered within its bound.
+       A cut gain write leaves the old or the new word, and a cut read
+       leaves its word as it was. The next gain word of the lane and a kept
+       word beyond the turn are read back after each reset, and every kept
+       word at the end of the run. After a reset in a round the state is
+       old, new or uncommitted, and each gain is old or swept. Not
+       covered are the cycles of a round between the fourth-cycle steps,
+       the rest of the sweep, a state read waiting on a running program and
+       register transfers
 
 Review findings
 ---------------
@@ -131,7 +168,7 @@ the physical plan and have no bench run.
      - in full: gain words beyond TURN_GROUPS, charge reads refused with
        SLVERR
    * - DR-7
-     - resets, rls_reset
+     - resets, rls_reset, both_resets
      - in part, as the rows on resets in each cycle of a transfer above
    * - DR-8
      - rls_reset
