@@ -2753,7 +2753,7 @@ module dordogne_bge_tb;
     typedef enum int {CUT_GAIN_WRITE, CUT_GAIN_READ, CUT_CHARGE_READ, CUT_STATE_READ} cut_kind_t;
     typedef enum int {ROUND_OLD, ROUND_NEW, ROUND_DIRTY} round_result_t;
 
-    // Pin edges of the last joint reset, watches armed by the run
+    // Joint reset edges and watches
     longint cfg_edge_count = 0;
     bit     joint_watch = 1'b0;
     longint joint_fall_cycle = 0;
@@ -2889,7 +2889,7 @@ module dordogne_bge_tb;
         else if (resp !== OKAY) fail($sformatf("AXI read %h after a joint reset: response %b", addr, resp));
     endtask
 
-    // Running lanes again, LOCK_ACQUIRED onto cfg_irq
+    // Lanes running again, LOCK_ACQUIRED enabled
     task automatic joint_recover(input int groups);
         reconfigure(groups, 4'hF);
         register_write(ADDR_IRQ_ENABLE, 32'h2);
@@ -2962,7 +2962,7 @@ module dordogne_bge_tb;
         offset = int'(joint_fall_cycle - request_cycle);
         outcome = !done ? 2 : (resp === OKAY) ? 0 : 1;
 
-        // Answer given before the reset reached the port
+        // Answer before the reset
         if (done && resp !== OKAY && resp !== SLVERR)
             fail($sformatf("AXI %h cut by a joint reset: response %b", addr, resp));
         if (done && kind != CUT_GAIN_WRITE && resp === SLVERR && data !== 32'h0)
@@ -2979,7 +2979,7 @@ module dordogne_bge_tb;
             endcase
         end
 
-        // First access after the reset, then the words around the cut one
+        // First access, then nearby words
         case (kind)
             CUT_GAIN_WRITE: begin
                 if (done && resp === OKAY && first !== new_word)
@@ -3080,7 +3080,7 @@ module dordogne_bge_tb;
         join
         joint_watch = 1'b0;
 
-        // Gains old or swept, state words as they stand
+        // Gains and state words
         for (int g = 0; g < groups; g++) begin
             read_value(gain_address(0, g), data, GAIN_BOUND);
             if (data !== gain_now[0][g] && data !== {rls_gain_new[0][g], gain_now[0][g][15:0]})
@@ -3122,7 +3122,7 @@ module dordogne_bge_tb;
         for (int g = 0; g < groups; g++) gain_check(0, g);
     endtask
 
-    // Traffic stopped and the generator's faults cleared before the next run of a sequence
+    // Quiet bus between runs of a sequence
     task automatic run_gap();
         rls_watch = 1'b0;
         traffic_on = 1'b0;
@@ -3150,7 +3150,7 @@ module dordogne_bge_tb;
         gen_pos = 0;
         fill_sums(2);
 
-        // Bring-up with the words that every reset must keep
+        // Bring-up and kept words
         both_reset(16);
         wait_cycles(4);
         configure(groups);
@@ -3167,7 +3167,7 @@ module dordogne_bge_tb;
             @(posedge core_clk);
         wait_markers(1);
 
-        // Bank and state transfers, each cut in every cycle
+        // Transfers cut in every cycle
         index = 0;
         cut_sweep(CUT_GAIN_WRITE, "gain write", groups, index);
         cut_sweep(CUT_GAIN_READ, "gain read", groups, index);
@@ -3311,7 +3311,7 @@ module dordogne_bge_tb;
             rls_monitor();
         join_none
 
-        // One run, or several in turn with + between their names
+        // Runs joined by +, in turn
         run_from = 0;
         for (int i = 0; i <= test_name.len(); i++) begin
             if (i < test_name.len() && test_name.getc(i) != 8'h2B) continue;
