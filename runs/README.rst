@@ -287,3 +287,14 @@ ABC inserts, which the flow removes at the floorplan.
      - 69,444 (no cell added)
      - core 2,463.84 x 1,644.30 um
      - :doc:`metal-1`
+   * - release-1.4
+     - 8746723, with eco/pos_clip/rtl_bench.patch
+     - release 1.4 from an empty build/: release 1.3's stages byte for byte route-10's, the metal stage in one pass (8 tie nets kept), full sign-off SIGNOFF PASS with --record (frozen: cells added, moved, resized and removed 0) and with --release at the same commit; own checks pass
+     - +0.069 (sign-off)
+     - 0
+     - +0.062 (sign-off, fast corner)
+     - 0
+     - 0 (drc, antenna, routing and lvs pass)
+     - 69,444 (no cell added)
+     - core 2,463.84 x 1,644.30 um
+     - :doc:`release-1.4`

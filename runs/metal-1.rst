@@ -5,8 +5,8 @@ Release 1.4's change was developed on a copy of route-10's final database
 (release 1.3, the spares stage's ``6_final.odb``) in the metal variant, at 8
 threads (passes 1 to 17) and 4 threads (passes 18 to 23; passes 24 and 25 at 8). The stage's inputs are the committed plan in ``eco/pos_clip`` and
 ``flow/metal_eco.tcl``. Each trial ran the whole stage from route-10's
-database. This record covers the development passes; the release run from an
-empty ``build/`` has not been made yet.
+database. This record covers the development passes and the first release
+run; the release run from an empty ``build/`` is run release-1.4.
 
 The first plan
 --------------
@@ -556,7 +556,8 @@ moved 0, resized 0, removed 8, nets routed again 300. The frozen check's own
 listings of the start and final databases hold the same 247,477 instances
 in the same places; the 8 are taken to be the tie cells whose nets the stage
 removed once the change had taken all their loads, and a metal-only change
-should read 0 (README, Open work). The project's own checks: the scan flush
+should read 0 (the run from an empty ``build/`` at 8746723, release-1.4,
+reads 0). The project's own checks: the scan flush
 (chains of 875, 871, 866, 869, 867, 871, 871 and 487 flops, 2,625 shift
 cycles, 117 spare flops tied low), the reset simulation, the clock report
 (core_clk 2.626 ns and 0.570 ns, cfg_clk 2.396 ns and 0.061 ns, gate inputs
@@ -571,8 +572,8 @@ loses its wire and is not routed) and ran the stage on pass 25's plan in a
 development variant at 6 threads: 0 router and 0 antenna violations, and
 ``signoff run ... --only frozen,routing,lvs,structure`` passed all four,
 with cells added, moved, removed and resized 0 and 300 nets routed again.
-The stage keeps them from commit 1f5c72e on; its full sign-off is part of
-the next release run.
+The stage keeps them from commit 1f5c72e on, and its full sign-off is run
+release-1.4.
 
 ``signoff run signoff/dordogne_bge_metal.toml -D variant=metal -j 8
 --release`` on the same database at commit 77c2091, which commits the
