@@ -525,21 +525,48 @@ release 1.4 used both spare buffers in the rows between its two sides.
 What was checked
 ----------------
 
-``make handoff FLOW_VARIANT=metal`` ran on release 1.4's database (commit
-77c2091, the database of the release run of commit fd69992), with the
-sign-off extraction of its final timing, at 2 threads, and wrote every view
-above; its spare list holds the 864 spare and tie cells that the change left
-unused. The same checks passed as on route-10's views for release 1.3: the
-LEF against the pin plan (416 signal pins on their planned edges and layers,
-supplies on TopMetal1 alone, TopMetal2 free, 611 pin openings), and the
-slow-corner Liberty abstract against the flat timing (506 setup and 506 hold
-figures within 0.1 ps, 292 clock to output within 4.1 ps, the insertion of
-both clocks within 0.0 ps). The typical and fast abstracts of those views
-were then compared with the flat timing by the same script, with the
-arguments that ``make handoff`` now gives it: typical 0.1 ps for setup and
-hold, 4.0 ps for clock to output, 0.1 ps for insertion; fast 0.1 ps, 4.1 ps
-and 0.0 ps, so the fast view carries the fast corner's clock to output (slack
-at ``s_axi_rdata[24]`` 7.368 ns flat, against 5.657 ns at the slow corner).
+``make handoff FLOW_VARIANT=metal HANDOFF_THREADS=4`` ran at commit d9ec553
+on release 1.4's database, the one that ``make signoff`` built from an empty
+``build/`` at commit 8746723 (run release-1.4), with the sign-off extraction
+of its final timing, and wrote every view above. Its spare list holds the
+864 spare and tie cells that the change left unused. The LEF passed its
+check against the pin plan (416 signal pins on their planned edges and
+layers, supplies on TopMetal1 alone, TopMetal2 free, 611 pin openings), and
+each corner's Liberty abstract passed its check against the flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (506)
+     - hold (506)
+     - clock to output (292)
+     - insertion (4)
+   * - slow
+     - 0.1 ps
+     - 0.1 ps
+     - 4.1 ps
+     - 0.0 ps
+   * - typical
+     - 0.1 ps
+     - 0.1 ps
+     - 4.0 ps
+     - 0.1 ps
+   * - fast
+     - 0.1 ps
+     - 0.1 ps
+     - 4.1 ps
+     - 0.0 ps
+
+The LEF, the three Liberty files and the spare list are byte for byte those
+written from the first release 1.4 database (commit fd69992, hand-off at
+77c2091). The netlists differ only in the 8 tie cells that the metal stage
+now keeps with their nets. The earlier hand-off checked the slow abstract
+alone; its typical and fast abstracts were compared afterwards by the same
+script, with the same figures as above, and the fast view carries the fast
+corner's clock to output (slack at ``s_axi_rdata[24]`` 7.368 ns flat,
+against 5.657 ns at the slow corner).
+
 For release 1.3, ``make handoff
 FLOW_VARIANT=eco`` ran on route-10's database (after the ECO and the spares
 stage), with the sign-off extraction of its final timing, at 2 threads, and
