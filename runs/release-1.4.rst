@@ -62,6 +62,13 @@ shape is the same, and the layout picture drawn from this database
 (``scripts/layout_dump.tcl`` and ``scripts/layout_picture.py``) is
 ``runs/metal-1.png`` byte for byte.
 
+.. image:: metal-1.png
+   :width: 450
+
+Cells of this run's database coloured by unit, the spare cells in use in
+yellow and those in reserve in magenta (the picture of run metal-1, which
+this database draws byte for byte).
+
 Sign-off
 --------
 
