@@ -29,6 +29,24 @@ start = "build/flow/results/ihp-sg13g2/dordogne_bge/$variant/6_start.odb"
 keep = ["base_layers", "pins", "pin_order", "outline"]
 reason = "a metal-only change on release 1.3's base layers"
 
+# The change is metal only, so no cell of release 1.3's database may be added,
+# moved, resized or removed; a base-layer change fails these goals by name
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dordogne_bge_func.sdc"]
