@@ -46,11 +46,40 @@ The minimum lengths are 16 core_clk cycles for core_rst_n and 8 cfg_clk
 cycles for cfg_rst_n. The bench's ``core_reset(16)`` and ``cfg_reset(8)``
 apply exactly these, and ``both_reset(16)`` applies both together. The runs
 other than ``resets`` and ``both_resets`` begin with ``both_reset(20)``,
-which is longer than the minimum. The both_resets run cuts its transfers
-with ``joint_reset()``, which holds both pins low for 16 core cycles from
-the same cycle. Unlike ``both_reset`` it may fall next to a marker, because
-the core reset stops the tracker and the lanes before the cfg reset can
-change what they see.
+which is longer than the minimum. The runs both_resets, core_cuts and
+cfg_cuts cut their transfers with ``cut_reset()``, which holds core_rst_n
+for 16 core cycles, cfg_rst_n for 8 cfg cycles, or both from the same cycle.
+Both together may fall next to a marker, because the core reset stops the
+tracker and the lanes before the cfg reset can change what they see. A cfg
+reset alone may not, since TURN_GROUPS returns to 512 and the bench cannot
+tell which marker the tracker compares with it. It must fall at least 2
+groups after a marker and 12 before the next, and cfg_cuts runs turns of 48
+groups to keep every trial clear of them.
+
+Each of the three runs places the fall in every cycle from two before the
+request to one after the response of a gain write, a gain read, a charge
+read that waits for its bucket and a state read at an idle engine, all with
+every lane running. An uncut transfer of each kind first gives the span. In
+rounds of channel 0, started from one committed state, the status step (the
+write that clears the signature of the status word) and the commit step (the
+write that sets it) are located from the outcome of cut rounds, every fourth
+cycle and then every cycle for both resets and by halving for the others.
+The engine runs on through a cfg reset alone, so cfg_cuts locates them with
+core resets. Each step then takes the run's own reset at every offset from
+three cycles before the first cut that finds its write done to four after
+it. This covers the reset from two cycles before the access to one after it,
+counted from the pins or from the synchronizers. Last, a state read of
+channel 3 is requested 10 cycles before the commit step, so that it waits on
+the update program, and is cut in every cycle from two before its request to
+one after its response. Each run fails with a ``test timing:`` message if an
+offset in any of these windows was not applied.
+
+After each cut the run reads back the cut word (the old or the new word
+after a write, the word unchanged after a read), a nearby word and a kept
+word, the registers against the reference and, after a round, every state
+word of the channel and every gain of its lane. The next cut starts only
+when every lane runs again, so the traffic after each reset is checked
+against the reference as well.
 
 .. list-table::
    :header-rows: 1
@@ -94,42 +123,50 @@ change what they see.
        in RTL and from three random starts and all ones in the gate-level
        check; four more fall at random points of the traffic
    * - core reset in each cycle of a core-cfg transfer
-     - resets, rls_reset
-     - in part: a gain read at every even and a gain write at every odd
-       offset from 0 to 27 cycles, every third cycle of a charge read that
-       waits for its bucket, every second cycle of a state read (resets),
-       every fourth cycle of a round over 272 cycles (rls_reset)
+     - core_cuts, resets, rls_reset
+     - in full (core_cuts) for the transfers and steps listed above. Every
+       cut transfer must be answered, with SLVERR if the answer leaves
+       between the sixth core cycle after the pin falls and the second after
+       it rises, and with the right word if it is a read answered OKAY. From
+       the third cfg edge after the pin falls to the first after it rises no
+       core-backed request may see a ready, cfg_irq keeps its level and the
+       feedback stream is zero. RLS_ENABLE is cleared during a reset in a
+       round, because the core reset leaves it set. The registers read back
+       as written and the lanes start again by themselves. The state after a
+       cut round is old, new or uncommitted, and each gain old or swept, as
+       for both resets. The charge read is of group 26, requested at group
+       4. Earlier runs add a gain read at every even and a gain write at
+       every odd offset from 0 to 27 cycles (resets) and a core reset every
+       fourth cycle of a round over 272 cycles (rls_reset)
    * - cfg reset in each cycle of a core-cfg transfer
-     - resets, rls_reset
-     - in part: every cycle of a gain write and of a gain read at a stopped
-       lane (resets); a state read in flight at several points of a round
-       (rls_reset); charge reads are not cut by a cfg reset
+     - cfg_cuts, resets, rls_reset
+     - in full (cfg_cuts) for the transfers and steps listed above. A cut
+       transfer is abandoned or answered OKAY before the reset reaches the
+       port, with the right word for a read. Readies, responses and cfg_irq
+       are low from the third cfg edge after the pin falls to the second
+       after it rises, and no response follows. The registers then read back
+       at their reset values with every lane stopped (STATUS), before the run
+       writes them again. The engine runs on through the reset, so each cut
+       round must end with the new state committed, and each gain old or
+       swept. The charge read is of group 20, requested at group 4. Earlier
+       runs add every cycle of a gain write and of a gain read at a stopped
+       lane (resets) and a state read in flight at several points of a round
+       (rls_reset)
    * - both resets in each cycle of a core-cfg transfer
      - both_resets
-     - in part. Both pins fall together at their minimum length in every
-       cycle from two before the request to one after the response of a
-       gain write, a gain read, a charge read of group 26 requested at group
-       4 and a state read with the engine idle, all with every lane
-       running. An uncut transfer of each kind first gives the span, and
-       the run fails if an offset in it is missed. In a round of channel 0
-       the pins fall every fourth cycle from the start marker to 299 cycles
-       after it, which spans the status check, the update with its
-       write-back and the start of the sweep, and in every cycle of the two
-       four-cycle steps in which the status word is cleared and in which the
-       new state is committed. After each reset the run
-       checks the feedback stream, the AXI readies, BVALID, RVALID and
-       cfg_irq from the third edge of each domain to the second after the
-       pins rise, and that no response follows once the reset has reached
-       the port. A read presented during the reset must be accepted by the
-       fourth cfg edge after the pins rise and answered within its bound.
-       A cut gain write leaves the old or the new word, and a cut read
-       leaves its word as it was. The next gain word of the lane and a kept
-       word beyond the turn are read back after each reset, and every kept
-       word at the end of the run. After a reset in a round the state is
-       old, new or uncommitted, and each gain is old or swept. Not
-       covered are the cycles of a round between the fourth-cycle steps,
-       the rest of the sweep, a state read waiting on a running program and
-       register transfers
+     - in full for the transfers and steps listed above. The charge read is
+       of group 26, requested at group 4. In rounds the pins also fall every
+       fourth cycle from the start marker to 296 cycles after it, which spans
+       the status check, the update with its write-back and the start of the
+       sweep. After each reset the run checks the feedback stream, the AXI
+       readies, BVALID, RVALID and cfg_irq from the third edge of each domain
+       to the second after the pins rise, and that no response follows once
+       the reset has reached the port. A read presented during the reset
+       must be accepted by the fourth cfg edge after the pins rise and
+       answered within its bound. Every kept word is read back at the end of
+       the run. Not covered in every cycle, by any of the three reset kinds,
+       are the cycles of a round outside the two steps (the status check at
+       the round's start, the stores of the other state words and the sweep)
 
 Review findings
 ---------------
@@ -168,8 +205,9 @@ the physical plan and have no bench run.
      - in full: gain words beyond TURN_GROUPS, charge reads refused with
        SLVERR
    * - DR-7
-     - resets, rls_reset, both_resets
-     - in part, as the rows on resets in each cycle of a transfer above
+     - both_resets, core_cuts, cfg_cuts, resets, rls_reset
+     - in full for the transfers and the round's status and commit steps, as
+       the rows on resets in each cycle of a transfer above
    * - DR-8
      - rls_reset
      - in full: a core reset every fourth cycle of a round, the write-back

@@ -2748,14 +2748,18 @@ module dordogne_bge_tb;
     endtask
 
     // ------------------------------------------------------------------
-    // Both resets against core-cfg transfers
+    // Resets against core-cfg transfers
     // ------------------------------------------------------------------
     typedef enum int {CUT_GAIN_WRITE, CUT_GAIN_READ, CUT_CHARGE_READ, CUT_STATE_READ} cut_kind_t;
     typedef enum int {ROUND_OLD, ROUND_NEW, ROUND_DIRTY} round_result_t;
+    typedef enum int {RESET_CORE, RESET_CFG, RESET_BOTH} reset_kind_t;
+    typedef enum int {ROUND_COARSE, ROUND_FINE, ROUND_HALVE, ROUND_WINDOW, ROUND_READ, ROUND_DONE} round_stage_t;
 
-    // Joint reset edges and watches
+    // Reset edges and watches
     longint cfg_edge_count = 0;
     bit     joint_watch = 1'b0;
+    reset_kind_t cut_kind = RESET_BOTH;
+    bit     cut_low = 1'b0;
     longint joint_fall_cycle = 0;
     longint joint_rise_cycle = 0;
     longint joint_fall_edge = 0;
@@ -2765,40 +2769,68 @@ module dordogne_bge_tb;
     bit     request_watch = 1'b0;
     longint request_cycle = -1;
     longint response_cycle = -1;
+    int     charge_group = 26;
 
     always @(posedge cfg_clk) cfg_edge_count++;
 
+    function automatic string reset_name(reset_kind_t kind);
+        case (kind)
+            RESET_CORE: return "core reset";
+            RESET_CFG: return "cfg reset";
+            default: return "joint reset";
+        endcase
+    endfunction
+
     // Ports are held in reset from the third edge after the pins fall to the second edge after they rise, in
     // each domain. A response of the cut transfer may still leave before the third cfg edge, but none may follow
-    // until the next transfer has been accepted.
+    // until the next transfer has been accepted. A core reset alone leaves the register block running, so there
+    // only the core-backed requests wait and cfg_irq keeps its level.
     always @(negedge core_clk) begin
         // Feedback stream
-        if (joint_watch && cycle >= joint_fall_cycle + 3 && cycle <= joint_rise_cycle + 2) begin
+        if (joint_watch && cut_kind != RESET_CFG && cycle >= joint_fall_cycle + 3
+            && cycle <= joint_rise_cycle + 2) begin
             if (fb_valid !== 1'b0 || fb_turn !== 1'b0 || fb_pos !== 64'h0 || fb_scale !== 32'h0)
-                fail($sformatf("feedback stream %b %b %h %h at core edge %0d of a joint reset", fb_valid, fb_turn,
-                               fb_pos, fb_scale, cycle - joint_fall_cycle));
+                fail($sformatf("feedback stream %b %b %h %h at core edge %0d of a %s", fb_valid, fb_turn,
+                               fb_pos, fb_scale, cycle - joint_fall_cycle, reset_name(cut_kind)));
         end
 
         // AXI port and cfg_irq
-        if (joint_watch && cfg_clk === 1'b1 && cfg_edge_count >= joint_fall_edge + 3
+        if (joint_watch && cut_kind != RESET_CORE && cfg_clk === 1'b1 && cfg_edge_count >= joint_fall_edge + 3
             && cfg_edge_count <= joint_rise_edge + 2) begin
             if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
-                fail($sformatf("AXI ready %b%b%b at cfg edge %0d of a joint reset", s_axi_awready, s_axi_wready,
-                               s_axi_arready, cfg_edge_count - joint_fall_edge));
+                fail($sformatf("AXI ready %b%b%b at cfg edge %0d of a %s", s_axi_awready, s_axi_wready,
+                               s_axi_arready, cfg_edge_count - joint_fall_edge, reset_name(cut_kind)));
             if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
-                fail($sformatf("AXI response at cfg edge %0d of a joint reset", cfg_edge_count - joint_fall_edge));
+                fail($sformatf("AXI response at cfg edge %0d of a %s", cfg_edge_count - joint_fall_edge,
+                               reset_name(cut_kind)));
             if (cfg_irq !== 1'b0)
-                fail($sformatf("cfg_irq high at cfg edge %0d of a joint reset", cfg_edge_count - joint_fall_edge));
+                fail($sformatf("cfg_irq high at cfg edge %0d of a %s", cfg_edge_count - joint_fall_edge,
+                               reset_name(cut_kind)));
+        end
+        if (joint_watch && cut_kind == RESET_CORE && cfg_clk === 1'b1 && cfg_edge_count >= joint_fall_edge + 3
+            && cfg_edge_count <= joint_rise_edge + 2) begin
+            if (cfg_edge_count <= joint_rise_edge + 1) begin
+                if (s_axi_arvalid === 1'b1 && s_axi_araddr >= 16'h0400 && s_axi_arready !== 1'b0)
+                    fail($sformatf("AXI read %h ready at cfg edge %0d of a core reset", s_axi_araddr,
+                                   cfg_edge_count - joint_fall_edge));
+                if (s_axi_awvalid === 1'b1 && s_axi_awaddr >= 16'h0400
+                    && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0))
+                    fail($sformatf("AXI write %h ready at cfg edge %0d of a core reset", s_axi_awaddr,
+                                   cfg_edge_count - joint_fall_edge));
+            end
+            if (cfg_irq !== 1'b1)
+                fail($sformatf("cfg_irq low at cfg edge %0d of a core reset",
+                               cfg_edge_count - joint_fall_edge));
         end
 
         // No late response
         if (cfg_clk === 1'b1 && cfg_edge_count >= joint_fall_edge + 3) begin
             if (bvalid_watch && s_axi_bvalid !== 1'b0)
-                fail($sformatf("BVALID at cfg edge %0d after a joint reset, with no write accepted since",
-                               cfg_edge_count - joint_fall_edge));
+                fail($sformatf("BVALID at cfg edge %0d after a %s, with no write accepted since",
+                               cfg_edge_count - joint_fall_edge, reset_name(cut_kind)));
             if (rvalid_watch && s_axi_rvalid !== 1'b0)
-                fail($sformatf("RVALID at cfg edge %0d after a joint reset, with no read accepted since",
-                               cfg_edge_count - joint_fall_edge));
+                fail($sformatf("RVALID at cfg edge %0d after a %s, with no read accepted since",
+                               cfg_edge_count - joint_fall_edge, reset_name(cut_kind)));
         end
 
         // Request and response cycles
@@ -2809,39 +2841,53 @@ module dordogne_bge_tb;
             response_cycle = cycle;
     end
 
-    // Both pins low together for 16 core cycles, which is 8 cfg cycles. Unlike both_reset this may fall next to
-    // a marker: the core reset stops the tracker and the lanes before the cfg reset can change what they see.
-    task automatic joint_reset();
+    // One reset at its minimum length: core_rst_n for 16 core cycles, cfg_rst_n for 8 cfg cycles, or both from
+    // the same cycle. Both together may fall next to a marker, because the core reset stops the tracker and the
+    // lanes before the cfg reset can change what they see. A cfg reset alone may not, as in cfg_reset.
+    task automatic cut_reset(input reset_kind_t kind);
         @(negedge core_clk);
+        cut_kind = kind;
         joint_fall_cycle = cycle;
         joint_fall_edge = cfg_edge_count;
         joint_rise_cycle = FOREVER;
         joint_rise_edge = FOREVER;
-        bvalid_watch = 1'b1;
-        rvalid_watch = 1'b1;
+        if (kind != RESET_CORE) begin
+            bvalid_watch = 1'b1;
+            rvalid_watch = 1'b1;
+        end
 
         // Clearing the valids below can hide a request driven at the last edge from the monitor
         if (request_watch && request_cycle < 0 && (s_axi_awvalid === 1'b1 || s_axi_arvalid === 1'b1))
             request_cycle = cycle;
-        core_rst_n = 1'b0;
-        cfg_rst_n = 1'b0;
-        cfg_in_reset = 1'b1;
-        axi_abort = 1'b1;
-        for (int l = 0; l < 4; l++) if (cfg_enable[l]) stop_window_from[l] = cycle;
-        config_defaults();
-        s_axi_awvalid <= 1'b0;
-        s_axi_wvalid <= 1'b0;
-        s_axi_arvalid <= 1'b0;
+        if (kind == RESET_CFG && (cycle - last_marker_cycle < 2 || (gen_turn - gen_pos) < 12))
+            fail("test timing: cfg reset next to a marker");
+        if (kind != RESET_CFG) core_rst_n = 1'b0;
+        if (kind != RESET_CORE) begin
+            cfg_rst_n = 1'b0;
+            cfg_in_reset = 1'b1;
+            axi_abort = 1'b1;
+            for (int l = 0; l < 4; l++) if (cfg_enable[l]) stop_window_from[l] = cycle;
+            config_defaults();
+            s_axi_awvalid <= 1'b0;
+            s_axi_wvalid <= 1'b0;
+            s_axi_arvalid <= 1'b0;
+        end
+        cut_low = 1'b1;
         repeat (16) @(negedge core_clk);
         core_rst_n = 1'b1;
         cfg_rst_n = 1'b1;
         cfg_in_reset = 1'b0;
         axi_abort = 1'b0;
+        cut_low = 1'b0;
         joint_rise_cycle = cycle;
         joint_rise_edge = cfg_edge_count;
     endtask
 
-    // Read presented while both pins are still low, so that it waits through the end of the reset. It must be
+    task automatic joint_reset();
+        cut_reset(RESET_BOTH);
+    endtask
+
+    // Read presented while the pins are still low, so that it waits through the end of the reset. It must be
     // accepted by the fourth cfg edge after the pins rise and answered within its bound.
     task automatic held_read(input logic [15:0] addr, input int bound, output logic [31:0] data);
         logic [1:0] resp;
@@ -2864,14 +2910,14 @@ module dordogne_bge_tb;
                 resp = s_axi_rresp;
                 done = 1'b1;
                 if (2 * (cfg_edge_count - accept_edge) > bound)
-                    fail($sformatf("AXI read %h after a joint reset: %0d cycles, bound %0d", addr,
+                    fail($sformatf("AXI read %h after a %s: %0d cycles, bound %0d", addr, reset_name(cut_kind),
                                    2 * (cfg_edge_count - accept_edge), bound));
             end
             if (!accepted && s_axi_arready === 1'b1) begin
                 accepted = 1'b1;
                 accept_edge = cfg_edge_count + 1;
                 if (accept_edge <= joint_rise_edge)
-                    fail($sformatf("AXI read %h accepted during a joint reset", addr));
+                    fail($sformatf("AXI read %h accepted during a %s", addr, reset_name(cut_kind)));
                 else if (accept_edge > joint_rise_edge + 4)
                     fail($sformatf("AXI read %h accepted at cfg edge %0d after the pins rose, bound 4", addr,
                                    accept_edge - joint_rise_edge));
@@ -2885,8 +2931,56 @@ module dordogne_bge_tb;
         s_axi_arvalid <= 1'b0;
         axi_busy = 1'b0;
         bvalid_watch = 1'b0;
-        if (!done) fail($sformatf("AXI read %h after a joint reset: no response", addr));
-        else if (resp !== OKAY) fail($sformatf("AXI read %h after a joint reset: response %b", addr, resp));
+        if (!done) fail($sformatf("AXI read %h after a %s: no response", addr, reset_name(cut_kind)));
+        else if (resp !== OKAY) fail($sformatf("AXI read %h after a %s: response %b", addr, reset_name(cut_kind),
+                                               resp));
+    endtask
+
+    // First read after a cut. A core reset alone answers the cut transfer, which may also have waited through
+    // the reset, so the read goes out once the bus is free, held through the reset if it still can be.
+    bit cut_answered;
+
+    task automatic after_cut_read(input reset_kind_t reset, input logic [15:0] addr, input int bound,
+                                  input bit rls_off, output logic [31:0] data);
+        wait (cut_low);
+        wait_cycles(8);
+        if (reset == RESET_CORE) begin
+            while (!cut_answered) @(posedge core_clk);
+            if (rls_off) register_write(ADDR_CONTROL, control_word() & ~32'h10);
+        end
+        if (reset == RESET_CORE && !cut_low) read_value(addr, data, bound);
+        else held_read(addr, bound, data);
+    endtask
+
+    // A core reset alone answers every core-backed transfer: SLVERR once the reset has reached the register
+    // block, which holds a new request back until the reset has ended
+    task automatic core_cut_answer(input logic [15:0] addr, input bit done, input logic [1:0] resp);
+        if (!done) fail($sformatf("AXI %h cut by a core reset: no response", addr));
+        else if (resp === OKAY && response_cycle >= joint_fall_cycle + 6
+                 && response_cycle <= joint_rise_cycle + 2)
+            fail($sformatf("AXI %h answered OKAY %0d cycles into a core reset", addr,
+                           response_cycle - joint_fall_cycle));
+    endtask
+
+    // Registers against the reference: kept through a core reset alone, back at their reset values after a cfg
+    // reset, and with every lane stopped then
+    task automatic config_check(input reset_kind_t reset);
+        logic [15:0] addr[6];
+        logic [31:0] expected[6];
+        logic [31:0] mask[6];
+        logic [31:0] data;
+        addr = '{ADDR_CONTROL, ADDR_TURN_GROUPS, ADDR_RLS_MEAN_SCALE, ADDR_RLS_CONTROL, ADDR_IRQ_ENABLE,
+                 ADDR_STATUS};
+        expected = '{control_word(), 32'(cfg_turn_groups), 32'(cfg_mean_scale),
+                     {11'h0, 5'(cfg_x_shift), 8'(cfg_update_interval), 4'h0, 4'(cfg_lambda_shift)}, cfg_irq_enable,
+                     32'h0};
+        mask = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hF0};
+        for (int i = 0; i < ((reset == RESET_CORE) ? 5 : 6); i++) begin
+            read_value(addr[i], data, REGISTER_BOUND);
+            if ((data & mask[i]) !== (expected[i] & mask[i]))
+                fail($sformatf("register %h after a %s: %h, expected %h (mask %h)", addr[i], reset_name(reset), data,
+                               expected[i], mask[i]));
+        end
     endtask
 
     // Lanes running again, LOCK_ACQUIRED enabled
@@ -2898,10 +2992,22 @@ module dordogne_bge_tb;
         wait_markers(1);
     endtask
 
-    // One transfer cut by a joint reset whose pins fall delay cycles after the call. Returns the fall's offset
-    // from the cycle that drove the request, and how the transfer ended: 0 OKAY, 1 SLVERR, 2 no response.
-    task automatic cut_transfer(input cut_kind_t kind, input int index, input int delay, output int offset,
-                                output int outcome);
+    // After a core reset alone the lanes start again by themselves from the kept registers
+    task automatic cut_recover(input reset_kind_t reset, input int groups);
+        if (reset == RESET_CORE) begin
+            while (!(phase[0] == ACTIVE && phase[1] == ACTIVE && phase[2] == ACTIVE && phase[3] == ACTIVE))
+                @(posedge core_clk);
+            wait_markers(1);
+        end else begin
+            joint_recover(groups);
+        end
+    endtask
+
+    // One transfer cut by a reset whose pins fall delay cycles after the call, with the request a cycle after
+    // the call. Returns the fall's offset from the cycle that drove the request, and how the transfer ended: 0
+    // OKAY, 1 SLVERR, 2 no response.
+    task automatic cut_transfer(input cut_kind_t kind, input reset_kind_t reset, input int index, input int delay,
+                                output int offset, output int outcome);
         int lane;
         int group;
         int word;
@@ -2923,7 +3029,7 @@ module dordogne_bge_tb;
                 old_word = gain_now[lane][group];
             end
             CUT_CHARGE_READ: begin
-                group = 26;
+                group = charge_group;
                 addr = charge_address(lane, group);
             end
             default: begin
@@ -2933,69 +3039,67 @@ module dordogne_bge_tb;
         endcase
         new_word = $urandom;
         for (int l = 0; l < 4; l++) if (!running[l]) fail($sformatf("test timing: lane %0d stopped before a cut", l));
-        if (cfg_irq !== 1'b1) fail("test timing: cfg_irq low before a joint reset");
+        if (cfg_irq !== 1'b1) fail($sformatf("test timing: cfg_irq low before a %s", reset_name(reset)));
 
         request_cycle = -1;
         response_cycle = -1;
         request_watch = 1'b1;
         joint_watch = 1'b1;
+        cut_answered = 1'b0;
         fork
             begin
+                wait_cycles(1);
                 if (kind == CUT_GAIN_WRITE) axi_write(addr, new_word, 4'hF, resp, latency, done);
                 else axi_read(addr, data, resp, latency, done);
+                cut_answered = 1'b1;
             end
             begin
                 wait_cycles(delay);
-                joint_reset();
+                cut_reset(reset);
             end
-            begin
-                wait (core_rst_n === 1'b0);
-                wait_cycles(8);
-                case (kind)
-                    CUT_CHARGE_READ: held_read(charge_address(lane, 400 + index % 8), GAIN_BOUND, first);
-                    CUT_STATE_READ: held_read(addr, STATE_BOUND, first);
-                    default: held_read(addr, GAIN_BOUND, first);
-                endcase
-            end
+            after_cut_read(reset, (kind == CUT_CHARGE_READ) ? charge_address(lane, 400 + index % 8) : addr,
+                           (kind == CUT_STATE_READ) ? STATE_BOUND : GAIN_BOUND, 1'b0, first);
         join
         request_watch = 1'b0;
         offset = int'(joint_fall_cycle - request_cycle);
         outcome = !done ? 2 : (resp === OKAY) ? 0 : 1;
 
         // Answer before the reset
+        if (reset == RESET_CORE) core_cut_answer(addr, done, resp);
+        if (reset == RESET_CFG && done && resp !== OKAY)
+            fail($sformatf("AXI %h cut by a cfg reset: response %b", addr, resp));
         if (done && resp !== OKAY && resp !== SLVERR)
-            fail($sformatf("AXI %h cut by a joint reset: response %b", addr, resp));
+            fail($sformatf("AXI %h cut by a %s: response %b", addr, reset_name(reset), resp));
         if (done && kind != CUT_GAIN_WRITE && resp === SLVERR && data !== 32'h0)
-            fail($sformatf("AXI read %h cut by a joint reset: SLVERR with data %h", addr, data));
+            fail($sformatf("AXI read %h cut by a %s: SLVERR with data %h", addr, reset_name(reset), data));
         if (done && resp === OKAY) begin
             case (kind)
                 CUT_GAIN_READ, CUT_STATE_READ: if (data !== old_word)
-                    fail($sformatf("read %h cut by a joint reset: %h, expected %h", addr, data, old_word));
+                    fail($sformatf("read %h cut by a %s: %h, expected %h", addr, reset_name(reset), data, old_word));
                 CUT_CHARGE_READ: if (data !== charge_now[lane][group] && data !== charge_before[lane][group]
                                      && !(charge_alt_valid[lane][group] && data === charge_alt[lane][group]))
-                    fail($sformatf("charge read cut by a joint reset: %h, expected %h", data,
+                    fail($sformatf("charge read cut by a %s: %h, expected %h", reset_name(reset), data,
                                    charge_now[lane][group]));
                 default: ;
             endcase
         end
 
-        // First access, then nearby words
+        // First access, then nearby words and the registers
         case (kind)
             CUT_GAIN_WRITE: begin
                 if (done && resp === OKAY && first !== new_word)
-                    fail($sformatf("gain write answered OKAY before a joint reset, word %h, expected %h", first,
-                                   new_word));
+                    fail($sformatf("gain write answered OKAY before a %s, word %h, expected %h", reset_name(reset),
+                                   first, new_word));
                 else if (first !== old_word && first !== new_word)
                     fail($sformatf("gain word %0d/%0d after a cut write: %h, expected %h or %h", lane, group, first,
                                    old_word, new_word));
                 gain_now[lane][group] = first;
-                gain_check(lane, group);
             end
             CUT_GAIN_READ: if (first !== old_word)
                 fail($sformatf("gain word %0d/%0d after a cut read: %h, expected %h", lane, group, first, old_word));
             CUT_CHARGE_READ: if (first !== keep_charge[lane][index % 8])
-                fail($sformatf("charge word %0d/%0d after a joint reset: %h, expected %h", lane, 400 + index % 8,
-                               first, keep_charge[lane][index % 8]));
+                fail($sformatf("charge word %0d/%0d after a %s: %h, expected %h", lane, 400 + index % 8,
+                               reset_name(reset), first, keep_charge[lane][index % 8]));
             default: begin
                 if (first !== old_word)
                     fail($sformatf("state word %0d after a cut read: low half %h, expected %h", word, first, old_word));
@@ -3006,21 +3110,24 @@ module dordogne_bge_tb;
             end
         endcase
         if (kind == CUT_GAIN_WRITE || kind == CUT_GAIN_READ) begin
-            gain_check(lane, 300 + (7 * index + 1) % 52);
-            gain_check(lane, 400 + index % 8);
+            for (int i = (kind == CUT_GAIN_WRITE) ? 0 : 1; i < 3; i++)
+                gain_check(lane, (i == 0) ? group : (i == 1) ? 300 + (7 * index + 1) % 52 : 400 + index % 8);
         end
+        config_check(reset);
         joint_watch = 1'b0;
     endtask
 
     // Every cycle of one transfer kind. An uncut transfer first gives the span from request to response, and
-    // the sweep must then place a fall at every offset from the request's cycle to the response's.
-    task automatic cut_sweep(input cut_kind_t kind, input string name, input int groups, inout int index);
+    // the sweep must then place a fall at every offset from two cycles before the request's cycle to one after
+    // the response's.
+    task automatic cut_sweep(input cut_kind_t kind, input reset_kind_t reset, input string name, input int groups,
+                             inout int index);
         logic [31:0] data;
         int span;
         int offset;
         int outcome;
         int counts[3];
-        bit hit[64];
+        bit hit[72];
         request_cycle = -1;
         response_cycle = -1;
         wait_position(4);
@@ -3028,99 +3135,37 @@ module dordogne_bge_tb;
         case (kind)
             CUT_GAIN_WRITE: gain_write(0, 299, $urandom);
             CUT_GAIN_READ: gain_check(0, 299);
-            CUT_CHARGE_READ: charge_check(0, 26, groups + 24);
+            CUT_CHARGE_READ: charge_check(0, charge_group, groups + 24);
             default: read_value(state_address(48, 1'b0), data, STATE_BOUND);
         endcase
         request_watch = 1'b0;
         span = int'(response_cycle - request_cycle);
         counts = '{0, 0, 0};
-        for (int i = 0; i < 64; i++) hit[i] = 1'b0;
-        for (int d = 0; d <= span + 3 && d < 60; d++) begin
-            wait_position(4);
-            cut_transfer(kind, index, d, offset, outcome);
-            if (verbose) note($sformatf("%s: joint reset at offset %0d, outcome %0d", name, offset, outcome));
+        for (int i = 0; i < 72; i++) hit[i] = 1'b0;
+        offset = -3;
+        for (int d = 0; offset <= span + 1 && d < 70; d++) begin
+            wait_position(3);
+            cut_transfer(kind, reset, index, d, offset, outcome);
+            if (verbose)
+                note($sformatf("%s: %s at offset %0d, outcome %0d", name, reset_name(reset), offset, outcome));
             index++;
-            if (offset >= 0 && offset < 64) hit[offset] = 1'b1;
+            if (offset >= -2 && offset < 70) hit[offset + 2] = 1'b1;
             counts[outcome]++;
-            joint_recover(groups);
+            cut_recover(reset, groups);
         end
-        for (int i = 0; i <= span && i < 64; i++)
-            if (!hit[i]) fail($sformatf("test timing: no joint reset %0d cycles into a %s", i, name));
-        note($sformatf("%s cut by a joint reset: span %0d cycles, %0d answered OKAY, %0d SLVERR, %0d abandoned",
-                       name, span, counts[0], counts[1], counts[2]));
+        for (int i = -2; i <= span + 1 && i < 70; i++)
+            if (!hit[i + 2])
+                fail($sformatf("test timing: no %s %0d cycles into a %s", reset_name(reset), i, name));
+        note($sformatf("%s cut by a %s: span %0d cycles, %0d answered OKAY, %0d SLVERR, %0d abandoned",
+                       name, reset_name(reset), span, counts[0], counts[1], counts[2]));
     endtask
 
-    // A round of channel 0 cut by a joint reset delay cycles after its start marker. The state is left as it was,
-    // as the update made it, or without the signature, and each gain word of lane 0 is old or swept.
-    task automatic round_cut(input int groups, input int delay, output round_result_t result);
-        logic [31:0] low;
-        logic [31:0] high;
-        logic [31:0] data;
-        logic [63:0] words[16];
-        rls_state_t old_state;
-        bit is_old;
-        bit is_new;
-        if (!rls_model[0].committed) rls_state_write(0, custom_state(5));
-        while (turns_active[0] < 2) @(posedge core_clk);
-        old_state = rls_model[0];
-        rls_prepare(0);
-        control_write(control_word() | 32'h10, 2);
-        wait_markers(1);
-        joint_watch = 1'b1;
-        fork
-            begin
-                wait_cycles(delay);
-                joint_reset();
-            end
-            begin
-                wait (core_rst_n === 1'b0);
-                wait_cycles(8);
-                held_read(state_address(15, 1'b0), STATE_BOUND, low);
-            end
-        join
-        joint_watch = 1'b0;
-
-        // Gains and state words
-        for (int g = 0; g < groups; g++) begin
-            read_value(gain_address(0, g), data, GAIN_BOUND);
-            if (data !== gain_now[0][g] && data !== {rls_gain_new[0][g], gain_now[0][g][15:0]})
-                fail($sformatf("gain word 0/%0d after a joint reset in a round: %h, expected %h or %h", g, data,
-                               gain_now[0][g], {rls_gain_new[0][g], gain_now[0][g][15:0]}));
-            gain_now[0][g] = data;
-        end
-        for (int w = 0; w < 16; w++) state_read_pair(w, words[w][31:0], words[w][63:32]);
-        if (words[15][31:0] !== low)
-            fail($sformatf("status word of channel 0 moved after a joint reset: %h, then %h", low, words[15][31:0]));
-
-
-        // Old, new or uncommitted state
-        result = ROUND_DIRTY;
-        if (words[15][63:32] === 32'hC3A5_5A3C) begin
-            is_old = 1'b1;
-            is_new = 1'b1;
-            for (int w = 0; w < 16; w++) begin
-                if (words[w] !== rls_word(old_state, w)) is_old = 1'b0;
-                if (words[w] !== rls_word(rls_next[0], w)) is_new = 1'b0;
-            end
-            if (is_new) begin
-                rls_model[0] = rls_next[0];
-                result = ROUND_NEW;
-            end else if (is_old) begin
-                result = ROUND_OLD;
-            end else begin
-                fail($sformatf("joint reset %0d cycles into a round: committed state neither old nor new", delay));
-                rls_model[0].committed = 1'b0;
-            end
-        end else begin
-            rls_model[0].committed = 1'b0;
-        end
-        rls_alt[0] = 1'b0;
-
-        // No sweep write after the reset
-        joint_recover(groups);
-        register_write(ADDR_RLS_CONTROL, 32'h0006_0008);
-        for (int g = 0; g < groups; g++) gain_check(0, g);
-    endtask
+    // Read in a round cut. With read_at zero or more, round_cut requests a read of a word of channel 3 read_at
+    // cycles after the marker, which waits on the running program, and returns the read's offset, outcome and
+    // span here as cut_transfer does.
+    int read_offset;
+    int read_outcome;
+    int read_span;
 
     // Quiet bus between runs of a sequence
     task automatic run_gap();
@@ -3135,22 +3180,14 @@ module dordogne_bge_tb;
         wait_cycles(40);
     endtask
 
-    task automatic run_both_resets();
-        int groups;
-        int index;
-        int counts[3] = '{0, 0, 0};
-        int first_dirty;
-        int first_new;
-        round_result_t result;
-        groups = 32;
+    // Kept words, gains and every lane running
+    task automatic cut_bring_up(input int groups);
         diff_mode = 1;
         for (int l = 0; l < 4; l++) pilot_level[l] = 16'(15000 + 900 * l);
         gen_turn_next = groups;
         gen_turn = groups;
         gen_pos = 0;
         fill_sums(2);
-
-        // Bring-up and kept words
         both_reset(16);
         wait_cycles(4);
         configure(groups);
@@ -3159,48 +3196,11 @@ module dordogne_bge_tb;
         for (int l = 0; l < 4; l++) for (int g = 299; g < 352; g++) gain_write(l, g, $urandom);
         register_write(ADDR_CONTROL, 32'hF);
         register_write(ADDR_IRQ_ENABLE, 32'h2);
-
-        // Traffic until every lane runs
         gen_pos = groups / 2;
         traffic_on = 1'b1;
         while (!(phase[0] == ACTIVE && phase[1] == ACTIVE && phase[2] == ACTIVE && phase[3] == ACTIVE))
             @(posedge core_clk);
         wait_markers(1);
-
-        // Transfers cut in every cycle
-        index = 0;
-        cut_sweep(CUT_GAIN_WRITE, "gain write", groups, index);
-        cut_sweep(CUT_GAIN_READ, "gain read", groups, index);
-        cut_sweep(CUT_CHARGE_READ, "charge read", groups, index);
-        cut_sweep(CUT_STATE_READ, "state read", groups, index);
-
-        // Rounds of channel 0 from one committed state, so that every trial has the same program timing. The
-        // resets fall every fourth cycle from the start marker through the update program and the sweep's first
-        // turn, then in each of the three cycles before the first trial that found the status word cleared and
-        // before the first that found the new state committed.
-        register_write(ADDR_RLS_CONTROL, 32'h0006_0008);
-        rls_state_write(0, custom_state(5));
-        first_dirty = -1;
-        first_new = -1;
-        for (int d = 0; d < 300; d += 4) begin
-            round_cut(groups, d, result);
-            if (verbose) note($sformatf("joint reset %0d cycles into a round: %s", d, result.name()));
-            if (result == ROUND_DIRTY && first_dirty < 0) first_dirty = d;
-            if (result == ROUND_NEW && first_dirty >= 0 && first_new < 0) first_new = d;
-            counts[result]++;
-        end
-        if (first_dirty < 0 || first_new < 0) fail("test timing: the joint resets did not span the update program");
-        for (int i = 0; i < 2; i++) begin
-            for (int d = (i == 0 ? first_dirty : first_new) - 3; d >= 0 && d % 4 != 0; d++) begin
-                round_cut(groups, d, result);
-                if (verbose) note($sformatf("joint reset %0d cycles into a round: %s", d, result.name()));
-                counts[result]++;
-            end
-        end
-        note($sformatf("joint resets in a round: %0d old, %0d new, %0d uncommitted (from %0d, new from %0d)",
-                       counts[ROUND_OLD], counts[ROUND_NEW], counts[ROUND_DIRTY], first_dirty, first_new));
-
-        keep_words_check();
     endtask
 
     // ------------------------------------------------------------------
@@ -3331,7 +3331,8 @@ module dordogne_bge_tb;
                 "rls_reset": run_rls_reset();
                 "rls_limits": run_rls_limits();
                 "rls_observe": run_rls_observe();
-                "both_resets": run_both_resets();
+                "both_resets", "core_cuts", "cfg_cuts":
+                    run_cuts((run_name == "core_cuts") ? RESET_CORE : (run_name == "cfg_cuts") ? RESET_CFG : RESET_BOTH);
                 default: fail($sformatf("unknown test %s", run_name));
             endcase
         end
@@ -3351,5 +3352,335 @@ module dordogne_bge_tb;
         $display("BENCH FAIL watchdog after %0d cycles", cycle);
         $finish;
     end
+
+    // ------------------------------------------------------------------
+    // Rounds cut by a reset, and the runs of cuts
+    // ------------------------------------------------------------------
+    // A round of channel 0 cut by a reset delay cycles after its start marker. The state is left as it was, as
+    // the update made it, or without the signature, and each gain word of lane 0 is old or swept. A core reset
+    // alone leaves RLS_ENABLE set, so the test clears it during the reset. A cfg reset alone leaves the engine
+    // running: the round goes on with the lane stopped and must commit the new state.
+    task automatic round_cut(input int groups, input int delay, input reset_kind_t reset, input int read_at,
+                             output round_result_t result);
+        logic [31:0] low;
+        logic [31:0] high;
+        logic [31:0] data;
+        logic [31:0] read_data;
+        logic [1:0] read_resp;
+        logic [63:0] words[16];
+        logic [63:0] kept;
+        logic [15:0] read_addr;
+        logic [31:0] status;
+        rls_state_t old_state;
+        int read_word;
+        int latency;
+        bit read_done;
+        bit is_old;
+        bit is_new;
+        if (!rls_model[0].committed) rls_state_write(0, custom_state(5));
+        while (turns_active[0] < 2) @(posedge core_clk);
+        old_state = rls_model[0];
+        rls_prepare(0);
+        read_word = 48 + (delay % 16);
+        read_addr = state_address(read_word, 1'b0);
+        kept = keep_state[read_word - 48];
+        read_done = 1'b0;
+        control_write(control_word() | 32'h10, 2);
+        wait_markers(1);
+        request_cycle = -1;
+        response_cycle = -1;
+        joint_watch = 1'b1;
+        cut_answered = read_at < 0;
+        fork
+            begin
+                wait_cycles(delay);
+                cut_reset(reset);
+            end
+            if (read_at >= 0) begin
+                wait_cycles(read_at);
+                request_watch = 1'b1;
+                axi_read(read_addr, read_data, read_resp, latency, read_done);
+                request_watch = 1'b0;
+                cut_answered = 1'b1;
+            end
+            after_cut_read(reset, state_address(15, 1'b0), STATE_BOUND, 1'b1, low);
+        join
+        joint_watch = 1'b0;
+        request_watch = 1'b0;
+
+        // The read that waited on the program
+        if (read_at >= 0) begin
+            read_offset = int'(joint_fall_cycle - request_cycle);
+            read_span = int'(response_cycle - request_cycle);
+            read_outcome = !read_done ? 2 : (read_resp === OKAY) ? 0 : 1;
+            if (reset == RESET_CORE) core_cut_answer(read_addr, read_done, read_resp);
+            if (read_done && reset != RESET_CORE && read_resp !== OKAY)
+                fail($sformatf("AXI %h cut by a %s: response %b", read_addr, reset_name(reset), read_resp));
+            if (read_done && read_resp === OKAY && read_data !== kept[31:0])
+                fail($sformatf("state read %h cut by a %s in a round: %h, expected %h", read_addr, reset_name(reset),
+                               read_data, kept[31:0]));
+            if (read_done && read_resp === SLVERR && read_data !== 32'h0)
+                fail($sformatf("AXI read %h cut by a %s: SLVERR with data %h", read_addr, reset_name(reset),
+                               read_data));
+        end
+
+        // A cfg reset alone lets the round run to its end
+        if (reset == RESET_CFG) begin
+            do begin
+                wait_cycles(30);
+                read_value(ADDR_STATUS, status, REGISTER_BOUND);
+            end while (status[8]);
+        end
+
+        // Gains and state words
+        for (int g = 0; g < groups; g++) begin
+            read_value(gain_address(0, g), data, GAIN_BOUND);
+            if (data !== gain_now[0][g] && data !== {rls_gain_new[0][g], gain_now[0][g][15:0]})
+                fail($sformatf("gain word 0/%0d after a %s in a round: %h, expected %h or %h", g, reset_name(reset),
+                               data, gain_now[0][g], {rls_gain_new[0][g], gain_now[0][g][15:0]}));
+            gain_now[0][g] = data;
+        end
+        for (int w = 0; w < ((read_at >= 0) ? 17 : 16); w++) begin
+            state_read_pair((w < 16) ? w : read_word, data, high);
+            if (w < 16) words[w] = {high, data};
+            else if ({high, data} !== kept)
+                fail($sformatf("state word %0d after a %s cut a read in a round: %h, expected %h", read_word,
+                               reset_name(reset), {high, data}, kept));
+        end
+        if (reset != RESET_CFG && words[15][31:0] !== low)
+            fail($sformatf("status word of channel 0 moved after a %s: %h, then %h", reset_name(reset), low,
+                           words[15][31:0]));
+
+        // Old, new or uncommitted state
+        result = ROUND_DIRTY;
+        if (words[15][63:32] === 32'hC3A5_5A3C) begin
+            is_old = 1'b1;
+            is_new = 1'b1;
+            for (int w = 0; w < 16; w++) begin
+                if (words[w] !== rls_word(old_state, w)) is_old = 1'b0;
+                if (words[w] !== rls_word(rls_next[0], w)) is_new = 1'b0;
+            end
+            if (is_new) begin
+                rls_model[0] = rls_next[0];
+                result = ROUND_NEW;
+            end else if (is_old) begin
+                result = ROUND_OLD;
+            end else begin
+                fail($sformatf("%s %0d cycles into a round: committed state neither old nor new", reset_name(reset),
+                               delay));
+                rls_model[0].committed = 1'b0;
+            end
+        end else begin
+            rls_model[0].committed = 1'b0;
+        end
+        rls_alt[0] = 1'b0;
+        if (reset == RESET_CFG && result != ROUND_NEW)
+            fail($sformatf("cfg reset %0d cycles into a round: %s state, expected the new one committed", delay,
+                           result.name()));
+
+        // No sweep write after the reset. The round that a cfg reset let finish moved the engine to channel 1, and
+        // a core reset brings it back to channel 0 for the next trial.
+        config_check(reset);
+        if (reset == RESET_CFG) begin
+            wait_position(4);
+            core_reset(16);
+        end
+        cut_recover(reset, groups);
+        register_write(ADDR_RLS_CONTROL, 32'h0006_0008);
+        for (int g = 0; g < groups; g++) gain_check(0, g);
+    endtask
+
+    // Round trials, one round_cut each. The status step is the write that clears the signature and the commit
+    // step the one that sets it. A joint run finds them with a fall every fourth cycle from the start marker and
+    // then every cycle before the first trial that saw each write, a core run by halving with its own resets,
+    // and a cfg run, whose resets leave the engine running, by halving with core resets. The program's timing
+    // does not depend on the values of the state, and forgetting stays active from the first trial's state on.
+    //
+    // Each step then takes the run's own reset at every offset from three before the first cut that finds the
+    // write done to four after it. This covers the reset from two cycles before the step's access to one after
+    // it, whether it is counted from the pins or from the synchronizers. Last, a state read of channel 3 is
+    // requested 10 cycles before the commit step, so that it waits on the update program, and is cut in every
+    // cycle from two before its request to one after its response.
+    task automatic round_trials(input int groups, input reset_kind_t reset);
+        round_stage_t stage;
+        round_result_t result;
+        reset_kind_t kind;
+        reset_kind_t locate;
+        int result_at[400];
+        bit own_at[400];
+        int first[2];
+        int counts[3];
+        int read_counts[3];
+        bit hit[72];
+        int delay;
+        int read_at;
+        int low;
+        int high;
+        int trial;
+        int span;
+        bit measured;
+        bit earlier;
+        for (int i = 0; i < 400; i++) begin
+            result_at[i] = -1;
+            own_at[i] = 1'b0;
+        end
+        for (int i = 0; i < 72; i++) hit[i] = 1'b0;
+        locate = (reset == RESET_CFG) ? RESET_CORE : reset;
+        stage = (reset == RESET_BOTH) ? ROUND_COARSE : ROUND_HALVE;
+        first = '{-1, -1};
+        counts = '{0, 0, 0};
+        read_counts = '{0, 0, 0};
+        trial = 0;
+        low = 0;
+        high = 340;
+        read_at = -1;
+        span = 0;
+        measured = 1'b0;
+        read_offset = -3;
+        while (stage != ROUND_DONE) begin
+            // Next trial
+            kind = reset;
+            case (stage)
+                ROUND_COARSE: delay = 4 * trial;
+                ROUND_FINE: delay = first[trial / 3] - 3 + trial % 3;
+                ROUND_HALVE: begin
+                    kind = locate;
+                    delay = (result_at[0] < 0) ? 0 : (result_at[340] < 0) ? 340 : (low + high) / 2;
+                end
+                ROUND_WINDOW: delay = first[trial / 8] - 3 + trial % 8;
+                default: begin
+                    if (!measured) kind = locate;
+                    delay = measured ? read_at - 3 + trial : read_at + 60;
+                end
+            endcase
+            if (!(stage == ROUND_WINDOW && own_at[delay])) begin
+                round_cut(groups, delay, kind, (stage == ROUND_READ) ? read_at : -1, result);
+                if (verbose)
+                    note($sformatf("%s %0d cycles into a round: %s, read offset %0d", reset_name(kind), delay,
+                                   result.name(), (stage == ROUND_READ) ? read_offset : 0));
+                if (stage != ROUND_READ) begin
+                    result_at[delay] = int'(result);
+                    if (kind == reset) own_at[delay] = 1'b1;
+                end
+                if (kind == reset) counts[result]++;
+            end
+
+            // Where the steps are, once the trials show it
+            case (stage)
+                ROUND_COARSE: begin
+                    trial++;
+                    if (trial == 75) begin
+                        for (int d = 0; d < 300; d += 4) begin
+                            if (result_at[d] == ROUND_DIRTY && first[0] < 0) first[0] = d;
+                            if (result_at[d] == ROUND_NEW && first[0] >= 0 && first[1] < 0) first[1] = d;
+                        end
+                        stage = ROUND_FINE;
+                        trial = 0;
+                        if (first[0] < 0 || first[1] < 0) begin
+                            fail("test timing: the joint resets did not span the update program");
+                            stage = ROUND_DONE;
+                        end
+                    end
+                end
+                ROUND_FINE: begin
+                    trial++;
+                    if (trial == 6) begin
+                        for (int i = 0; i < 2; i++) begin
+                            low = first[i] - 3;
+                            for (int d = first[i]; d >= low; d--)
+                                if ((i == 0) ? result_at[d] != ROUND_OLD : result_at[d] == ROUND_NEW) first[i] = d;
+                        end
+                        stage = ROUND_WINDOW;
+                        trial = 0;
+                    end
+                end
+                ROUND_HALVE: begin
+                    if (result_at[0] >= 0 && result_at[340] >= 0) begin
+                        if (result_at[0] != ROUND_OLD || result_at[340] != ROUND_NEW) begin
+                            fail("test timing: the round's update program falls outside 0 to 340 cycles");
+                            stage = ROUND_DONE;
+                        end
+                        for (int pass = 0; pass < 2 && stage != ROUND_DONE; pass++) begin
+                            if (first[1] < 0) begin
+                                low = 0;
+                                high = 340;
+                                for (int d = 0; d <= 340; d++) begin
+                                    if (result_at[d] < 0) continue;
+                                    earlier = (first[0] < 0) ? result_at[d] == ROUND_OLD : result_at[d] != ROUND_NEW;
+                                    if (earlier && d > low) low = d;
+                                    if (!earlier && d < high) high = d;
+                                end
+                                if (high - low <= 1 && first[0] < 0) first[0] = high;
+                                else if (high - low <= 1) first[1] = high;
+                            end
+                        end
+                        if (first[1] >= 0) begin
+                            stage = ROUND_WINDOW;
+                            trial = 0;
+                        end
+                    end
+                end
+                ROUND_WINDOW: begin
+                    trial++;
+                    if (trial == 16) begin
+                        note($sformatf("round steps found by %ss: status cleared from %0d, new state from %0d cycles",
+                                       reset_name(locate), first[0], first[1]));
+                        for (int i = 0; i < 16; i++)
+                            if (!own_at[first[i / 8] - 3 + i % 8])
+                                fail($sformatf("test timing: no %s %0d cycles into a round's %s trial", reset_name(reset),
+                                               first[i / 8] - 3 + i % 8, (i < 8) ? "status" : "commit"));
+                        stage = ROUND_READ;
+                        read_at = first[1] - 10;
+                        trial = 0;
+                    end
+                end
+                default: begin
+                    if (!measured) begin
+                        measured = 1'b1;
+                        span = read_span;
+                        read_offset = -3;
+                        if (read_outcome != 0 || span < 16)
+                            fail($sformatf("test timing: state read in the update program answered after %0d cycles",
+                                           span));
+                    end else begin
+                        if (read_offset >= -2 && read_offset < 70) hit[read_offset + 2] = 1'b1;
+                        read_counts[read_outcome]++;
+                        trial++;
+                    end
+                    if (measured && (read_offset > span + 1 || trial >= 70)) begin
+                        for (int i = -2; i <= span + 1 && i < 70; i++)
+                            if (!hit[i + 2])
+                                fail($sformatf("test timing: no %s %0d cycles into a state read in a round",
+                                               reset_name(reset), i));
+                        note($sformatf("state read in a round cut by a %s: span %0d cycles, %0d answered OKAY, %0d %s",
+                                       reset_name(reset), span, read_counts[0], read_counts[1],
+                                       $sformatf("SLVERR, %0d abandoned", read_counts[2])));
+                        stage = ROUND_DONE;
+                    end
+                end
+            endcase
+        end
+        note($sformatf("%ss in a round: %0d old, %0d new, %0d uncommitted (from %0d, new from %0d)", reset_name(reset),
+                       counts[ROUND_OLD], counts[ROUND_NEW], counts[ROUND_DIRTY], first[0], first[1]));
+    endtask
+
+    // Transfers cut in every cycle, then the rounds. A cfg reset alone may not fall next to a marker, and the
+    // turn of 48 groups keeps the whole run clear of them.
+    task automatic run_cuts(input reset_kind_t reset);
+        string names[4] = '{"gain write", "gain read", "charge read", "state read"};
+        int groups;
+        int index;
+        groups = (reset == RESET_CFG) ? 48 : 32;
+        charge_group = (reset == RESET_CFG) ? 20 : 26;
+        cut_bring_up(groups);
+        index = 0;
+        for (int k = 0; k < 4; k++) cut_sweep(cut_kind_t'(k), reset, names[k], groups, index);
+
+        // Rounds of channel 0 from one committed state
+        register_write(ADDR_RLS_CONTROL, 32'h0006_0008);
+        rls_state_write(0, custom_state(5));
+        round_trials(groups, reset);
+        keep_words_check();
+    endtask
 
 endmodule

@@ -72,8 +72,8 @@
       "+test=rls_curve",
       "+test=shift",
       "+test=cfg_reset_words",
-      "+test=rls_limits",
-      "+test=rls_observe"
+      "+test=rls_limits+core_cuts",
+      "+test=rls_observe+cfg_cuts"
     ]
   },
   "spec": "doc/specification.rst",
