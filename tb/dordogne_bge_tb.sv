@@ -3627,7 +3627,7 @@ module dordogne_bge_tb;
                                        reset_name(locate), first[0], first[1]));
                         for (int i = 0; i < 16; i++)
                             if (!own_at[first[i / 8] - 3 + i % 8])
-                                fail($sformatf("test timing: no %s %0d cycles into a round's %s trial", reset_name(reset),
+                                fail($sformatf("test timing: no %s %0d cycles into a round's %s step", reset_name(reset),
                                                first[i / 8] - 3 + i % 8, (i < 8) ? "status" : "commit"));
                         stage = ROUND_READ;
                         read_at = first[1] - 10;
