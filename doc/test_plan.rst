@@ -127,10 +127,11 @@ against the reference as well.
      - in full (core_cuts) for the transfers and steps listed above. Every
        cut transfer must be answered, with SLVERR if the answer leaves
        between the sixth core cycle after the pin falls and the second after
-       it rises, and with the right word if it is a read answered OKAY. From
-       the third cfg edge after the pin falls to the first after it rises no
-       core-backed request may see a ready, cfg_irq keeps its level and the
-       feedback stream is zero. RLS_ENABLE is cleared during a reset in a
+       it rises, and with the right word if it is a read answered OKAY. No
+       core-backed request may see a ready from the third cfg edge after the
+       pin falls to the first after it rises, cfg_irq keeps its level to the
+       second, and the feedback stream is zero from the third core edge to
+       the second after the rise. RLS_ENABLE is cleared during a reset in a
        round, because the core reset leaves it set. The registers read back
        as written and the lanes start again by themselves. The state after a
        cut round is old, new or uncommitted, and each gain old or swept, as
@@ -166,7 +167,10 @@ against the reference as well.
        answered within its bound. Every kept word is read back at the end of
        the run. Not covered in every cycle, by any of the three reset kinds,
        are the cycles of a round outside the two steps (the status check at
-       the round's start, the stores of the other state words and the sweep)
+       the round's start, the stores of the other state words and the
+       sweep). Both resets fall there every fourth cycle, a core reset alone
+       every fourth cycle over 272 cycles (rls_reset), and a cfg reset alone
+       only at the points of rls_reset
 
 Review findings
 ---------------
