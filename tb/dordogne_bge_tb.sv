@@ -1173,11 +1173,11 @@ module dordogne_bge_tb;
     // ------------------------------------------------------------------
     // Bring-up
     // ------------------------------------------------------------------
-    task automatic fill_sums(input int pattern);
+    task automatic fill_sums(input int pattern, input int empty = -1);
         for (int l = 0; l < 4; l++) begin
             for (int g = 0; g < 512; g++) begin
                 case (pattern)
-                    0: base_sum[l][g] = 40 + ((g * 37 + l * 101) % 900);
+                    0: base_sum[l][g] = (l == empty) ? -((g * 37) % 60) : 40 + ((g * 37 + l * 101) % 900);
                     1: base_sum[l][g] = (g % 9 == 4) ? -5 : (g % 7 == 3) ? 0 : 1 + ((g * 131 + l * 59) % 2047);
                     3: base_sum[l][g] = 32 * (g % 64) + 8 * l + 4;
                     default: base_sum[l][g] = 300 + l * 40 + (g % 5) * 20;
@@ -1221,10 +1221,10 @@ module dordogne_bge_tb;
         register_write(ADDR_RLS_MEAN_SCALE, 32'((64'sd16777216 + groups / 2) / groups));
     endtask
 
-    task automatic start_up(input int groups, input int pattern, input logic [3:0] lanes);
+    task automatic start_up(input int groups, input int pattern, input logic [3:0] lanes, input int empty = -1);
         gen_turn_next = groups;
         gen_turn = groups;
-        fill_sums(pattern);
+        fill_sums(pattern, empty);
         both_reset(20);
         wait_cycles(4);
         configure(groups);
@@ -1467,7 +1467,7 @@ module dordogne_bge_tb;
     // ------------------------------------------------------------------
     // Runs
     // ------------------------------------------------------------------
-    task automatic run_workload();
+    task automatic run_workload(input logic [3:0] lanes = 4'hF, input int empty = -1, input bit rls_on = 1'b1);
         int groups;
         longint from;
         longint to;
@@ -1475,11 +1475,11 @@ module dordogne_bge_tb;
         jitter = 0;
         diff_mode = 1;
         for (int l = 0; l < 4; l++) pilot_level[l] = 16'(14000 + 1500 * l);
-        start_up(groups, 0, 4'hF);
+        start_up(groups, 0, lanes, empty);
         register_write(ADDR_RLS_CONTROL, 32'h0006_0008);
         wait_position(groups / 2);
         rls_check_state = 1'b1;
-        rls_start();
+        if (rls_on) rls_start(); else rls_idle_start();
 
         // Steady window at full rate
         wait_markers(2);
@@ -1494,10 +1494,10 @@ module dordogne_bge_tb;
         $display("FIGURE cycles %0d", cycle);
 
         // Top-up events on running lanes
-        for (int i = 0; i < 8; i++) topup(int'($urandom_range(4 * groups - 1)));
+        for (int i = 0; i < 8; i++) topup(workload_bucket(groups, lanes, empty));
         wait_markers(60);
-        rls_finish();
-        if (rls_rounds_done < 4) fail($sformatf("only %0d RLS updates in the workload", rls_rounds_done));
+        if (rls_on) rls_finish(); else rls_idle_finish();
+        if (rls_on && rls_rounds_done < 4) fail($sformatf("only %0d RLS updates in the workload", rls_rounds_done));
         note($sformatf("RLS updates %0d, restarts %0d", rls_rounds_done, rls_restarts));
     endtask
 
@@ -3209,8 +3209,8 @@ module dordogne_bge_tb;
     initial begin
         string run_name;
         int    run_from;
-        core_rst_n = 1'b0;
-        cfg_rst_n = 1'b0;
+        core_rst_n = random_start();
+        cfg_rst_n = random_start();
         smp_valid = 1'b0;
         smp_turn = 1'b0;
         smp_diff = '0;
@@ -3251,8 +3251,8 @@ module dordogne_bge_tb;
         inject_request = 1'b0;
         last_marker_cycle = -100;
         marker_count = 0;
-        core_in_reset = 1'b1;
-        cfg_in_reset = 1'b1;
+        core_in_reset = !random_start();
+        cfg_in_reset = !random_start();
         axi_busy = 1'b0;
         ticket_next = 0;
         ticket_served = 0;
@@ -3332,6 +3332,11 @@ module dordogne_bge_tb;
                 "rls_limits": run_rls_limits();
                 "rls_observe": run_rls_observe();
                 "both_resets": run_both_resets();
+                "random_core": run_random_core();
+                "random_cfg": run_random_cfg();
+                "random_both": run_random_both();
+                "workload_masked": run_workload_masked();
+                "workload_no_rls": run_workload_no_rls();
                 default: fail($sformatf("unknown test %s", run_name));
             endcase
         end
@@ -3351,5 +3356,326 @@ module dordogne_bge_tb;
         $display("BENCH FAIL watchdog after %0d cycles", cycle);
         $finish;
     end
+
+    // ------------------------------------------------------------------
+    // Resets from a random start
+    // ------------------------------------------------------------------
+    // A random_* run starts with both pins high, so that only its own resets act on the random state. The pins
+    // are set ahead of every process, because a pin that the random start left low would otherwise rise at
+    // time zero and be taken for the end of a reset.
+    bit     pins_at_start = start_pins();
+
+    function automatic bit random_start();
+        return $test$plusargs("test=random_");
+    endfunction
+
+    function automatic bit start_pins();
+        core_rst_n = random_start();
+        cfg_rst_n = random_start();
+        return 1'b1;
+    endfunction
+
+    // Windows of the resets, as for the joint reset: from the third edge of the domain's clock after its pin
+    // falls to the second after it rises. Once the first cfg reset has acted, a response needs a transfer of
+    // the bench and cfg_irq stays low, since IRQ_ENABLE keeps its reset value.
+    bit     random_watch = 1'b0;
+    bit     random_core_open = 1'b0;
+    longint random_core_fall = 0;
+    longint random_core_rise = 0;
+    longint random_core_to = -1;
+    longint random_cfg_fall = 0;
+    longint random_cfg_to = -1;
+    longint random_cfg_defined = FOREVER;
+
+    always @(negedge core_clk) begin
+        if (random_watch && cycle >= random_core_fall + 3 && cycle <= random_core_to) begin
+            if (fb_valid !== 1'b0 || fb_turn !== 1'b0 || fb_pos !== 64'h0 || fb_scale !== 32'h0)
+                fail($sformatf("feedback stream %b %b %h %h at core edge %0d of a reset from a random start",
+                               fb_valid, fb_turn, fb_pos, fb_scale, cycle - random_core_fall));
+        end
+        if (random_watch && cfg_clk === 1'b1 && cfg_edge_count >= random_cfg_fall + 3
+            && cfg_edge_count <= random_cfg_to) begin
+            if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+                fail($sformatf("AXI ready %b%b%b at cfg edge %0d of a reset from a random start", s_axi_awready,
+                               s_axi_wready, s_axi_arready, cfg_edge_count - random_cfg_fall));
+            if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+                fail($sformatf("AXI response at cfg edge %0d of a reset from a random start",
+                               cfg_edge_count - random_cfg_fall));
+        end
+        if (random_watch && cfg_clk === 1'b1 && cfg_edge_count >= random_cfg_defined) begin
+            if (!axi_busy && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
+                fail($sformatf("AXI response %b%b with no transfer, %0d cfg edges after a reset from a random start",
+                               s_axi_bvalid, s_axi_rvalid, cfg_edge_count - random_cfg_defined + 3));
+            if (cfg_irq !== 1'b0)
+                fail($sformatf("cfg_irq high with IRQ_ENABLE clear, %0d cfg edges after a reset from a random start",
+                               cfg_edge_count - random_cfg_defined + 3));
+        end
+    end
+
+    // The state at time zero is random, so nothing of the core is judged until the first core reset: every
+    // expectation that the reference leaves behind is dropped until the pin falls.
+    task automatic random_begin(input string name);
+        int e;
+        if (!random_start() || cycle > 0) fail($sformatf("%s must be the first run of its entry", name));
+        random_watch = 1'b1;
+        random_core_open = 1'b1;
+        fork
+            while (random_core_open) begin
+                @(negedge core_clk);
+                e = int'((cycle + LATENCY) % RING);
+                r_fb_check[e] = 1'b0;
+                for (int l = 0; l < 4; l++) r_mode[e][l] = DONT_CARE;
+            end
+        join_none
+        @(negedge core_clk);
+        note($sformatf("random start: fb_pos %h fb_scale %h rdata %h irq %b", fb_pos, fb_scale, s_axi_rdata,
+                       cfg_irq));
+        wait_cycles(8);
+    endtask
+
+    // One or both pins low for the minimum length, 16 core cycles or 8 cfg cycles, from the same cycle
+    task automatic random_reset(input bit core, input bit cfg);
+        fork
+            if (core && cfg) both_reset(16);
+            else if (core) core_reset(16);
+            else cfg_reset(8);
+        join_none
+        while (core ? core_rst_n !== 1'b0 : cfg_rst_n !== 1'b0) @(core_rst_n or cfg_rst_n);
+        if (core) begin
+            random_core_open = 1'b0;
+            random_core_fall = cycle;
+            random_core_to = FOREVER;
+        end
+        if (cfg) begin
+            random_cfg_fall = cfg_edge_count;
+            random_cfg_to = FOREVER;
+            if (random_cfg_defined == FOREVER) random_cfg_defined = cfg_edge_count + 3;
+        end
+        while ((core && core_rst_n !== 1'b1) || (cfg && cfg_rst_n !== 1'b1)) @(core_rst_n or cfg_rst_n);
+        if (core) begin
+            random_core_rise = cycle;
+            random_core_to = cycle + 2;
+        end
+        if (cfg) random_cfg_to = cfg_edge_count + 2;
+    endtask
+
+    // Gain read presented six cycles into the core reset. It must wait for the end of the reset, be accepted
+    // within 9 cycles of the pin rising and be answered OKAY. The word is the random one that the SRAM started
+    // with, since resets keep the contents, and the reference takes it from here.
+    task automatic random_held_read(input int lane, input int group);
+        logic [15:0] addr;
+        logic [31:0] data;
+        logic [1:0] resp;
+        bit accepted;
+        bit done;
+        longint accept_cycle;
+        int edges;
+        addr = gain_address(lane, group);
+        wait (core_rst_n === 1'b0);
+        wait_cycles(6);
+        axi_acquire();
+        @(posedge cfg_clk);
+        s_axi_araddr <= addr;
+        s_axi_arvalid <= 1'b1;
+        accepted = 1'b0;
+        done = 1'b0;
+        accept_cycle = 0;
+        edges = 0;
+        data = 32'hx;
+        resp = 2'bxx;
+        for (int i = 0; i < 200 && !done; i++) begin
+            before_cfg_edge();
+            if (accepted && s_axi_rvalid === 1'b1) begin
+                data = s_axi_rdata;
+                resp = s_axi_rresp;
+                done = 1'b1;
+            end
+            if (!accepted && s_axi_arready === 1'b1) begin
+                accepted = 1'b1;
+                accept_cycle = cycle + 1;
+            end
+            @(posedge cfg_clk);
+            if (accepted) begin
+                s_axi_arvalid <= 1'b0;
+                edges++;
+            end
+        end
+        s_axi_arvalid <= 1'b0;
+        axi_busy = 1'b0;
+        if (!accepted) fail($sformatf("gain read %h held through a core reset: never accepted", addr));
+        else if (accept_cycle <= random_core_rise)
+            fail($sformatf("gain read %h accepted during a core reset", addr));
+        else if (accept_cycle > random_core_rise + 9)
+            fail($sformatf("gain read %h held through a core reset accepted %0d cycles after the pin rose", addr,
+                           accept_cycle - random_core_rise));
+        if (!done) fail($sformatf("gain read %h held through a core reset: no response", addr));
+        else if (resp !== OKAY) fail($sformatf("gain read %h held through a core reset: response %b", addr, resp));
+        else if (2 * (edges - 1) > GAIN_BOUND)
+            fail($sformatf("gain read %h held through a core reset: %0d cycles, bound %0d", addr, 2 * (edges - 1),
+                           GAIN_BOUND));
+        gain_now[lane][group] = data;
+        note($sformatf("random gain word lane %0d group %0d: %h", lane, group, data));
+    endtask
+
+    // Reset values of the cfg registers, and of the core-backed ones once the core reset has acted too. ID is
+    // compared without its revision byte.
+    task automatic reset_values_check(input bit core_too);
+        read_expect(ADDR_ID, 32'h4247_4500, 32'hFFFF_FF00, REGISTER_BOUND);
+        read_expect(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_TURN_GROUPS, 32'd512, 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_CHARGE_FILTER, 32'h0100_0004, 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_BEAM_MIN, 32'd256, 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_SCALE_LIMITS, 32'h0100_0010, 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_SCALE_SLOPE, 32'd272, 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_RLS_CONTROL, 32'h0006_0408, 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_RLS_X_REF, 32'd1024, 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_RLS_MEAN_SCALE, 32'd32768, 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_RLS_PILOT_GAIN, 32'd262144, 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_RLS_PILOT_MIN, 32'd1024, 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_RLS_P_MAX, 32'h1000_0000, 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_RLS_P0, 32'h0400_0000, 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_RLS_G_MIN, 32'h0080_0000, 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, REGISTER_BOUND);
+        if (!core_too) return;
+        read_expect(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_LOCK_LOSSES, 32'h0, 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_RLS_ROUNDS, 32'h0, 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_STATUS, 32'h0200_0000, 32'hFFFF_FFFF, REGISTER_BOUND);
+    endtask
+
+    // Traffic against the reference once both domains are out of reset. Only words written since then are
+    // known, apart from the one taken by the held read.
+    task automatic random_traffic();
+        int groups;
+        groups = 32;
+        gen_turn_next = groups;
+        gen_turn = groups;
+        gen_pos = 0;
+        fill_sums(2);
+        configure(groups);
+        write_gains(groups);
+        register_write(ADDR_CONTROL, 32'hF);
+        gen_pos = groups / 2;
+        traffic_on = 1'b1;
+        while (!(phase[0] == ACTIVE && phase[1] == ACTIVE && phase[2] == ACTIVE && phase[3] == ACTIVE))
+            @(posedge core_clk);
+        wait_markers(3);
+
+        // Registers and words read back
+        read_expect(ADDR_STATUS, {6'h0, 10'(groups), 16'h00F1}, 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_LOCK_LOSSES, 32'(lock_losses), 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_IRQ_STATUS, {30'h0, lock_acquisitions > 0, lock_losses > 0}, 32'hFFFF_FFDF, REGISTER_BOUND);
+        read_expect(ADDR_CONTROL, 32'hF, 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_TURN_GROUPS, 32'(groups), 32'hFFFF_FFFF, REGISTER_BOUND);
+        for (int l = 0; l < 4; l++) begin
+            gain_check(l, 5 + 7 * l);
+            charge_check(l, 3 + 8 * l, groups + 24);
+        end
+        gain_check(0, 400);
+        wait_markers(2);
+
+        // Stop at a marker, so that the next run's resets keep clear of one
+        wait_position(0);
+        traffic_on = 1'b0;
+        random_watch = 1'b0;
+    endtask
+
+    // Core reset alone from the random start, then a cfg reset alone
+    task automatic run_random_core();
+        random_begin("random_core");
+        random_reset(1'b1, 1'b0);
+        wait_cycles(20);
+        random_reset(1'b0, 1'b1);
+        wait_cycles(4);
+        reset_values_check(1'b1);
+        fork
+            random_reset(1'b1, 1'b0);
+            random_held_read(0, 400);
+        join
+        random_traffic();
+    endtask
+
+    // cfg reset alone from the random start, then a core reset alone. The cfg registers are read while the
+    // core is still random, and IRQ_STATUS is cleared after the core reset, since the random core may have sent
+    // events before it.
+    task automatic run_random_cfg();
+        random_begin("random_cfg");
+        random_reset(1'b0, 1'b1);
+        wait_cycles(4);
+        reset_values_check(1'b0);
+        fork
+            random_reset(1'b1, 1'b0);
+            random_held_read(0, 400);
+        join
+        wait_cycles(4);
+        write_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 4'hF, OKAY, REGISTER_BOUND);
+        reset_values_check(1'b1);
+        random_traffic();
+    endtask
+
+    // Both resets together from the random start
+    task automatic run_random_both();
+        random_begin("random_both");
+        fork
+            random_reset(1'b1, 1'b1);
+            random_held_read(0, 400);
+        join
+        wait_cycles(4);
+        reset_values_check(1'b1);
+        random_traffic();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Workload variants for power
+    // ------------------------------------------------------------------
+    // Top-up bucket drawn as in the workload, and moved to the next lane while it falls on a stopped one
+    function automatic int workload_bucket(int groups, logic [3:0] lanes, int empty);
+        int bucket;
+        bucket = int'($urandom_range(4 * groups - 1));
+        while (!lanes[bucket % 4] || bucket % 4 == empty) bucket = (bucket % 4 == 3) ? bucket - 3 : bucket + 1;
+        return bucket;
+    endfunction
+
+    // Round counters watched with RLS_ENABLE left clear. CONTROL is written where the workload sets the enable,
+    // so that the two runs keep the same timing.
+    task automatic rls_idle_start();
+        read_expect(ADDR_RLS_ROUNDS, 32'h0, 32'hFFFF_FFFF, REGISTER_BOUND);
+        rls_seen_done = 0;
+        rls_seen_skipped = 0;
+        rls_channel = 0;
+        rls_watch = 1'b1;
+        control_write(control_word(), 2);
+    endtask
+
+    // No round may have run. The state words are not read, because every state access turns the engine's
+    // clock on. The run waits instead for as long as the workload takes on the RTL to finish its last round
+    // and read the state back, so that the two runs are the same length.
+    localparam int FINISH_CYCLES = 1564;
+
+    task automatic rls_idle_finish();
+        wait_cycles(30);
+        read_expect(ADDR_STATUS, 32'h0, 32'h0000_0100, REGISTER_BOUND);
+        wait_cycles(60);
+        rls_watch = 1'b0;
+        read_expect(ADDR_RLS_ROUNDS, 32'h0, 32'hFFFF_FFFF, REGISTER_BOUND);
+        if (rls_rounds_done != 0 || rls_rounds_skipped != 0)
+            fail($sformatf("%0d RLS updates and %0d skips with RLS_ENABLE clear", rls_rounds_done,
+                           rls_rounds_skipped));
+        wait_cycles(FINISH_CYCLES);
+    endtask
+
+    // Lane 1 masked, lane 2 enabled with every sum at or below zero, so neither runs and both gates stay shut.
+    // Their channels' rounds are skipped.
+    task automatic run_workload_masked();
+        run_workload(4'b1101, 2, 1'b1);
+        read_expect(ADDR_STATUS, 32'h0000_0091, 32'h0000_00F1, REGISTER_BOUND);
+        if (stops_seen[1] != 0 || stops_seen[2] != 0) fail("reference: a masked or empty lane ran");
+        if (rls_rounds_skipped < 4) fail($sformatf("only %0d RLS skips with two lanes stopped", rls_rounds_skipped));
+        note($sformatf("RLS skips %0d", rls_rounds_skipped));
+    endtask
+
+    task automatic run_workload_no_rls();
+        run_workload(4'hF, -1, 1'b0);
+    endtask
 
 endmodule

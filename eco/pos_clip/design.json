@@ -63,17 +63,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=lanes",
-      "+test=banks",
-      "+test=rls",
-      "+test=rls_reset",
-      "+test=resets+both_resets",
-      "+test=registers",
-      "+test=rls_curve",
-      "+test=shift",
-      "+test=cfg_reset_words",
-      "+test=rls_limits",
-      "+test=rls_observe"
+      "+test=random_core+lanes +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=random_cfg+banks +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=random_both+rls +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=random_core+rls_reset +verilator+rand+reset+2 +verilator+seed+14",
+      "+test=random_cfg+resets+both_resets +verilator+rand+reset+2 +verilator+seed+15",
+      "+test=random_both+registers +verilator+rand+reset+2 +verilator+seed+16",
+      "+test=random_core+rls_curve +verilator+rand+reset+2 +verilator+seed+17",
+      "+test=random_cfg+shift +verilator+rand+reset+2 +verilator+seed+18",
+      "+test=random_both+cfg_reset_words +verilator+rand+reset+2 +verilator+seed+19",
+      "+test=random_core+rls_limits +verilator+rand+reset+2 +verilator+seed+20",
+      "+test=random_cfg+rls_observe +verilator+rand+reset+2 +verilator+seed+21"
     ]
   },
   "spec": "doc/specification.rst",
