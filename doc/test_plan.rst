@@ -3,20 +3,42 @@ Test plan
 
 The chip testbench (``tb/dordogne_bge_tb.sv``) drives Dordogne-BGE from its
 pins only and checks every output against a reference written from the
-specification. Each bench run is one ``+test=`` name. The sign-off allows
-twelve runs, so one of its twelve entries, ``+test=resets+both_resets``,
-runs resets and then both_resets in one simulation, and the others name one
-run each. All of them take part in the bench, coverage, mutant and
-gate-level checks. This plan lists each verification requirement with the
-run that covers it. A row whose run covers only part of the requirement says
-what is left out.
+specification. Each bench run has a ``+test=`` name, and one sign-off entry
+can join several runs with ``+``, which the bench runs in turn in one
+simulation. The sign-off allows twelve entries. The workload has one of its
+own, and each of the other eleven begins with a run from a random start
+(random_core, random_cfg or random_both), followed by the runs that the
+entry held before, as in ``+test=random_core+lanes +verilator+rand+reset+2
++verilator+seed+11``. All entries take part in the bench, coverage, mutant
+and gate-level checks. This plan lists each verification requirement with
+the run that covers it. A row whose run covers only part of the requirement
+says what is left out.
 
-The RTL runs start from all zeros, because the sign-off's Verilator build
-randomizes nothing at time zero unless a run asks for it, and no run does.
-A random start is only reached by the sign-off's gate-level check, which
-repeats every run from three random starts and from all ones on the
-synthesized and the final netlist. That check passed on all twelve runs in
-route-6's, route-8's and route-9's full sign-off runs (24 of 24 items each).
+The sign-off's Verilator build gives every flop, SRAM word and 4-state
+bench variable a random value at time zero when a simulation is started
+with ``+verilator+rand+reset+2``, and otherwise zeros. Each entry with a
+random_* run carries that argument and a seed of its own (11 to 21). The
+sign-off starts every RTL entry as ``bench +verilator+seed+1 <entry>
++period_ns=8.4``, and Verilator takes the last ``+verilator+seed+`` it is
+given, so the entry's own seed is the one used. We ran the bench with the
+sign-off's arguments around the entry: seeds 11 and 12 gave different start
+states (the feedback stream, the read data register and the first gain word
+read back), seed 11 twice gave the same one, and the entry without
+``+verilator+rand+reset+2`` started from zeros. The gate-level check
+appends its own arguments after the entry and after ``+period_ns``, for
+example ``bench +verilator+seed+1 +test=resets +period_ns=8.4
++verilator+rand+reset+2 +verilator+seed+2`` in release 1.4's sign-off run,
+and these win there in the same way: with the entry's seed followed by the
+gate-level check's ``+verilator+seed+2`` the start state was that of seed 2,
+and with ``+verilator+rand+reset+1`` appended it was all ones. On the
+netlists the gate-level check's own starts therefore replace the entry's
+seed.
+
+A random_* run must be the first of its entry. The bench then drives both
+reset pins high from time zero, so that nothing resets the block before the
+run's own reset, and the runs after it begin with their own
+``both_reset(20)`` as before. The workload runs from zeros in RTL, because
+its activity gives the power figures.
 
 Sustained traffic
 -----------------
@@ -38,6 +60,18 @@ Sustained traffic
      - workload
      - in full: the sign-off's power check takes the workload run's activity
        (groups, lanes, RLS rounds and sweeps, top-up events)
+   * - activity with regional clock gates closed
+     - workload_masked, workload_no_rls
+     - in full for the two cases, in the power configurations only (they
+       are not sign-off entries). workload_masked is the workload with lane
+       1 masked and lane 2 enabled with every sum at or below zero, so
+       neither runs, their outputs must stay zero, their channels' rounds
+       are skipped and STATUS must show lanes 0 and 3 running.
+       workload_no_rls never sets RLS_ENABLE and reads no state word, and
+       no round may run, and it waits where the workload reads the state,
+       so that both are the same length. Both print the workload's FIGURE
+       lines. In a Verilator build of the bench at 9218bfc they took 12,074
+       and 11,694 cycles, against 11,694 for the workload
 
 Resets
 ------
@@ -45,7 +79,8 @@ Resets
 The minimum lengths are 16 core_clk cycles for core_rst_n and 8 cfg_clk
 cycles for cfg_rst_n. The bench's ``core_reset(16)`` and ``cfg_reset(8)``
 apply exactly these, and ``both_reset(16)`` applies both together. The runs
-other than ``resets`` and ``both_resets`` begin with ``both_reset(20)``,
+other than ``resets``, ``both_resets`` and the random_* runs begin with
+``both_reset(20)``,
 which is longer than the minimum. The both_resets run cuts its transfers
 with ``joint_reset()``, which holds both pins low for 16 core cycles from
 the same cycle. Unlike ``both_reset`` it may fall next to a marker, because
@@ -76,23 +111,41 @@ change what they see.
        (resets), and a state read while a round's update program runs, with
        the request toggle left odd and even (cfg_reset_words)
    * - each reset at its minimum length alone, from a random start state
-     - none
-     - not covered. Core and cfg resets alone are applied at minimum length
-       only to a block that has already been reset, and the gate-level
-       check's random starts are followed by both resets together. The
-       bench cannot set a random state through the ports. Verilator gives
-       random initial values to a build with ``--x-initial unique``, as the
-       sign-off's is, when the run is started with
-       ``+verilator+rand+reset+2``. Such a run would need a sign-off entry
-       of its own, and all twelve are in use. It would also randomize the
-       bench's own variables, and not every run sets all of them before
-       use
+     - random_core, random_cfg
+     - in full for the ports and registers that the specification defines
+       after the reset. Four entries start with random_core (seeds 11, 14,
+       17, 20) and four with random_cfg (12, 15, 18, 21). random_core
+       applies a core reset of 16 cycles to the random state and then a cfg
+       reset of 8 cfg cycles; random_cfg applies them in the other order.
+       Nothing of a domain is judged before its own reset has acted. From
+       the third edge of its clock after the pin falls to the second after
+       it rises, the domain's ports must be in reset: the feedback stream
+       zero for the core, and for the cfg domain the AXI readies, BVALID,
+       RVALID and cfg_irq low. After the first cfg reset no response may
+       leave without a transfer of the bench, and cfg_irq must stay low.
+       The cfg registers must read their reset values after the cfg reset,
+       in random_cfg while the core is still random, and the core-backed
+       ones (STATUS, IRQ_STATUS, LOCK_LOSSES, RLS_ROUNDS) once both resets
+       have acted. IRQ_STATUS is cleared first in random_cfg, because the
+       random core may send events before its reset. A gain read presented
+       during the second reset must be held until the pin rises, accepted
+       within 9 cycles and answered OKAY, and it returns the random word
+       that the SRAM started with, which a later read must repeat. The run
+       then configures the block, writes the gains, runs every lane for
+       several turns against the reference and reads registers and words
+       back. ID is compared without its revision byte. Not covered: the RLS
+       engine is not run after a random start, and SRAM words are known
+       only once written, so the random contents are checked for
+       consistency alone
    * - both resets at their minimum length together, from a random start
        state
-     - resets, with the gate-level check
-     - in part: the run's first reset is ``both_reset(16)``, from all zeros
-       in RTL and from three random starts and all ones in the gate-level
-       check; four more fall at random points of the traffic
+     - random_both, with the gate-level check
+     - in full, as the row above, in three entries (seeds 13, 16, 19), with
+       both pins low together for 16 core cycles and a gain read held
+       through them. The gate-level check runs every entry again from three
+       random starts and from all ones on the synthesized and the final
+       netlist. It has not yet been run on these entries
+
    * - core reset in each cycle of a core-cfg transfer
      - resets, rls_reset
      - in part: a gain read at every even and a gain write at every odd
