@@ -356,6 +356,21 @@ floorplan-check: $(FINAL_STAGE)
 	python3 scripts/check_floorplan.py --results $(RESULTS) --floorplan $(WORK_HOME)/floorplan/$(if $(filter eco% metal%,$(FLOW_VARIANT)),$(ECO_FROM),$(FLOW_VARIANT)) \
 		--stage 6_final.odb
 
+# Power by region on the full sign-off run and on two workloads that close
+# regional gates (lane 2 masked and lane 3 without beam, the RLS engine never
+# enabled), each a power-only run of the metal configuration
+.PHONY: power-breakdown
+POWER_WORKLOADS = masked no_rls
+power-breakdown: $(FINAL_STAGE)
+	test -f build/signoff/full_$(FLOW_VARIANT)/power/instances.tsv
+	for workload in $(POWER_WORKLOADS); do \
+		signoff run signoff/dordogne_bge_metal_$$workload.toml -D variant=$(FLOW_VARIANT) --only power \
+			-j $(NUM_CORES) --out build/signoff/power_$${workload}_$(FLOW_VARIANT) || exit 1; \
+	done
+	openroad -python -exit scripts/power_regions.py $(RESULTS)/6_final.odb $(REPORTS)/power_regions.tsv \
+		build/signoff/full_$(FLOW_VARIANT) $(foreach workload,$(POWER_WORKLOADS),build/signoff/power_$(workload)_$(FLOW_VARIANT))
+	cat $(REPORTS)/power_regions.tsv
+
 # Sequential equivalence of the RLS engine with survivors 31 (phase_free without the
 # access phase term) and 106 (shift_q loaded every cycle); fails unless both are proved
 .PHONY: formal-mutants
