@@ -1800,7 +1800,7 @@ module dordogne_bge_tb;
                 misplace_markers = 2;
             end
         join
-        wait_markers(6);
+        banks_phase_sweep(groups);
 
         // Reads and writes below, at and beyond TURN_GROUPS while the RLS sweeps
         rls_check_state = 1'b0;
@@ -4018,6 +4018,21 @@ module dordogne_bge_tb;
 
     task automatic run_workload_no_rls();
         run_workload(4'hF, -1, 1'b0);
+    endtask
+
+    // Gain reads of every running lane at every cycle of a turn, after the drain. One of them reaches the lane
+    // as its group's charge word leaves the pipeline, where only a charge read may take that word.
+    task automatic banks_phase_sweep(input int groups);
+        wait_markers(6);
+        while (!(phase[0] == ACTIVE && phase[1] == ACTIVE && phase[2] == ACTIVE && phase[3] == ACTIVE))
+            @(posedge core_clk);
+        for (int l = 0; l < 4; l++) begin
+            for (int d = 0; d < groups; d++) begin
+                wait_position(0);
+                wait_cycles(d);
+                gain_check(l, 5);
+            end
+        end
     endtask
 
 endmodule
