@@ -439,3 +439,18 @@ ended at cycle 1817, the four extra reads ran in cycles 1818 to 1820, and the
 first request arrived at cycle 1823. The mutation therefore changes only a
 read of a stopped lane's charge bank that nothing uses, and it stays a listed
 weakness of the bench.
+
+Gain reads at every phase of the charge pipeline
+------------------------------------------------
+
+A running lane answers a charge read from its pipeline when the read's
+group is at the pipeline's last stage, and it must never answer a gain read
+that way. The banks run therefore reads the gain word of group 5 of every
+running lane once at each cycle of a 32-group turn, after the drain, so that
+one read of each lane reaches the lane as the group's charge word leaves the
+pipeline. Before this sweep only the run's random accesses could meet that
+cycle, which they did with the sign-off's seed 1 and no longer did once the
+entry started from a random state with its own seed, and a mutant that lets
+lane 3's charge path take a gain read (mutant 98) survived. A scratch copy of
+the RTL with that mutant in lane 3 alone fails at the sweep with seed 1 and
+with seed 12.
