@@ -375,6 +375,186 @@ route-10's full sign-off run. Route-9, without spares and decap, read
 the lanes 0 and 1 channel (``core_gate_1_drive_east``, at 1714.8, 370.9 um),
 and the reason for the rise was not traced. The whole block leaks 0.1 mW, decap included.
 
+Power
+-----
+
+On the bench workload the block draws 111.2 mW at the typical corner
+(1.20 V, 25 C). The workload keeps all four lanes at full rate and the RLS
+engine in rounds back to back, so it is close to the most the block can
+draw. The figures in this section are those of release 1.4's database:
+the workload's from its full sign-off run (run release-1.4), the two
+variants' below from run power-1 at commit b926f4e, summed by region with
+``scripts/power_regions.py`` on the same database. The sign-off gives the power in four groups, and leakage is
+part of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - power
+     - share
+   * - clock network (buffers, gates and balance cells)
+     - 31.30 mW
+     - 28.2%
+   * - SRAM macros
+     - 29.53 mW
+     - 26.6%
+   * - sequential cells
+     - 28.53 mW
+     - 25.7%
+   * - combinational cells
+     - 21.81 mW
+     - 19.6%
+   * - leakage, of the above
+     - 0.10 mW
+     - 0.1%
+
+``make power-breakdown`` sums the sign-off's power of each instance
+(``power/instances.tsv``) by region with ``scripts/power_regions.py``. A
+lane, the RLS engine, the register block and the slot tracker take their
+own cells and SRAMs. The clock network is traced in the final database from
+the clock ports through buffers, inverters, delay cells, gates and muxes,
+and each clock cell is given the region whose gate driver it lies below.
+The repair buffers that the flow placed at the top level form a region of
+their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - cells
+     - power
+     - of which SRAM
+   * - lane 0
+     - 13,691
+     - 16.48 mW
+     - 7.35 mW
+   * - lane 1
+     - 13,251
+     - 16.27 mW
+     - 7.34 mW
+   * - lane 2
+     - 13,162
+     - 16.23 mW
+     - 7.33 mW
+   * - lane 3
+     - 13,203
+     - 16.14 mW
+     - 7.33 mW
+   * - RLS engine
+     - 28,390
+     - 9.59 mW
+     - 0.17 mW
+   * - register block
+     - 3,566
+     - 1.28 mW
+     -
+   * - slot tracker
+     - 582
+     - 0.59 mW
+     -
+   * - clock trunk and the five gates
+     - 19
+     - 0.27 mW
+     -
+   * - clock trees below the gates and the cfg root
+     - 1,694
+     - 28.61 mW
+     -
+   * - balance delay cells and clock loads
+     - 931
+     - 2.42 mW
+     -
+   * - timing repair and port buffers
+     - 3,930
+     - 3.07 mW
+     -
+   * - spare cells, decap, fill, diodes and the rest
+     - 155,058
+     - 0.22 mW
+     -
+
+Of the clock trees, the RLS engine's takes 8.54 mW, the lanes' 3.29 to
+3.96 mW each, the ungated tree 3.49 mW and the cfg tree 1.98 mW. Every SRAM
+of a lane is a 512 x 32 two-port macro. The charge bank takes 4.96 mW and
+the gain bank 2.38 mW.
+
+What the regional gates save
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two further power-only runs of the release configuration take their
+activity from variants of the workload (``make power-breakdown``, which
+runs ``signoff/dordogne_bge_metal_masked.toml`` and
+``signoff/dordogne_bge_metal_no_rls.toml``). In workload_masked, lane 1 is
+masked in CONTROL and lane 2 is enabled with every sum at zero or below, so
+neither lane runs and both gates stay shut. In workload_no_rls, RLS_ENABLE
+is never set, so the engine's gate opens for no round. Both runs are
+otherwise the workload, with its traffic, and last 108.3 and 103.2 us
+against its 110.9 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - workload
+     - lane 1 masked, lane 2 empty
+     - RLS never enabled
+   * - lane 1, cells and SRAMs
+     - 16.27 mW
+     - 1.48 mW
+     - 15.64 mW
+   * - lane 2, cells and SRAMs
+     - 16.23 mW
+     - 1.28 mW
+     - 15.63 mW
+   * - trees and balance cells of lanes 1 and 2
+     - 7.98 mW
+     - 0.13 mW
+     - 7.76 mW
+   * - RLS engine
+     - 9.59 mW
+     - 9.00 mW
+     - 0.17 mW
+   * - tree and balance cells of the RLS engine
+     - 8.58 mW
+     - 8.13 mW
+     - 0.03 mW
+   * - block
+     - 111.16 mW
+     - 71.10 mW
+     - 90.13 mW
+
+A lane whose gate is shut draws about 1.4 mW, against 20.2 mW when it runs
+with its tree, so each idle lane saves about 19 mW. The RLS engine and its
+tree take 18.2 mW while it runs rounds, and 0.2 mW when it is never
+enabled. The rest of the block changes little.
+
+Where the power can be reduced
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures set the targets of the next release's power work.
+
+- Clock trees, 28.6 mW. Every buffer below the regional gates is an
+  ``sg13g2_buf_16``, and the flow gives the tree builder no buffer list.
+  With clusters of at most 8 sinks a leaf drives 4.0 to 7.0 pins on
+  average in each region, 5.0 in the RLS engine's 512 leaves (a one-off
+  count on the final database, script not kept). Leaf
+  buffers sized to their loads (``sg13g2_buf_4`` or ``sg13g2_buf_8``
+  through ``CTS_BUF_LIST``) would cut most of the trees' internal power,
+  within the 150 ps slew limit that the trees now meet with 47 ps at most.
+  This needs a new clock tree and so a base-layer release.
+- SRAM macros, 29.5 mW. The charge banks take two thirds. Skipping the
+  write of a charge word that does not change, or reading and writing it
+  only for valid groups, is an RTL change.
+- Sequential cells, 28.5 mW, most of it the flops' clock pins. Clock
+  enables inside the lanes and the engine, mapped to gate cells by
+  synthesis, would stop the flops that hold their value.
+- Balance delay cells and clock loads, 2.4 mW, and repair buffers,
+  3.1 mW. A tree balanced in its construction needs fewer of the 424
+  ``sg13g2_buf_4`` pads.
+- Combinational cells, 21.8 mW, and leakage, 0.1 mW, leave little to
+  gain without changes to the data path.
+
 What the chip drives or ties
 ----------------------------
 

@@ -298,3 +298,14 @@ ABC inserts, which the flow removes at the floorplan.
      - 69,444 (no cell added)
      - core 2,463.84 x 1,644.30 um
      - :doc:`release-1.4`
+   * - power-1
+     - b926f4e, with eco/pos_clip/rtl_bench.patch
+     - power only on release 1.4's database, with lane 1 masked and lane 2 empty (71.10 mW) and with the RLS engine never enabled (90.13 mW), against 111.16 mW on the workload; power by region in power-1.tsv
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 69,444
+     - core 2,463.84 x 1,644.30 um
+     - :doc:`power-1`
