@@ -80,9 +80,10 @@ The minimum lengths are 16 core_clk cycles for core_rst_n and 8 cfg_clk
 cycles for cfg_rst_n. The bench's ``core_reset(16)`` and ``cfg_reset(8)``
 apply exactly these, and ``both_reset(16)`` applies both together. The runs
 other than ``resets``, ``both_resets`` and the random_* runs begin with
-``both_reset(20)``, which is longer than the minimum. The runs both_resets, core_cuts and
-cfg_cuts cut their transfers with ``cut_reset()``, which holds core_rst_n
-for 16 core cycles, cfg_rst_n for 8 cfg cycles, or both from the same cycle.
+``both_reset(20)``, which is longer than the minimum. The runs both_resets,
+core_cuts and cfg_cuts cut their transfers with ``cut_reset()``, which holds
+core_rst_n for 16 core cycles, cfg_rst_n for 8 cfg cycles, or both from the
+same cycle.
 Both together may fall next to a marker, because the core reset stops the
 tracker and the lanes before the cfg reset can change what they see. A cfg
 reset alone may not, since TURN_GROUPS returns to 512 and the bench cannot
@@ -172,8 +173,8 @@ against the reference as well.
        both pins low together for 16 core cycles and a gain read held
        through them. The gate-level check runs every entry again from three
        random starts and from all ones on the synthesized and the final
-       netlist. It has not yet been run on these entries
-
+       netlist, and passed on all twelve entries on release 1.4's database
+       at commits 228b479 and 65e6b41 (24 of 24 items each)
    * - core reset in each cycle of a core-cfg transfer
      - core_cuts, resets, rls_reset
      - in full (core_cuts) for the transfers and steps listed above. Every
