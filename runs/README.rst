@@ -309,3 +309,14 @@ ABC inserts, which the flow removes at the floorplan.
      - 69,444
      - core 2,463.84 x 1,644.30 um
      - :doc:`power-1`
+   * - prerelease-1.4.1
+     - 228b479, with eco/pos_clip/rtl_bench.patch
+     - make signoff from an empty build/ with the new bench less the banks run's phase reads: release 1.4's database byte for byte, 28 checks passed (mutants with survivor 98 as well) when recorded, drc, goals and the verdict not recorded
+     - +0.069 expected (slack passed)
+     - not recorded
+     - not recorded
+     - 0
+     - routing, antenna and lvs pass; drc not recorded
+     - 69,444 (no cell added)
+     - core 2,463.84 x 1,644.30 um
+     - :doc:`prerelease-1.4.1`

@@ -1,0 +1,53 @@
+prerelease-1.4.1: the new bench on every check of release 1.4's database
+=========================================================================
+
+Release 1.4.1 changes only the bench and the configurations, so its full
+sign-off must give release 1.4's database again and pass every check with
+the new bench. To try this ahead of the release commit, ``make signoff
+NUM_CORES=8`` was started at 11:05 in a fresh clone of commit 228b479 with
+``build/`` a link to an empty folder. The bench at 228b479 has every new run
+except the banks run's gain reads at every phase of the charge pipeline
+(commit 65e6b41), so this is not the release run of 1.4.1.
+
+The stages gave release 1.4's database again. The base variant's
+``6_final.odb`` has route-10's SHA-256, and the metal variant's
+``6_final.odb``, ``6_final.def`` and ``6_final.v`` have those of run
+release-1.4, finished at 13:14. The metal stage printed the same lines:
+
+.. code-block:: text
+
+   Edits: 87 new nets, 331 pins connected, 296 nets routed, 8 tie nets left without loads
+   Cells moved or added 0, removed 0; untouched nets rerouted 0; supply wiring unchanged
+   Router violations 0; antenna violations 0; edited nets without wires 0
+
+The full sign-off with ``--record`` started at 13:21. When this record was
+written (14:10) it had passed 28 checks and drc and goals were still
+running:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 193 s
+   PASS  frozen       4 of 4 items passed, 312 s
+   PASS  power        4 of 4 items passed, 796 s
+   PASS  bench        17 of 17 items passed, 982 s
+   PASS  coverage     8 of 8 items passed, 1270 s
+   PASS  gatesim      24 of 24 items passed, 1738 s
+   PASS  mutants      2 of 2 items passed, 1980 s
+   PASS  ir           2 of 2 items passed, 1985 s
+   PASS  rtl          7 of 7 items passed, 1991 s
+
+The others that passed are lock, design, size, structure, antenna,
+placement, crossings, parasitics, electrical, corners, equiv, grid,
+exceptions, constrained, clocks, sdc, lvs, macros and routing. The mutant
+check passed with three survivors, 31, 98 and 106. Survivor 98 is the one
+that the banks run's gain reads at every phase catch from commit 65e6b41
+on, so the bench of this run is one test short of the release's.
+
+Two power-only runs of the same configuration on this database, started at
+13:21 beside the full run, gave 71.099 mW with lane 1 masked and lane 2
+empty and 90.126 mW with the RLS engine never enabled, the figures of run
+power-1.
+
+Not recorded here: the verdict, the drc and goals checks, the project's own
+checks of the same ``make signoff``, and the ``--release`` run that follows
+on the same database. Release 1.4.1's own release run is still to be made.
