@@ -312,7 +312,7 @@ ABC inserts, which the flow removes at the floorplan.
    * - prerelease-1.4.1
      - 228b479, with eco/pos_clip/rtl_bench.patch
      - make signoff from an empty build/ with the new bench less the banks run's phase reads: release 1.4's database byte for byte, 28 checks passed (mutants with survivor 98 as well) when recorded, drc, goals and the verdict not recorded
-     - +0.069 expected (slack passed)
+     - slack passed, figure not recorded
      - not recorded
      - not recorded
      - 0

@@ -21,7 +21,7 @@ release-1.4, finished at 13:14. The metal stage printed the same lines:
    Router violations 0; antenna violations 0; edited nets without wires 0
 
 The full sign-off with ``--record`` started at 13:21. When this record was
-written (14:10) it had passed 28 checks and drc and goals were still
+written (14:06) it had passed 28 checks and drc and goals were still
 running:
 
 .. code-block:: text
