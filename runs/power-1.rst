@@ -4,7 +4,7 @@ power-1: power with regional gates shut
 Two power-only sign-off runs on release 1.4's database, the one that the
 release run built from an empty ``build/`` (run release-1.4), at commit
 b926f4e. Each takes its activity from a variant of the bench workload on the
-final netlist, at the typical corner in the functional mode:
+final netlist, at the typical corner in the functional mode (layout picture below):
 
 .. code-block:: sh
 
@@ -58,3 +58,9 @@ The same two runs made earlier in the session, with the workload variants
 of the bench before they were committed, gave the same figures to the
 microwatt. The next release's targets drawn from these figures are in the
 integration notes (Power).
+
+.. image:: metal-1.png
+   :width: 450
+
+The database is release 1.4's byte for byte, so its layout picture is run
+metal-1's, drawn from that database (cells coloured by unit).

@@ -9,6 +9,12 @@ NUM_CORES=8`` was started at 11:05 in a fresh clone of commit 228b479 with
 except the banks run's gain reads at every phase of the charge pipeline
 (commit 65e6b41), so this is not the release run of 1.4.1.
 
+.. image:: metal-1.png
+   :width: 450
+
+The database is release 1.4's byte for byte, so its layout picture is run
+metal-1's, drawn from that database (cells coloured by unit).
+
 The stages gave release 1.4's database again. The base variant's
 ``6_final.odb`` has route-10's SHA-256, and the metal variant's
 ``6_final.odb``, ``6_final.def`` and ``6_final.v`` have those of run
