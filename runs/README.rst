@@ -311,12 +311,12 @@ ABC inserts, which the flow removes at the floorplan.
      - :doc:`power-1`
    * - prerelease-1.4.1
      - 228b479, with eco/pos_clip/rtl_bench.patch
-     - make signoff from an empty build/ with the new bench less the banks run's phase reads: release 1.4's database byte for byte, 28 checks passed (mutants with survivor 98 as well) when recorded, drc, goals and the verdict not recorded
-     - slack passed, figure not recorded
-     - not recorded
-     - not recorded
+     - make signoff from an empty build/ with the new bench less the banks run's phase reads: release 1.4's database byte for byte, full sign-off SIGNOFF PASS with --record (30 passed, goals cells added, moved, resized and removed 0; mutants with survivor 98 as well); own checks and --release not recorded
+     - +0.069 (sign-off)
      - 0
-     - routing, antenna and lvs pass; drc not recorded
+     - +0.062 (sign-off, fast corner)
+     - 0
+     - 0 (drc, antenna, routing and lvs pass)
      - 69,444 (no cell added)
      - core 2,463.84 x 1,644.30 um
      - :doc:`prerelease-1.4.1`

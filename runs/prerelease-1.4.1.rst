@@ -26,27 +26,26 @@ release-1.4, finished at 13:14. The metal stage printed the same lines:
    Cells moved or added 0, removed 0; untouched nets rerouted 0; supply wiring unchanged
    Router violations 0; antenna violations 0; edited nets without wires 0
 
-The full sign-off with ``--record`` started at 13:21. When this record was
-written (14:06) it had passed 28 checks and drc and goals were still
-running:
+The full sign-off with ``--record`` ran from 13:21 to 14:12 and gave SIGNOFF
+PASS, 30 passed, with the pending list empty:
 
 .. code-block:: text
 
-   PASS  slack        30 of 30 items passed, 193 s
    PASS  frozen       4 of 4 items passed, 312 s
-   PASS  power        4 of 4 items passed, 796 s
    PASS  bench        17 of 17 items passed, 982 s
    PASS  coverage     8 of 8 items passed, 1270 s
    PASS  gatesim      24 of 24 items passed, 1738 s
    PASS  mutants      2 of 2 items passed, 1980 s
-   PASS  ir           2 of 2 items passed, 1985 s
-   PASS  rtl          7 of 7 items passed, 1991 s
+   PASS  drc          3 of 3 items passed, 2769 s
+   PASS  goals        8 of 8 items passed, 0 s
+   figures: ... power_mw=111.16 period_ns=8.4 setup_slack_ns=0.068908 hold_slack_ns=0.061733 timed_endpoints=27429
+   SIGNOFF PASS dordogne_bge_metal: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The others that passed are lock, design, size, structure, antenna,
-placement, crossings, parasitics, electrical, corners, equiv, grid,
-exceptions, constrained, clocks, sdc, lvs, macros and routing. The mutant
-check passed with three survivors, 31, 98 and 106. Survivor 98 is the one
-that the banks run's gain reads at every phase catch from commit 65e6b41
+The goals check read cells_added, cells_moved, cells_resized and
+cells_removed as 0 (at most 0) each. Every recorded figure equals run
+release-1.4's, and ``runs/signoff.csv`` was written again unchanged. The
+mutant check passed with three survivors, 31, 98 and 106. Survivor 98 is the
+one that the banks run's gain reads at every phase catch from commit 65e6b41
 on, so the bench of this run is one test short of the release's.
 
 Two power-only runs of the same configuration on this database, started at
@@ -54,6 +53,7 @@ Two power-only runs of the same configuration on this database, started at
 empty and 90.126 mW with the RLS engine never enabled, the figures of run
 power-1.
 
-Not recorded here: the verdict, the drc and goals checks, the project's own
-checks of the same ``make signoff``, and the ``--release`` run that follows
-on the same database. Release 1.4.1's own release run is still to be made.
+Not recorded here: the project's own checks of the same ``make signoff``,
+still running when this record was written, and the ``--release`` run that
+follows on the same database. Release 1.4.1's own release run is still to be
+made.
