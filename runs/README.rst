@@ -311,7 +311,7 @@ ABC inserts, which the flow removes at the floorplan.
      - :doc:`power-1`
    * - prerelease-1.4.1
      - 228b479, with eco/pos_clip/rtl_bench.patch
-     - make signoff from an empty build/ with the new bench less the banks run's phase reads: release 1.4's database byte for byte, full sign-off SIGNOFF PASS with --record (30 passed, goals cells added, moved, resized and removed 0; mutants with survivor 98 as well); own checks and --release not recorded
+     - make signoff from an empty build/ with the new bench less the banks run's phase reads: release 1.4's database byte for byte, full sign-off SIGNOFF PASS with --record (30 passed, goals cells added, moved, resized and removed 0; mutants with survivor 98 as well); own checks pass; --release not recorded
      - +0.069 (sign-off)
      - 0
      - +0.062 (sign-off, fast corner)

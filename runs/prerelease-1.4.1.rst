@@ -53,7 +53,11 @@ Two power-only runs of the same configuration on this database, started at
 empty and 90.126 mW with the RLS engine never enabled, the figures of run
 power-1.
 
-Not recorded here: the project's own checks of the same ``make signoff``,
-still running when this record was written, and the ``--release`` run that
-follows on the same database. Release 1.4.1's own release run is still to be
-made.
+The project's own checks in the same ``make signoff`` passed: scan flush (8
+chains, 2,625 shift cycles, 117 spare flops tied low), reset simulation of
+the changed RTL (11 control outputs known), clock report and gate enable
+report at both corners, floorplan check. ``make signoff`` exited with 0 at
+14:12, 3 h 7 min after it started. The ECO stage's first pass left 3 router
+violations and 1 antenna violation and its second routed clean, as in run
+release-1.4. Not recorded here: the ``--release`` run that follows on the
+same database. Release 1.4.1's own release run is still to be made.
