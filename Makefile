@@ -357,7 +357,7 @@ floorplan-check: $(FINAL_STAGE)
 		--stage 6_final.odb
 
 # Power by region on the full sign-off run and on two workloads that close
-# regional gates (lane 2 masked and lane 3 without beam, the RLS engine never
+# regional gates (lane 1 masked and lane 2 without stored beam, the RLS engine never
 # enabled), each a power-only run of the metal configuration
 .PHONY: power-breakdown
 POWER_WORKLOADS = masked no_rls
