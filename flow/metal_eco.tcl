@@ -202,7 +202,10 @@ foreach name [lsort -unique $blocking] {
 }
 puts "Metal ECO: [llength [lsort -unique $blocking]] held nets over pins of edited nets are routed again: [lsort -unique $blocking]"
 global_route -end_incremental
-foreach net [lsort -unique $guided] {
+# By name: a sort of the object handles follows their addresses, which change
+# from run to run, and so did the order of the wire table in the database
+foreach name [lsort -unique [lmap net $guided {$net getName}]] {
+    set net [$block findNet $name]
     if {[$net getWire] eq "NULL"} continue
     guides_from_wire $net
     odb::dbWire_destroy [$net getWire]
