@@ -384,7 +384,9 @@ engine in rounds back to back, so it is close to the most the block can
 draw. The figures in this section are those of release 1.4's database:
 the workload's from its full sign-off run (run release-1.4), the two
 variants' below from run power-1 at commit b926f4e, summed by region with
-``scripts/power_regions.py`` on the same database. The sign-off gives the power in four groups, and leakage is
+``scripts/power_regions.py`` on the same database. Release 1.4.1's release
+run (run release-1.4.1, commit 066c28c) gave the same power instance table
+and ``make power-breakdown`` the same table by region. The sign-off gives the power in four groups, and leakage is
 part of each:
 
 .. list-table::

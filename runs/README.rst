@@ -320,3 +320,14 @@ ABC inserts, which the flow removes at the floorplan.
      - 69,444 (no cell added)
      - core 2,463.84 x 1,644.30 um
      - :doc:`prerelease-1.4.1`
+   * - release-1.4.1
+     - 066c28c, with eco/pos_clip/rtl_bench.patch
+     - release 1.4.1 from an empty build/: release 1.4's DEF, netlist and base and ECO databases byte for byte (metal 6_final.odb in another wire-table order; the metal stage's sort fixed after it at be0c0f1), full sign-off SIGNOFF PASS with --record (30 passed, goals cells added, moved, resized and removed 0; mutant survivors 31 and 106) and with --release at the same commit (31 passed); own checks pass; power-breakdown gives power-1's table line for line (111.16, 71.10 and 90.13 mW)
+     - +0.069 (sign-off)
+     - 0
+     - +0.062 (sign-off, fast corner)
+     - 0
+     - 0 (drc, antenna, routing and lvs pass)
+     - 69,444 (no cell added)
+     - core 2,463.84 x 1,644.30 um
+     - :doc:`release-1.4.1`
