@@ -198,3 +198,13 @@ workload, 71.10 mW with lane 1 masked and lane 2 without stored beam,
    workload_ns	110850.600	108263.400	103156.200
    workload_energy_nj	12321.984	7697.465	9297.039
 
+
+Afterwards
+----------
+
+``bash .ci/run`` with an empty HOME and an empty ``build/``: on a fresh clone
+of 066c28c with ``NUM_CORES=6`` beside this run (14:33 to 14:55), 7 passed,
+0 failed, 1,285 s; on a fresh clone of 16f217c, which adds this record, the
+README's release 1.4.1 and the two commits after the release (a Makefile
+comment and the metal stage's sort by name), alone on the machine (18:12 to
+18:30), 7 passed, 0 failed, 1,078 s.
