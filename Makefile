@@ -5,11 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 NUM_CORES ?= 8
 FLOW_VARIANT ?= base
-# Release 1.4's change, made in metal on release 1.3's database: its RTL and
-# bench are a patch on a copy of rtl/ and tb/, which stay as released
-CHANGE := eco/pos_clip
-CHANGE_SOURCES := $(ROOT)/build/eco/pos_clip
-RTL_DIR ?= $(if $(filter metal%,$(FLOW_VARIANT)),$(CHANGE_SOURCES)/rtl,$(ROOT)/rtl)
+RTL_DIR ?= $(ROOT)/rtl
 
 WORK_HOME := $(ROOT)/build/flow
 RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dordogne_bge/$(FLOW_VARIANT)
@@ -36,7 +32,8 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/floorplan.py flow/place_pins.tcl flow/pl
 	flow/scan_replace.tcl flow/make_tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/set_rc.tcl
 GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan flow/scan_stitch.tcl flow/port_buffers.tcl
 PLACE_INPUTS = $(STAMPS)/global_place flow/report_timing.tcl
-CTS_INPUTS = $(STAMPS)/place flow/cts_trunk.tcl flow/cts_balance.tcl flow/post_cts.tcl scripts/clock_report.tcl
+CTS_INPUTS = $(STAMPS)/place flow/cts.tcl flow/cts_trunk.tcl flow/clock_tree.tcl flow/clock_balance.tcl flow/post_cts.tcl \
+	scripts/clock_report.tcl scripts/clock_power.tcl
 GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/pre_grt.tcl flow/scan_rethread.tcl flow/report_timing.tcl
 ROUTE_INPUTS = $(STAMPS)/grt
 FINISH_INPUTS = $(STAMPS)/route
@@ -49,14 +46,8 @@ ECO_INPUTS = $(WORK_HOME)/stamps/$(ECO_FROM)/finish flow/eco.tcl flow/eco_hold.t
 # Spare cells and decap go into the fill of the ECO's database
 SPARES_INPUTS = $(STAMPS)/eco flow/spares.tcl flow/spare_sites.py flow/eco_hold.tcl flow/fastroute.tcl \
 	flow/pre_grt.tcl flow/route.mk flow/final_timing.tcl
-# The metal variant starts from the spares stage's database
-METAL_FROM ?= eco
-METAL_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dordogne_bge/$(METAL_FROM)
-METAL_INPUTS = $(WORK_HOME)/stamps/$(METAL_FROM)/spares $(STAMPS)/synth flow/metal_eco.tcl flow/eco_hold.tcl \
-	flow/fastroute.tcl flow/pre_grt.tcl flow/route.mk flow/final_timing.tcl $(CHANGE)/edits.tsv $(CHANGE)/free_nets.txt \
-	$(CHANGE)/plan.py $(CHANGE)/netsim.py $(CHANGE)/nets.json $(CHANGE)/avoid.txt
-FINAL_STAGE = $(if $(filter metal%,$(FLOW_VARIANT)),metal,$(if $(filter eco%,$(FLOW_VARIANT)),spares,finish))
-SIGNOFF_CONFIG = $(if $(filter metal%,$(FLOW_VARIANT)),signoff/dordogne_bge_metal.toml,signoff/dordogne_bge.toml)
+FINAL_STAGE = $(if $(filter eco%,$(FLOW_VARIANT)),spares,finish)
+SIGNOFF_CONFIG = signoff/dordogne_bge.toml
 
 # Settings given on the command line that change a stage's result
 GRT_SETTINGS = SKIP_INCREMENTAL_REPAIR=$(SKIP_INCREMENTAL_REPAIR)
@@ -110,19 +101,6 @@ eco:
 spares: eco
 	$(call staged,spares,$(SPARES_INPUTS))
 
-change-sources:
-	rm -rf $(CHANGE_SOURCES)
-	mkdir -p $(CHANGE_SOURCES)
-	cp -r rtl tb $(CHANGE_SOURCES)/
-	patch -d $(CHANGE_SOURCES) -p1 --quiet --no-backup-if-mismatch < $(CHANGE)/rtl_bench.patch
-
-# files.synth of the metal variant is its own synthesis of the changed RTL
-metal: change-sources
-	@test "$(FINAL_STAGE)" = metal || { echo "make metal writes the variant named by FLOW_VARIANT, which must begin with metal"; exit 1; }
-	$(MAKE) --no-print-directory spares FLOW_VARIANT=$(METAL_FROM)
-	$(MAKE) --no-print-directory synth
-	$(call staged,metal,$(METAL_INPUTS))
-
 run-synth:
 	$(ORFS) clean_synth
 	$(ORFS) synth
@@ -142,12 +120,19 @@ run-place:
 	RESULTS_DIR=$(RESULTS) BGE_ROOT=$(ROOT) STAGE_DB=3_place.odb \
 		$(OPENROAD) flow/report_timing.tcl 2>&1 | tee $(REPORTS)/placed_timing.log
 
+# The planned trunk and trees are the project's own stage script, in place
+# of the stock tree builder. The clock report and the clock network's power
+# judge the plan before routing; a missed clock target (exit 1) is judged by
+# make signoff, a crash stops here.
 run-cts:
 	$(ORFS) clean_cts
-	$(ORFS) do-cts
-	# A missed clock target (exit 1) is judged by make signoff; a crash stops here
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	test -s $(RESULTS)/4_1_cts.odb && test -s $(RESULTS)/4_cts.sdc
+	$(ORFS) do-4_cts
 	RESULTS_DIR=$(RESULTS) BGE_ROOT=$(ROOT) STAGE_DB=4_cts.odb \
 		$(OPENROAD) -log $(REPORTS)/clock_report.log scripts/clock_report.tcl; test $$? -le 1
+	RESULTS_DIR=$(RESULTS) BGE_ROOT=$(ROOT) STAGE_DB=4_cts.odb \
+		$(OPENROAD) -log $(REPORTS)/clock_power.log scripts/clock_power.tcl
 
 run-grt:
 	rm -f $(RESULTS)/5_*.odb $(RESULTS)/5_*.sdc
@@ -235,47 +220,6 @@ run-spares:
 	test -s $(RESULTS)/6_final.odb && test -s $(RESULTS)/6_final.gds && test -s $(RESULTS)/spares.tsv
 	$(MAKE) --no-print-directory final-timing
 
-# The metal stage starts again from the spares stage's database each time.
-# A pass whose router leaves violations names the held nets in them, and the
-# next pass routes those again with the edited nets.
-run-metal:
-	rm -f $(RESULTS)/6_* $(RESULTS)/metal_free_*.txt
-	cp $(METAL_RESULTS)/6_final.odb $(RESULTS)/6_start.odb
-	cp $(METAL_RESULTS)/6_final.def $(RESULTS)/6_start.def
-	cp $(METAL_RESULTS)/6_final.sdc $(RESULTS)/6_start.sdc
-	cp $(addprefix $(METAL_RESULTS)/,2_floorplan.odb 5_route.sdc) $(RESULTS)/
-	grep -v '^#' $(CHANGE)/free_nets.txt > $(RESULTS)/metal_free_all.txt
-# The plan again from the start's netlist: it must give the committed edits,
-# and it gives the chain list after the change, which the scan flush checks
-	python3 $(CHANGE)/plan.py --netlist $(METAL_RESULTS)/6_final.v --def $(METAL_RESULTS)/6_final.def \
-		--liberty $(TYP_STDCELL) --spares $(METAL_RESULTS)/spares.tsv --chains $(METAL_RESULTS)/scan_chains.txt \
-		--nets $(CHANGE)/nets.json --avoid $(CHANGE)/avoid.txt --edits $(RESULTS)/edits.tsv \
-		--record $(RESULTS)/spares_used.tsv --chains-out $(RESULTS)/scan_chains.txt
-	cmp $(RESULTS)/edits.tsv $(CHANGE)/edits.tsv
-	for pass in 1 2 3; do \
-		rm -f $(RESULTS)/metal_free_nets.txt; \
-		if $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal$$([ $$pass = 1 ] || echo _pass$$pass) \
-			BGE_METAL_EDITS=$(ROOT)/$(CHANGE)/edits.tsv BGE_FROM_DEF=$(RESULTS)/6_start.def \
-			BGE_METAL_FREE=$(RESULTS)/metal_free_all.txt; then break; fi; \
-		test $$pass -lt 3 && test -s $(RESULTS)/metal_free_nets.txt || exit 1; \
-		echo "Metal pass $$pass failed; the next pass routes these held nets again:"; \
-		cat $(RESULTS)/metal_free_nets.txt | tee -a $(RESULTS)/metal_free_all.txt; \
-	done
-	cp $(RESULTS)/6_start.sdc $(RESULTS)/6_1_fill.sdc
-	$(ORFS) do-6_final.sdc do-6_report do-gds
-	test -s $(RESULTS)/6_final.odb && test -s $(RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory final-timing
-
-# The change's net search and connection plan on release 1.3's routed
-# netlist; their outputs are committed in $(CHANGE)
-.PHONY: metal-plan metal-estimate
-metal-plan: spares
-	python3 $(CHANGE)/find_nets.py --netlist $(RESULTS)/6_final.v --liberty $(TYP_STDCELL) --out $(CHANGE)/nets.json
-	python3 $(CHANGE)/plan.py --netlist $(RESULTS)/6_final.v --def $(RESULTS)/6_final.def --liberty $(TYP_STDCELL) \
-		--spares $(RESULTS)/spares.tsv --chains $(RESULTS)/scan_chains.txt --nets $(CHANGE)/nets.json \
-		--edits $(CHANGE)/edits.tsv --record $(CHANGE)/spares_used.tsv --avoid $(CHANGE)/avoid.txt \
-		--chains-out $(RESULTS)/scan_chains_after.txt
-
 # CI: through global placement, then the constraint, legality and supply checks
 ci-flow: global_place
 	for sdc in dordogne_bge_func.sdc dordogne_bge_shift.sdc; do \
@@ -295,12 +239,9 @@ clean-flow:
 model-test:
 	cd model && python3 -m pytest -q tests
 
-# Release 1.3's RTL is frozen; coverage and mutants run on release 1.4's
-ci-signoff: change-sources
-	signoff run signoff/dordogne_bge.toml --only lock,design,bench -j $(NUM_CORES) \
+ci-signoff:
+	signoff run signoff/dordogne_bge.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 		--out build/signoff/ci_rtl
-	signoff run signoff/dordogne_bge_metal.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
-		--out build/signoff/ci_rtl_metal
 
 ci-early: global_place
 	signoff run signoff/dordogne_bge.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) \
@@ -312,16 +253,15 @@ ci-floorplan-check: global_place
 # Sign-off: the full command on the routed GDS, then the project's own scripts
 .PHONY: signoff power-sources scan-flush reset-xcheck clock-check
 
-power-sources: $(if $(filter metal%,$(FLOW_VARIANT)),metal,$(if $(filter eco%,$(FLOW_VARIANT)),eco,floorplan))
+power-sources: $(if $(filter eco%,$(FLOW_VARIANT)),eco,floorplan)
 	BGE_ODB=$(RESULTS)/2_floorplan.odb BGE_OUT=$(WORK_HOME)/power_sources.toml \
 		openroad -exit -no_init scripts/power_sources.tcl
 	cmp $(WORK_HOME)/power_sources.toml signoff/power_sources.toml
 
-# The database of record is the metal variant's: release 1.4's change in
-# metal on the ECO variant's database with its spares (release 1.3, which
-# SIGNOFF_VARIANT=eco signs off). The command's verdict is kept while the own
-# scripts run, so that every miss is seen.
-SIGNOFF_VARIANT ?= metal
+# The database of record is the ECO variant's, with its spare cells and
+# decap. The command's verdict is kept while the own scripts run, so that
+# every miss is seen.
+SIGNOFF_VARIANT ?= eco
 signoff:
 	$(MAKE) --no-print-directory signoff-variant FLOW_VARIANT=$(SIGNOFF_VARIANT)
 
@@ -336,9 +276,8 @@ signoff-variant: $(FINAL_STAGE) power-sources
 scan-flush: $(FINAL_STAGE)
 	python3 scripts/scan_flush.py --odb $(RESULTS)/6_final.odb --work $(WORK_HOME)/scan_flush
 
-reset-xcheck: $(if $(filter metal%,$(FLOW_VARIANT)),change-sources)
-	python3 scripts/reset_xcheck.py --work build/reset_xcheck$(if $(filter metal%,$(FLOW_VARIANT)), \
-		--design $(CHANGE)/design.json --testbench $(CHANGE_SOURCES)/tb/reset_xcheck_tb.sv)
+reset-xcheck:
+	python3 scripts/reset_xcheck.py --work build/reset_xcheck
 
 # Clock targets on the final database with the sign-off extraction: insertion,
 # skew, gate inputs and gated share at the slow corner, skew at the fast one
@@ -353,18 +292,18 @@ clock-check: $(FINAL_STAGE)
 	exit $$rc
 
 floorplan-check: $(FINAL_STAGE)
-	python3 scripts/check_floorplan.py --results $(RESULTS) --floorplan $(WORK_HOME)/floorplan/$(if $(filter eco% metal%,$(FLOW_VARIANT)),$(ECO_FROM),$(FLOW_VARIANT)) \
+	python3 scripts/check_floorplan.py --results $(RESULTS) --floorplan $(WORK_HOME)/floorplan/$(if $(filter eco%,$(FLOW_VARIANT)),$(ECO_FROM),$(FLOW_VARIANT)) \
 		--stage 6_final.odb
 
 # Power by region on the full sign-off run and on two workloads that close
 # regional gates (lane 1 masked and lane 2 without stored beam, the RLS engine never
-# enabled), each a power-only run of the metal configuration
+# enabled), each a power-only run of the sign-off configuration
 .PHONY: power-breakdown
 POWER_WORKLOADS = masked no_rls
 power-breakdown: $(FINAL_STAGE)
 	test -f build/signoff/full_$(FLOW_VARIANT)/power/instances.tsv
 	for workload in $(POWER_WORKLOADS); do \
-		signoff run signoff/dordogne_bge_metal_$$workload.toml -D variant=$(FLOW_VARIANT) --only power \
+		signoff run signoff/dordogne_bge_$$workload.toml -D variant=$(FLOW_VARIANT) --only power \
 			-j $(NUM_CORES) --out build/signoff/power_$${workload}_$(FLOW_VARIANT) || exit 1; \
 	done
 	openroad -python -exit scripts/power_regions.py $(RESULTS)/6_final.odb $(REPORTS)/power_regions.tsv \
@@ -384,10 +323,3 @@ print-%:
 
 include flow/gates.mk
 include flow/handoff.mk
-
-# Setup slack of the committed plan before routing (placement parasitics,
-# slow corner), on release 1.3's final database
-metal-estimate:
-	BGE_START=$(METAL_RESULTS)/6_final.odb BGE_EDITS=$(ROOT)/$(CHANGE)/edits.tsv BGE_ROOT=$(ROOT) \
-		openroad -exit -no_init -threads 2 $(CHANGE)/estimate.tcl
-

@@ -12,3 +12,4 @@ Dordogne-BGE
    integration
    design_review
    test_plan
+   release_notes

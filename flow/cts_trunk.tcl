@@ -257,126 +257,20 @@ place_near $cfg_root [expr {$cfg_x - 30.0}] [expr {$core_top - 84.0}]
 lappend ::clock_trunk_insts $cfg_root
 dict set region_roots cfg $cfg_root
 
-# Spine taps
-# Each region's root drives two half drivers, and each of those eight taps,
-# one for each sixteenth of the region's sinks cut by halving along the wider
-# side. The tree builder builds only the local tree below each tap. Left to the builder, a lane's tree spread over its
-# 2.5 mm band with a repeater every 400 um and six to eight levels (route-4:
-# 1.9 to 2.1 ns below the gate). A root with eight taps on its spine is one
-# strong stage whatever the band's width. With eight taps a region, the
-# builder's root below each lane tap drove 16 cluster buffers, over the kit's
-# fanout limit.
-set taps_per_root 16
+# Planned trees below each region root (flow/clock_tree.tcl)
+source $::env(BGE_ROOT)/flow/clock_tree.tcl
 
-proc split_sinks {points parts} {
-    if {$parts <= 1 || [llength $points] < 2} { return [list $points] }
-    set xs [lsort -real [lmap point $points {lindex $point 1}]]
-    set ys [lsort -real [lmap point $points {lindex $point 2}]]
-    set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 1 : 2}]
-    set sorted [lsort -real -index $axis $points]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] [expr {$parts / 2}]] \
-                   [split_sinks [lrange $sorted $half end] [expr {$parts / 2}]]]
-}
-
-set tap_nets {}
-dict for {region root} $region_roots {
-    set root_net [[$root findITerm X] getNet]
-
-    set points {}
-    set sram_pins [dict create]
-    lassign [pin_xy [$root findITerm X]] root_x root_y
-    foreach iterm [$root_net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lassign [pin_xy $iterm] x y
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            dict lappend sram_pins [expr {$x < $root_x ? "west" : "east"}] [list $iterm $x $y]
-        } else {
-            lappend points [list $iterm $x $y]
-        }
-    }
-
-    # SRAM clock pins hang on a buffer of their own off the root, so that
-    # they lead the flops that capture their DOUT. In the taps they shared
-    # the flops' local trees, with a level of their own in each, and came up
-    # to 0.06 ns after some of those flops.
-    dict for {side pins} $sram_pins {
-        set sx 0.0
-        set sy 0.0
-        foreach pin $pins {
-            set sx [expr {$sx + [lindex $pin 1]}]
-            set sy [expr {$sy + [lindex $pin 2]}]
-        }
-        set name [string map {/ _} [$root getName]]_sram_$side
-        set sram_tap [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
-        [$sram_tap findITerm A] connect $root_net
-        set sram_net [clock_net ${name}_out]
-        [$sram_tap findITerm X] connect $sram_net
-        foreach pin $pins {
-            [lindex $pin 0] disconnect
-            [lindex $pin 0] connect $sram_net
-        }
-        place_near $sram_tap [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]
-        lappend ::clock_trunk_insts $sram_tap
-    }
-    # A half driver at the middle of each half's sinks drives its eight taps,
-    # so that no spine is longer than half the band. With the root driving
-    # all taps from the column, the far taps' wire took 0.45 ns.
-    set halves {}
-    foreach half [split_sinks $points 2] side {west east} {
-        set sx 0.0
-        set sy 0.0
-        foreach point $half {
-            set sx [expr {$sx + [lindex $point 1]}]
-            set sy [expr {$sy + [lindex $point 2]}]
-        }
-        set driver [odb::dbInst_create $block [$db findMaster $trunk_cell] [$root getName]_$side]
-        [$driver findITerm A] connect $root_net
-        set half_net [clock_net [$root getName]_${side}_out]
-        [$driver findITerm X] connect $half_net
-        place_near $driver [expr {$sx / max(1, [llength $half])}] [expr {$sy / max(1, [llength $half])}]
-        lappend ::clock_trunk_insts $driver
-        lappend halves $half_net
-    }
-
-    set index 0
-    foreach group [split_sinks $points $taps_per_root] {
-        if {![llength $group]} continue
-        set sx 0.0
-        set sy 0.0
-        foreach point $group {
-            set sx [expr {$sx + [lindex $point 1]}]
-            set sy [expr {$sy + [lindex $point 2]}]
-        }
-        set name [string map {/ _} [$root getName]]_tap_$index
-        set tap_inst [odb::dbInst_create $block [$db findMaster $trunk_cell] $name]
-        [$tap_inst findITerm A] connect [lindex $halves [expr {$index < $taps_per_root / 2 ? 0 : 1}]]
-        set tap_net [odb::dbNet_create $block ${name}_out]
-        $tap_net setSigType CLOCK
-        [$tap_inst findITerm X] connect $tap_net
-        foreach point $group {
-            set iterm [lindex $point 0]
-            $iterm disconnect
-            $iterm connect $tap_net
-        }
-        place_near $tap_inst [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
-        lappend ::clock_trunk_insts $tap_inst
-        lappend tap_nets [$tap_net getName]
-        incr index
-    }
-    $root_net setSigType CLOCK
-    lappend ::clock_trunk_nets $root_net
-    puts [format "Clock trunk: %s and its half drivers drive %d taps over %d sinks" [$root getName] $index [llength $points]]
-}
-
-# Legalize the new cells, then hold the trunk and the taps where they are
+# Legalize the new cells, then hold the trunk where it is. The tree buffers
+# stay PLACED, so that legalization after their sizing can move them.
 detailed_placement
 foreach inst $::clock_trunk_insts {
     $inst setPlacementStatus FIRM
 }
-puts "Clock trunk: [llength $::clock_trunk_insts] cells placed and held"
+puts "Clock trunk: [llength $::clock_trunk_insts] cells placed and held, [llength $::clock_tree_insts] tree buffers placed"
 
-# Trunk and spine wiring at double width and spacing on Metal4 and Metal5
+# Trunk wiring, and the nets above the leaves, at double width and spacing on
+# Metal4 and Metal5. The spacing also halves those nets' coupling, which the
+# clock's switching power follows.
 set tech [$db getTech]
 set ndr_width {}
 set ndr_spacing {}
@@ -389,14 +283,9 @@ create_ndr -name clock_trunk -width $ndr_width -spacing $ndr_spacing
 foreach net $::clock_trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-
-# Local trees below the taps
-# The stage passes these arguments to clock_tree_synthesis right after this
-# hook. Only the listed nets get a tree, so the trunk and spines are kept as
-# built.
-set ::env(CTS_ARGS) [list -clk_nets $tap_nets \
-    -sink_clustering_enable \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-    -distance_between_buffers $::env(CTS_BUF_DISTANCE)]
-puts "Clock trunk: [llength $tap_nets] tap nets for the tree builder"
+foreach iterm $::clock_tree_upper_nets {
+    set net [$iterm getNet]
+    if {[lsearch -exact $::clock_trunk_nets $net] < 0} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+}

@@ -69,19 +69,10 @@ $(HANDOFF)/spef/dordogne_bge_%.spef: $(HANDOFF_PARASITICS)/%.spef $(HANDOFF_WORK
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Spare cells of the database: name, cell, place and region. After the
-# metal stage they are the spares stage's less those that the change used.
-HANDOFF_SPARES := $(if $(filter metal%,$(FLOW_VARIANT)),$(HANDOFF_WORK)/spares_left.tsv,$(HANDOFF_RESULTS)/spares.tsv)
-$(HANDOFF)/spares/dordogne_bge_spares.tsv: $(HANDOFF_SPARES) $(HANDOFF_WORK)/source
+# Spare cells of the database: name, cell, place and region
+$(HANDOFF)/spares/dordogne_bge_spares.tsv: $(HANDOFF_RESULTS)/spares.tsv $(HANDOFF_WORK)/source
 	@mkdir -p $(@D)
 	cp $< $@
-
-$(HANDOFF_WORK)/spares_left.tsv: $(METAL_RESULTS)/spares.tsv $(HANDOFF_RESULTS)/spares_used.tsv
-	@mkdir -p $(@D)
-	awk -F'\t' 'FILENAME == ARGV[1] { if ($$1 !~ /^#/ && $$2 != "-") used[$$1] = 1; next } !($$1 in used)' \
-		$(HANDOFF_RESULTS)/spares_used.tsv $< > $@
-	used=$$(grep -v '^#' $(HANDOFF_RESULTS)/spares_used.tsv | awk -F'\t' '$$2 != "-"' | wc -l); \
-	test $$used -gt 0 && test $$(grep -vc '^#' $@) -eq $$(( $$(grep -vc '^#' $<) - used ))
 
 # Mode constraints as committed
 $(HANDOFF)/sdc/dordogne_bge_%.sdc: constraints/dordogne_bge_%.sdc $(HANDOFF_WORK)/source

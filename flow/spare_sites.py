@@ -8,6 +8,8 @@ import sys
 import numpy as np
 
 REGIONS = ["lane0", "lane1", "lane2", "lane3", "rls", "regs", "column", "ungated"]
+# Clusters that a region gets at least (see plan)
+MIN_CLUSTERS = {"regs": 2, "column": 8}
 
 
 def row_points(rows, step, row_stride=1):
@@ -139,24 +141,44 @@ def plan(data, grid, radius, step, candidate_step):
     for site in sites:
         site["region"] = region_at(grid, site["x"], site["y"])
 
-    # A region without a cluster gets one where its flops are densest
+    # Each region gets at least MIN_CLUSTERS of its own, at least one. The
+    # metal change of release 1.4 (POS_CLIP and the revision byte) took 3
+    # cells of the register block's one cluster, among them its only
+    # a21oi_1 and nor2_1, and 22 cells of the central column's six clusters,
+    # among them 4 each of buf_4, nand2_1 and nor2_1, of which a cluster has
+    # one. Room for two more changes of that size takes 2 clusters in the
+    # register block and 8 in the column. The first cluster of a region goes
+    # where its flops are densest (in the column, at its middle row), each
+    # further one where its flops are densest at least 120 um from every site
+    # (in the column, on its row point farthest from every site).
     for region in REGIONS:
-        if any(site["region"] == region for site in sites):
-            continue
-        if region == "column":
-            inside = candidates[(candidates[:, 0] >= column[0]) & (candidates[:, 0] <= column[1])]
+        wanted = MIN_CLUSTERS.get(region, 1)
+        while sum(site["region"] == region for site in sites) < wanted:
+            if region == "column":
+                inside = candidates[(candidates[:, 0] >= column[0]) & (candidates[:, 0] <= column[1])]
+            else:
+                inside = np.array([c for c in candidates if region_at(grid, c[0], c[1]) == region])
             if not len(inside):
-                sys.exit("spare sites: no row in the central column")
-            x, y = inside[len(inside) // 2]
-        else:
-            own = flops[flops["label"] == region]
-            if not len(own):
-                sys.exit(f"spare sites: no flops in region {region}")
-            density = [np.count_nonzero((np.hypot(own["x"] - cx, own["y"] - cy) <= 60.0)) for cx, cy in candidates]
-            order = np.argsort(-np.array(density), kind="stable")
-            x, y = next(candidates[i] for i in order
-                        if region_at(grid, candidates[i][0], candidates[i][1]) == region)
-        sites.append({"x": float(x), "y": float(y), "region": region})
+                sys.exit(f"spare sites: no row in region {region}")
+            own_sites = [site for site in sites if site["region"] == region]
+            if not own_sites and region == "column":
+                x, y = inside[len(inside) // 2]
+            elif region == "column":
+                taken = np.array([(site["x"], site["y"]) for site in sites])
+                gap = np.min(np.hypot(inside[:, 0:1] - taken[None, :, 0], inside[:, 1:2] - taken[None, :, 1]), axis=1)
+                x, y = inside[int(np.argmax(gap))]
+            else:
+                # Densest in the region's flops, at least 120 um from every site
+                own = flops[flops["label"] == region]
+                if not len(own):
+                    sys.exit(f"spare sites: no flops in region {region}")
+                density = np.array([np.count_nonzero((np.hypot(own["x"] - cx, own["y"] - cy) <= 60.0)) for cx, cy in inside])
+                if sites:
+                    taken = np.array([(site["x"], site["y"]) for site in sites])
+                    gap = np.min(np.hypot(inside[:, 0:1] - taken[None, :, 0], inside[:, 1:2] - taken[None, :, 1]), axis=1)
+                    density = np.where(gap >= 120.0, density, -1)
+                x, y = inside[int(np.argmax(density))]
+            sites.append({"x": float(x), "y": float(y), "region": region})
     return sites
 
 

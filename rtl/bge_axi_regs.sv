@@ -68,6 +68,7 @@ module bge_axi_regs (
     input  logic         round_skipped,
     input  logic         channel_restarted,
     input  logic [3:0]   stopped_event,
+    input  logic         pos_clip,
 
     // Bank access, a toggle for each lane and one set of fields
     output logic [3:0]   bank_req_toggle,
@@ -90,7 +91,7 @@ module bge_axi_regs (
     input  logic [63:0]  state_ack_rdata
 );
 
-    localparam logic [31:0] ID_VALUE  = 32'h4247_4501;
+    localparam logic [31:0] ID_VALUE  = 32'h4247_4502;
     localparam logic [1:0]  RESP_OKAY = 2'b00;
     localparam logic [1:0]  RESP_ERR  = 2'b10;
 
@@ -117,7 +118,7 @@ module bge_axi_regs (
     localparam logic [7:0] REG_RLS_ROUNDS     = 8'h14;
 
     // IRQ bits that exist
-    localparam logic [11:0] IRQ_MASK = 12'hF1F;
+    localparam logic [11:0] IRQ_MASK = 12'hF3F;
 
     typedef enum logic [2:0] {
         IDLE,
@@ -585,7 +586,7 @@ module bge_axi_regs (
     logic [11:0] irq_status_next;
     logic [11:0] irq_enable_next;
 
-    assign irq_events = {stopped_event, 3'd0, channel_restarted, round_skipped, round_done, lock_acquired, lock_lost};
+    assign irq_events = {stopped_event, 2'd0, pos_clip, channel_restarted, round_skipped, round_done, lock_acquired, lock_lost};
     assign irq_clear  = (register_write && (transfer_addr[9:2] == REG_IRQ_STATUS)) ? transfer_wdata[11:0] : 12'd0;
 
     assign irq_status_next = ((irq_status & ~irq_clear) | irq_events) & IRQ_MASK;

@@ -31,6 +31,7 @@ module bge_lane (
     input  logic [15:0] slope,
     output logic [15:0] fb_pos,
     output logic [7:0]  fb_scale,
+    output logic        clip_event,
     output logic        running,
     output logic        stopped_event,
     output logic        tap_valid,
@@ -537,6 +538,7 @@ module bge_lane (
 
     // Position and scale
     logic [15:0] position_s8;
+    logic        clipping_s7;
     logic [7:0]  scale_s8;
 
     bge_normalizer u_normalizer (
@@ -544,7 +546,8 @@ module bge_lane (
         .diff      (diff_s0),
         .sum       (sum_s0),
         .gain_word (gain_word_s6),
-        .position  (position_s8)
+        .position  (position_s8),
+        .clipping  (clipping_s7)
     );
 
     bge_gain_scaler u_gain_scaler (
@@ -572,5 +575,19 @@ module bge_lane (
 
     assign fb_pos   = position_s9 & {16{output_open}};
     assign fb_scale = scale_s9 & {8{output_open}};
+
+    // Clip flag beside the last two stages. clip_s8 needs no reset, because
+    // active_s7 is cleared by the reset, which outlasts the pipeline.
+    // clip_s9 takes the output mask's next value, so the event is high
+    // exactly while fb_pos shows a clipped bucket at an open output.
+    logic clip_s8;
+    logic clip_s9;
+
+    always_ff @(posedge lane_clk) begin
+        clip_s8 <= active_s7 & clipping_s7;
+        clip_s9 <= clip_s8 & rst_n & running_q;
+    end
+
+    assign clip_event = clip_s9;
 
 endmodule

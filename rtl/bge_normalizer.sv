@@ -3,14 +3,17 @@
 // saturated to Q1.15, then corrected with the bucket's gain and offset.
 // diff and sum are the input registers (edge n), gain_word is the gain bank
 // word captured at edge n + 6, and position is registered at edge n + 8.
-// An empty bucket (sum <= 0) gives 0 without gain or offset. No flop here is
-// reset, because the lane masks position with its own reset group tags.
+// An empty bucket (sum <= 0) gives 0 without gain or offset. clipping, ahead
+// of edge n + 8, marks a non-empty bucket whose position or output saturates.
+// No flop here is reset, because the lane masks position and clipping with
+// its own reset group tags.
 module bge_normalizer (
     input  logic        clk,
     input  logic [11:0] diff,
     input  logic [11:0] sum,
     input  logic [31:0] gain_word,
-    output logic [15:0] position
+    output logic [15:0] position,
+    output logic        clipping
 );
 
     function automatic logic [3:0] leading_zeros(logic [10:0] value);
@@ -201,6 +204,8 @@ module bge_normalizer (
     logic               above;
     logic               below;
     logic signed [15:0] position_s6;
+    logic               position_clip_s6;
+    logic               position_clip_s7;
 
     always_comb begin
         for (int amount = 0; amount <= 10; amount++) begin
@@ -224,6 +229,13 @@ module bge_normalizer (
         end else begin
             position_s6 <= rounded;
         end
+    end
+
+    // Saturation of the position, carried beside the gain stage. An empty
+    // bucket is never clipped: its shift can be in range while sum is negative.
+    always_ff @(posedge clk) begin
+        position_clip_s6 <= !empty_s5 && (above || below);
+        position_clip_s7 <= position_clip_s6;
     end
 
     // Y = pos * G, kept from bit 13 for the rounding
@@ -279,6 +291,9 @@ module bge_normalizer (
 
     assign gained    = 18'((20'(scaled_s7) + 20'sd1) >>> 1);
     assign corrected = 19'(gained) + 19'(offset_s7);
+
+    // An empty bucket has a zero position and offset, so it never saturates here
+    assign clipping = position_clip_s7 || (corrected > 19'sd32767) || (corrected < -19'sd32768);
 
     always_ff @(posedge clk) begin
         if (corrected > 19'sd32767) begin

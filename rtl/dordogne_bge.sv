@@ -141,6 +141,9 @@ module dordogne_bge #(
     // Lanes to engine and register block
     logic [3:0]   lane_running;
     logic [3:0]   stopped_event;
+    logic [3:0]   clip_event;
+    logic         clip_seen;
+    logic         pos_clip;
     logic [3:0]   tap_valid;
     logic [35:0]  tap_group;
     logic [75:0]  tap_q;
@@ -228,6 +231,7 @@ module dordogne_bge #(
         .slope           (slope),
         .fb_pos          (fb_pos[15:0]),
         .fb_scale        (fb_scale[7:0]),
+        .clip_event      (clip_event[0]),
         .running         (lane_running[0]),
         .stopped_event   (stopped_event[0]),
         .tap_valid       (tap_valid[0]),
@@ -276,6 +280,7 @@ module dordogne_bge #(
         .slope           (slope),
         .fb_pos          (fb_pos[31:16]),
         .fb_scale        (fb_scale[15:8]),
+        .clip_event      (clip_event[1]),
         .running         (lane_running[1]),
         .stopped_event   (stopped_event[1]),
         .tap_valid       (tap_valid[1]),
@@ -324,6 +329,7 @@ module dordogne_bge #(
         .slope           (slope),
         .fb_pos          (fb_pos[47:32]),
         .fb_scale        (fb_scale[23:16]),
+        .clip_event      (clip_event[2]),
         .running         (lane_running[2]),
         .stopped_event   (stopped_event[2]),
         .tap_valid       (tap_valid[2]),
@@ -372,6 +378,7 @@ module dordogne_bge #(
         .slope           (slope),
         .fb_pos          (fb_pos[63:48]),
         .fb_scale        (fb_scale[31:24]),
+        .clip_event      (clip_event[3]),
         .running         (lane_running[3]),
         .stopped_event   (stopped_event[3]),
         .tap_valid       (tap_valid[3]),
@@ -444,6 +451,15 @@ module dordogne_bge #(
         .rounds_skipped_count (rounds_skipped_count)
     );
 
+    // Clip events of the four lanes, stretched to two core cycles so that
+    // each is sampled at exactly one cfg_clk edge. The stretch flop needs no
+    // reset: the lanes' events are low from the second cycle of a core reset.
+    always_ff @(posedge core_clock) begin
+        clip_seen <= |clip_event;
+    end
+
+    assign pos_clip = (|clip_event) | clip_seen;
+
     bge_axi_regs u_regs (
         .cfg_clk              (cfg_clock),
         .rst_n                (cfg_rst_n_sync),
@@ -499,6 +515,7 @@ module dordogne_bge #(
         .round_skipped        (round_skipped),
         .channel_restarted    (channel_restarted),
         .stopped_event        (stopped_event),
+        .pos_clip             (pos_clip),
         .bank_req_toggle      (bank_req_toggle),
         .bank_req_write       (bank_req_write),
         .bank_req_gain        (bank_req_gain),

@@ -1,6 +1,6 @@
 # Placed instances by unit, for the layout picture: openroad -exit scripts/layout_dump.tcl
 # with BGE_ODB and BGE_DUMP set; BGE_SPARES_USED may name a table of spare
-# cells in use (eco/pos_clip/spares_used.tsv)
+# cells in use (spare, cell, ... as the spares stage writes them)
 read_db $::env(BGE_ODB)
 array set spare_used {}
 if {[info exists ::env(BGE_SPARES_USED)]} {

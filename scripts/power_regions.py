@@ -85,7 +85,8 @@ while pending:
         if master.startswith("sg13g2_mux2") and iterm.getMTerm().getName() == "S":
             continue
         name = inst.getName()
-        here = REGION_ROOT.get(name, region)
+        # A region's root delays and tree buffers are named after its root
+        here = next((label for root, label in REGION_ROOT.items() if name.startswith(root)), region)
         if name in clock_region:
             continue
         clock_region[name] = here
@@ -101,7 +102,7 @@ def classify(name, cell):
         region = clock_region[name]
         if cell.startswith("sg13g2_slgcp"):
             return "clock gates", region
-        if name.startswith("clock_pad") or name.startswith("clkload"):
+        if name.startswith("clock_pad") or name.startswith("clkload") or re.search(r"_delay\d*$", name):
             return "balance delay cells and clock loads", region
         if region == "trunk":
             return "clock trunk", region

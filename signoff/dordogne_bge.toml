@@ -27,6 +27,16 @@ keep = ["netlist", "logic", "placement", "clock_tree", "pins", "pin_order", "out
 except = ["spare_*"]
 reason = "the spare clusters and their tie nets are new cells and nets in the start's fill; decap and fill are not counted by the check"
 
+# Release 1.5's power targets at the typical corner on the bench workload
+# (the clock network: every cell with a clock on an output, with its net)
+[[goal]]
+figure = "power_mw"
+max = 97.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 16.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dordogne_bge_func.sdc"]

@@ -34,16 +34,14 @@ package bge_tb_reference;
         return (64'sd134217728 + divisor) / (2 * divisor);
     endfunction
 
-    // Lane position for one bucket
-    function automatic longint lane_position(longint diff, longint sum);
+    // Lane position p before saturation, for a non-empty bucket
+    function automatic longint lane_unsaturated_position(longint diff, longint sum);
         int  lz;
         longint m;
         longint y0;
         longint d;
         longint r;
         longint x;
-        longint p;
-        if (sum <= 0) return 0;
         lz = 0;
         while (((sum << lz) & 64'h400) == 0) lz++;
         m = sum << lz;
@@ -51,22 +49,38 @@ package bge_tb_reference;
         d = m * y0 - 64'sd67108864;
         r = y0 - ((y0 * d + 64'sd33554432) >>> 26);
         x = diff * r;
-        p = (x + (64'sd1 << (10 - lz))) >>> (11 - lz);
-        return sat(p, -32768, 32767);
+        return (x + (64'sd1 << (10 - lz))) >>> (11 - lz);
+    endfunction
+
+    function automatic longint lane_position(longint diff, longint sum);
+        if (sum <= 0) return 0;
+        return sat(lane_unsaturated_position(diff, sum), -32768, 32767);
+    endfunction
+
+    // Z + O before saturation, for a non-empty bucket
+    function automatic longint lane_unsaturated_output(longint diff, longint sum, logic [31:0] gain_word);
+        longint gain;
+        longint offset;
+        gain = longint'($signed(gain_word[31:16]));
+        offset = longint'($signed(gain_word[15:0]));
+        return ((lane_position(diff, sum) * gain + 64'sd8192) >>> 14) + offset;
     endfunction
 
     // Gain and offset from the gain word
     function automatic longint lane_output(longint diff, longint sum, logic [31:0] gain_word);
-        longint pos;
-        longint gain;
-        longint offset;
-        longint z;
         if (sum <= 0) return 0;
-        pos = lane_position(diff, sum);
-        gain = longint'($signed(gain_word[31:16]));
-        offset = longint'($signed(gain_word[15:0]));
-        z = (pos * gain + 64'sd8192) >>> 14;
-        return sat(z + offset, -32768, 32767);
+        return sat(lane_unsaturated_output(diff, sum, gain_word), -32768, 32767);
+    endfunction
+
+    function automatic bit outside_q15(longint value);
+        return value < -32768 || value > 32767;
+    endfunction
+
+    // A non-empty bucket is clipped when its position or its output saturates
+    function automatic bit lane_clipped(longint diff, longint sum, logic [31:0] gain_word);
+        if (sum <= 0) return 1'b0;
+        return outside_q15(lane_unsaturated_position(diff, sum))
+               || outside_q15(lane_unsaturated_output(diff, sum, gain_word));
     endfunction
 
     // Loop-gain scale from the filtered charge

@@ -69,6 +69,9 @@ module dordogne_bge_tb;
     localparam logic [15:0] ADDR_LOCK_LOSSES = 16'h004C;
     localparam logic [15:0] ADDR_RLS_ROUNDS = 16'h0050;
 
+    localparam logic [31:0] ID_VALUE = 32'h4247_4502;
+    localparam logic [31:0] POS_CLIP = 32'h0000_0020;
+
     localparam logic [1:0] OKAY = 2'b00;
     localparam logic [1:0] SLVERR = 2'b10;
 
@@ -85,6 +88,7 @@ module dordogne_bge_tb;
     typedef enum int {HUNT, CHECK, LOCKED} track_t;
     typedef enum int {STOPPED, WAITING, ACTIVE} phase_t;
     typedef enum int {DONT_CARE, ZERO, VALUE, EITHER} mode_t;
+    typedef enum int {ABSENT, PRESENT, UNSURE} trit_t;
 
     string  test_name;
     real    period_ns;
@@ -100,6 +104,7 @@ module dordogne_bge_tb;
     realtime core_rise_time = -1.0;
     realtime cfg_rise_time = -1.0;
     realtime scan_rise_time = -1.0;
+    longint  cfg_edges;
 
     initial begin
         if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.4;
@@ -110,7 +115,10 @@ module dordogne_bge_tb;
             #(period_ns / 2.0);
             if (!clocks_held) begin
                 core_rise_time = $realtime;
-                if (!cfg_clk) cfg_rise_time = $realtime;
+                if (!cfg_clk) begin
+                    cfg_rise_time = $realtime;
+                    cfg_edges++;
+                end
                 core_clk = 1'b1;
                 cfg_clk = ~cfg_clk;
             end
@@ -203,6 +211,16 @@ module dordogne_bge_tb;
     longint last_marker_cycle;
     int     marker_count;
 
+    // Planned buckets: the next time its group is driven, a lane's bucket takes this difference and sum. The
+    // driver notes the cfg edge that samples the bucket's clip event, and whether the bucket's output cycle
+    // begins at a cfg edge.
+    bit     shape_armed[4][512];
+    longint shape_diff[4][512];
+    longint shape_sum[4][512];
+    longint shape_edge[4][512];
+    bit     shape_coincide[4][512];
+    int     shapes_armed;
+
     // ------------------------------------------------------------------
     // Reference state
     // ------------------------------------------------------------------
@@ -257,6 +275,7 @@ module dordogne_bge_tb;
     bit     r_fb_turn[RING];
     mode_t  r_mode[RING][4];
     logic [15:0] r_pos[RING][4][12];
+    bit     r_clip[RING][4][12];
     int     r_pos_count[RING][4];
     logic [7:0]  r_scale[RING][4];
     int     r_index[RING];
@@ -498,7 +517,10 @@ module dordogne_bge_tb;
         r_mode[e][lane] = VALUE;
         r_scale[e][lane] = 8'(lane_scale(q, cfg_q_lo, cfg_q_hi, cfg_slope));
         gain_choices(lane, g, words, count);
-        for (int i = 0; i < count; i++) r_pos[e][lane][i] = 16'(lane_output(diff, sum, words[i]));
+        for (int i = 0; i < count; i++) begin
+            r_pos[e][lane][i] = 16'(lane_output(diff, sum, words[i]));
+            r_clip[e][lane][i] = lane_clipped(diff, sum, words[i]);
+        end
         r_pos_count[e][lane] = count;
     endfunction
 
@@ -601,6 +623,17 @@ module dordogne_bge_tb;
                 sum[l] = turn_sum[l][gen_pos];
                 diff[l] = random_diff(sum[l]);
                 pilot[l] = (gen_pos == 0) ? pilot_level[l] : 16'($urandom);
+
+                // The result leaves 10 cycles later, and the cfg edge after that cycle's start is the sixth
+                // from now, whichever phase this cycle has
+                if (shape_armed[l][gen_pos]) begin
+                    sum[l] = shape_sum[l][gen_pos];
+                    diff[l] = shape_diff[l][gen_pos];
+                    shape_edge[l][gen_pos] = cfg_edges + 6;
+                    shape_coincide[l][gen_pos] = cfg_rise_time == $realtime;
+                    shape_armed[l][gen_pos] = 1'b0;
+                    shapes_armed--;
+                end
             end
             gen_pos = (gen_pos + 1 >= gen_turn) ? 0 : gen_pos + 1;
         end else begin
@@ -635,11 +668,21 @@ module dordogne_bge_tb;
         end
     end
 
+    // Mode 2 keeps |d| <= s / 2, so that no random gain word clips, and mode 3 clips every non-empty bucket.
+    // Both give empty buckets differences over the whole range.
     function automatic longint random_diff(longint sum);
         int choice;
         longint limit;
+        longint over;
         choice = $urandom_range(99);
         limit = (sum > 0) ? sum : 1;
+        if (diff_mode >= 2 && sum <= 0) return longint'($signed(12'($urandom)));
+        if (diff_mode == 2) return longint'($urandom_range(2 * (sum / 2))) - sum / 2;
+        if (diff_mode == 3) begin
+            over = sum + 1 + longint'($urandom_range(sum));
+            if (over > 2047) over = 2047;
+            return (choice < 50) ? over : -over;
+        end
         if (diff_mode == 0 || choice < 15) return longint'($signed(12'($urandom)));
         return longint'($urandom_range(2 * limit)) - limit;
     endfunction
@@ -662,6 +705,245 @@ module dordogne_bge_tb;
     endfunction
 
     // ------------------------------------------------------------------
+    // POS_CLIP reference, by cfg edge
+    // ------------------------------------------------------------------
+    // A clip event shown in core cycle c is sampled at the first cfg edge after c begins. Each cfg edge k keeps
+    // the events sampled there, cfg_irq as it stands after k, and IRQ_STATUS[5] after k. The state is worked
+    // out a couple of edges behind the clocks, and not past a W1C of bit 5 in flight, whose landing edge is
+    // only known at its response.
+    localparam int EDGE_RING = 1024;
+    localparam int CLEAR_SLOTS = 8;
+    localparam int RESET_SLOTS = 4;
+
+    longint clip_edge_tag[EDGE_RING];
+    trit_t  clip_edge_event[EDGE_RING];
+    longint irq_pin_tag[EDGE_RING];
+    logic   irq_pin[EDGE_RING];
+    trit_t  pos_clip_state[EDGE_RING];
+    longint pos_clip_edge;
+    longint irq_hold_edge;
+
+    // W1C landings: one edge once calibrated, otherwise any edge from the accept to the response
+    longint clear_from[CLEAR_SLOTS];
+    longint clear_to[CLEAR_SLOTS];
+    int     clear_next;
+    longint last_clear_edge;
+    bit     w1c_calibrated;
+    int     w1c_offset;
+    int     w1c_start_lead;
+
+    // cfg reset pin, by the last cfg edge before each change
+    longint reset_fall[RESET_SLOTS];
+    longint reset_rise[RESET_SLOTS];
+    int     reset_last;
+
+    // IRQ_ENABLE as written, and the first edge from which cfg_irq is checked against it
+    logic [31:0] irq_enable_word;
+    logic [31:0] irq_enable_saved;
+    longint irq_enable_stable_from;
+    longint irq_enable_saved_from;
+
+    // Edges of the transfer in flight: first edge with the request driven, accept, response
+    longint axi_start_edge;
+    longint axi_accept_edge;
+    longint axi_response_edge;
+
+    // The master only notes its writes, at their start and end, and the reference's process applies the notes.
+    // Tasks and functions are inlined at every call, so this keeps the bookkeeping out of the master's few
+    // hundred call sites.
+    typedef struct {
+        bit          ended;
+        logic [15:0] addr;
+        logic [31:0] data;
+        logic [3:0]  strb;
+        logic [1:0]  resp;
+        bit          done;
+        longint      start;
+        longint      accept;
+        longint      response;
+        longint      now;
+    } write_note_t;
+
+    write_note_t write_notes[$];
+
+    function automatic trit_t trit_or(trit_t a, trit_t b);
+        if (a == PRESENT || b == PRESENT) return PRESENT;
+        if (a == UNSURE || b == UNSURE) return UNSURE;
+        return ABSENT;
+    endfunction
+
+    function automatic string trit_name(trit_t value);
+        case (value)
+            ABSENT: return "clear";
+            PRESENT: return "set";
+            default: return "unknown";
+        endcase
+    endfunction
+
+    function automatic trit_t clip_event_at(longint k);
+        int i;
+        i = int'(k % EDGE_RING);
+        return (clip_edge_tag[i] == k) ? clip_edge_event[i] : ABSENT;
+    endfunction
+
+    function automatic void clip_event_add(longint k, trit_t value);
+        int i;
+        i = int'(k % EDGE_RING);
+        if (clip_edge_tag[i] != k) begin
+            clip_edge_tag[i] = k;
+            clip_edge_event[i] = ABSENT;
+        end
+        clip_edge_event[i] = trit_or(clip_edge_event[i], value);
+    endfunction
+
+    function automatic trit_t pos_clip_at(longint k);
+        if (k > pos_clip_edge || k < pos_clip_edge - EDGE_RING + 2) return UNSURE;
+        return pos_clip_state[int'(k % EDGE_RING)];
+    endfunction
+
+    function automatic bit clip_quiet(longint from, longint to);
+        for (longint k = from; k <= to; k++) if (clip_event_at(k) != ABSENT) return 1'b0;
+        return 1'b1;
+    endfunction
+
+    function automatic void clear_add(longint from, longint to);
+        clear_from[clear_next] = from;
+        clear_to[clear_next] = to;
+        clear_next = (clear_next + 1) % CLEAR_SLOTS;
+        last_clear_edge = to;
+    endfunction
+
+    // Clip event of one lane in this cycle. A result that agrees with a gain choice tells whether the bucket
+    // was clipped; a stopping lane that shows zero has its output closed.
+    function automatic trit_t lane_clip_event(int e, int lane, logic [15:0] pos, logic [7:0] scale);
+        bit matched;
+        bit all_clipped;
+        bit any_clipped;
+        matched = 1'b0;
+        all_clipped = 1'b1;
+        any_clipped = 1'b0;
+        for (int i = 0; i < r_pos_count[e][lane]; i++) begin
+            if (pos === r_pos[e][lane][i] && scale === r_scale[e][lane]) begin
+                matched = 1'b1;
+                all_clipped &= r_clip[e][lane][i];
+                any_clipped |= r_clip[e][lane][i];
+            end
+        end
+        case (r_mode[e][lane])
+            ZERO: return ABSENT;
+            VALUE, EITHER: begin
+                if (!matched) return (r_mode[e][lane] == EITHER && pos === 16'h0 && scale === 8'h0) ? ABSENT : UNSURE;
+                if (r_mode[e][lane] == EITHER && pos === 16'h0 && scale === 8'h0) return any_clipped ? UNSURE : ABSENT;
+                return all_clipped ? PRESENT : any_clipped ? UNSURE : ABSENT;
+            end
+            default: return UNSURE;
+        endcase
+    endfunction
+
+    // IRQ_STATUS[5] up to edge upto, with cfg_irq checked wherever IRQ_ENABLE holds no bit but POS_CLIP
+    function automatic void pos_clip_advance(longint upto);
+        if (upto >= irq_hold_edge) upto = irq_hold_edge - 1;
+        while (pos_clip_edge < upto) begin
+            longint k;
+            trit_t sampled;
+            trit_t after;
+            trit_t expected;
+            k = pos_clip_edge + 1;
+            sampled = clip_event_at(k);
+            after = trit_or(pos_clip_state[int'((k - 1) % EDGE_RING)], sampled);
+
+            // W1C of bit 5; an event in the landing cycle keeps the bit
+            for (int i = 0; i < CLEAR_SLOTS; i++) begin
+                if (k < clear_from[i] || k > clear_to[i]) continue;
+                if (clear_from[i] == clear_to[i]) after = sampled;
+                else if (sampled == PRESENT) after = PRESENT;
+                else if (k < clear_to[i]) after = (after == ABSENT) ? ABSENT : UNSURE;
+                else after = clip_quiet(clear_from[i], k) ? ABSENT : UNSURE;
+            end
+
+            // cfg reset: cleared from the third edge after the pin falls, live again by the third after it rises
+            for (int i = 0; i < RESET_SLOTS; i++) begin
+                if (k <= reset_fall[i] || k > reset_rise[i] + 3) continue;
+                if (k > reset_fall[i] + 3 && k <= reset_rise[i] + 1) after = ABSENT;
+                else if (after != ABSENT) after = UNSURE;
+            end
+
+            pos_clip_state[int'(k % EDGE_RING)] = after;
+            pos_clip_edge = k;
+
+            if (k >= irq_enable_stable_from && (irq_enable_word & ~POS_CLIP) == 0
+                && irq_pin_tag[int'(k % EDGE_RING)] == k) begin
+                expected = irq_enable_word[5] ? after : ABSENT;
+                if (expected != UNSURE && irq_pin[int'(k % EDGE_RING)] !== (expected == PRESENT))
+                    fail($sformatf("cfg_irq %b after cfg edge %0d, expected %b (POS_CLIP %s, IRQ_ENABLE %h)",
+                                   irq_pin[int'(k % EDGE_RING)], k, expected == PRESENT, trit_name(after),
+                                   irq_enable_word));
+            end
+        end
+    endfunction
+
+    // Writes that move bit 5 or IRQ_ENABLE. The state is held before the first edge of a W1C of bit 5 until its
+    // end is noted, and cfg_irq goes unchecked while IRQ_ENABLE is written.
+    function automatic void write_note_apply(write_note_t note);
+        bit clear;
+        clear = note.addr == ADDR_IRQ_STATUS && note.data[5] && note.strb == 4'hF;
+        if (!note.ended) begin
+            if (clear) irq_hold_edge = note.now + 1;
+            if (note.addr == ADDR_IRQ_ENABLE) begin
+                irq_enable_saved = irq_enable_word;
+                irq_enable_saved_from = irq_enable_stable_from;
+                irq_enable_stable_from = FOREVER;
+            end
+            return;
+        end
+        if (clear) begin
+            if (!note.done) clear_add(note.start, note.now);
+            else if (note.resp === OKAY && w1c_calibrated)
+                clear_add(note.accept + w1c_offset, note.accept + w1c_offset);
+            else if (note.resp === OKAY) clear_add(note.accept, note.response);
+            irq_hold_edge = FOREVER;
+        end
+        if (note.addr == ADDR_IRQ_ENABLE && note.done) begin
+            if (note.resp === OKAY) begin
+                irq_enable_word = note.data & 32'h0000_0F3F;
+                irq_enable_stable_from = note.response;
+            end else begin
+                irq_enable_word = irq_enable_saved;
+                irq_enable_stable_from = irq_enable_saved_from;
+            end
+        end
+    endfunction
+
+    // The model reaches edge k within a cycle of k's pin sample, unless a W1C in flight holds it
+    task automatic pos_clip_reach(input longint k);
+        while (pos_clip_edge < k) @(negedge core_clk);
+    endtask
+
+    // The pin is low from time zero, and that slot stays open until it rises
+    always @(negedge cfg_rst_n) begin
+        if (reset_rise[reset_last] != FOREVER) reset_last = (reset_last + 1) % RESET_SLOTS;
+        reset_fall[reset_last] = cfg_edges;
+        reset_rise[reset_last] = FOREVER;
+        irq_enable_stable_from = FOREVER;
+    end
+
+    always @(posedge cfg_rst_n) begin
+        reset_rise[reset_last] = cfg_edges;
+        irq_enable_word = 32'h0;
+        irq_enable_stable_from = cfg_edges + 3;
+    end
+
+    // Pin sample after the edge that began this cycle, then the notes, then the state up to the edge before
+    always @(negedge core_clk) begin
+        if (cfg_clk === 1'b1) begin
+            irq_pin_tag[int'(cfg_edges % EDGE_RING)] = cfg_edges;
+            irq_pin[int'(cfg_edges % EDGE_RING)] = cfg_irq;
+        end
+        while (write_notes.size() > 0) write_note_apply(write_notes.pop_front());
+        pos_clip_advance(cfg_edges - 1);
+    end
+
+    // ------------------------------------------------------------------
     // Output checker, half a cycle after each launch edge
     // ------------------------------------------------------------------
     longint checked_groups;
@@ -671,8 +953,11 @@ module dordogne_bge_tb;
         logic [15:0] pos;
         logic [7:0] scale;
         bit agrees;
+        trit_t clip_now;
         e = int'(cycle % RING);
+        clip_now = UNSURE;
         if (r_cycle[e] == cycle && cycle > 0) begin
+            clip_now = ABSENT;
             if (r_fb_check[e]) begin
                 if (fb_valid !== r_fb_valid[e])
                     fail($sformatf("fb_valid %b, expected %b", fb_valid, r_fb_valid[e]));
@@ -698,8 +983,10 @@ module dordogne_bge_tb;
                                        scale, r_pos[e][l][0], r_scale[e][l]));
                     default: ;
                 endcase
+                clip_now = trit_or(clip_now, lane_clip_event(e, l, pos, scale));
             end
         end
+        clip_event_add(cfg_edges + 1, clip_now);
         if (fb_valid === 1'b1 && fb_turn === 1'b1 && first_emit_marker >= 0 && latency_measured < 0)
             latency_measured = int'(cycle - first_emit_marker);
         if (cycle >= count_window_from && cycle < count_window_to && fb_valid === 1'b1) count_valid++;
@@ -786,7 +1073,9 @@ module dordogne_bge_tb;
         bit w_done;
         int edge_count;
         int accepted;
+        write_notes.push_back('{1'b0, addr, data, strb, 2'b00, 1'b0, 0, 0, 0, cfg_edges});
         @(posedge cfg_clk);
+        axi_start_edge = cfg_edges;
         s_axi_awaddr <= addr;
         s_axi_awvalid <= 1'b1;
         s_axi_wdata <= data;
@@ -810,6 +1099,7 @@ module dordogne_bge_tb;
                 resp = s_axi_bresp;
                 done = 1'b1;
                 latency = 2 * (edge_count - accepted);
+                axi_response_edge = cfg_edges;
             end
             @(posedge cfg_clk);
             edge_count++;
@@ -825,6 +1115,7 @@ module dordogne_bge_tb;
             if (aw_now || w_now) begin
                 accepted = edge_count;
                 axi_last_accept = cycle;
+                axi_accept_edge = cfg_edges;
             end
             if (done) break;
             if (edge_count > 1500) begin
@@ -834,6 +1125,8 @@ module dordogne_bge_tb;
         end
         s_axi_awvalid <= 1'b0;
         s_axi_wvalid <= 1'b0;
+        write_notes.push_back('{1'b1, addr, data, strb, resp, done, axi_start_edge, axi_accept_edge, axi_response_edge,
+                                cfg_edges});
         if (done && latency > axi_max_latency) axi_max_latency = latency;
     endtask
 
@@ -850,6 +1143,7 @@ module dordogne_bge_tb;
         int edge_count;
         int accepted;
         @(posedge cfg_clk);
+        axi_start_edge = cfg_edges;
         s_axi_araddr <= addr;
         s_axi_arvalid <= 1'b1;
         ar_done = 1'b0;
@@ -869,6 +1163,7 @@ module dordogne_bge_tb;
                 data = s_axi_rdata;
                 done = 1'b1;
                 latency = 2 * (edge_count - accepted);
+                axi_response_edge = cfg_edges;
             end
             @(posedge cfg_clk);
             edge_count++;
@@ -878,6 +1173,7 @@ module dordogne_bge_tb;
                 s_axi_arvalid <= 1'b0;
                 accepted = edge_count;
                 axi_last_accept = cycle;
+                axi_accept_edge = cfg_edges;
             end
             if (done) break;
             if (edge_count > 1500) begin
@@ -925,6 +1221,50 @@ module dordogne_bge_tb;
         axi_read(addr, data, resp, latency, done);
         if (done && resp !== SLVERR) fail($sformatf("AXI read %h: response %b, expected SLVERR", addr, resp));
         if (done && latency > bound) fail($sformatf("AXI read %h: %0d cycles, bound %0d", addr, latency, bound));
+    endtask
+
+    // IRQ_STATUS read, with POS_CLIP checked against the reference. The word is taken at some edge from the
+    // accept to the response, so the bit is known only where the reference holds it over that whole window.
+    task automatic irq_status_read(output logic [31:0] data, output trit_t expected);
+        bit seen_set;
+        bit seen_clear;
+        read_value(ADDR_IRQ_STATUS, data, REGISTER_BOUND);
+        pos_clip_reach(axi_response_edge);
+        seen_set = 1'b0;
+        seen_clear = 1'b0;
+        for (longint k = axi_accept_edge - 1; k <= axi_response_edge; k++) begin
+            case (pos_clip_at(k))
+                ABSENT: seen_clear = 1'b1;
+                PRESENT: seen_set = 1'b1;
+                default: begin
+                    seen_set = 1'b1;
+                    seen_clear = 1'b1;
+                end
+            endcase
+        end
+        expected = (seen_set && seen_clear) ? UNSURE : seen_set ? PRESENT : ABSENT;
+        if (expected != UNSURE && data[5] !== (expected == PRESENT))
+            fail($sformatf("IRQ_STATUS %h: POS_CLIP %b, expected %s", data, data[5], trit_name(expected)));
+    endtask
+
+    // Every bit but POS_CLIP exactly
+    task automatic irq_status_expect(input logic [31:0] others);
+        logic [31:0] data;
+        trit_t expected;
+        irq_status_read(data, expected);
+        if ((data & ~POS_CLIP) !== (others & ~POS_CLIP))
+            fail($sformatf("IRQ_STATUS %h, expected %h apart from POS_CLIP", data, others & ~POS_CLIP));
+    endtask
+
+    // POS_CLIP as the test intends it, which the reference must agree with
+    task automatic pos_clip_read(input bit intended);
+        logic [31:0] data;
+        trit_t expected;
+        irq_status_read(data, expected);
+        if (data[5] !== intended) fail($sformatf("IRQ_STATUS %h: POS_CLIP %b, expected %b", data, data[5], intended));
+        if (expected != (intended ? PRESENT : ABSENT))
+            fail($sformatf("test timing: the reference holds POS_CLIP %s where the test expects %b",
+                           trit_name(expected), intended));
     endtask
 
     // Register write that the reference follows once the response is back
@@ -1924,7 +2264,7 @@ module dordogne_bge_tb;
                                        axi_last_accept - core_pin_rise));
                 end
             join
-            read_expect(ADDR_ID, 32'h4247_4501, 32'hFFFF_FFFF, REGISTER_BOUND);
+            read_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, REGISTER_BOUND);
             wait_markers(4);
         end
 
@@ -2290,14 +2630,292 @@ module dordogne_bge_tb;
         rls_watch = 1'b0;
     endtask
 
+    // ------------------------------------------------------------------
+    // Clip events and POS_CLIP
+    // ------------------------------------------------------------------
+    typedef enum int {CLIP_NONE, CLIP_POSITION, CLIP_OUTPUT, CLIP_BOTH, CLIP_EMPTY} clip_kind_t;
+
+    // Gain words of the planned groups in every lane. Unity at 3 and 4 saturates Z + O only where the position
+    // has saturated already, 1.5 plus 1/16 at 5 and 6 saturates it from a position of 0.625, and groups 7 and 8
+    // hold full-scale words over buckets that stay empty.
+    localparam logic [31:0] GAIN_UNITY = 32'h4000_0000;
+    localparam logic [31:0] GAIN_STEEP = 32'h6000_0800;
+    localparam logic [31:0] GAIN_FULL = 32'h7FFF_7FFF;
+
+    int clip_phase_seen[4][5][2];
+    int meet_seen[3][2];
+
+    function automatic clip_kind_t clip_kind(int lane, int group, longint diff, longint sum);
+        bit position_out;
+        bit output_out;
+        if (sum <= 0) return CLIP_EMPTY;
+        position_out = outside_q15(lane_unsaturated_position(diff, sum));
+        output_out = outside_q15(lane_unsaturated_output(diff, sum, gain_now[lane][group]));
+        if (position_out && output_out) return CLIP_BOTH;
+        if (position_out) return CLIP_POSITION;
+        if (output_out) return CLIP_OUTPUT;
+        return CLIP_NONE;
+    endfunction
+
+    task automatic shape(input int lane, input int group, input longint diff, input longint sum);
+        shape_diff[lane][group] = diff;
+        shape_sum[lane][group] = sum;
+        shape_armed[lane][group] = 1'b1;
+        shapes_armed++;
+    endtask
+
+    task automatic shapes_driven();
+        while (shapes_armed > 0) @(posedge core_clk);
+    endtask
+
+    task automatic wait_edge(input longint k);
+        while (cfg_edges < k) @(posedge cfg_clk);
+    endtask
+
+    task automatic pos_clip_clear();
+        write_expect(ADDR_IRQ_STATUS, POS_CLIP, 4'hF, OKAY, REGISTER_BOUND);
+    endtask
+
+    // One planned bucket after a W1C of POS_CLIP: the bit stays clear up to the bucket's edge, is set there
+    // exactly when a running lane shows a clipped bucket, and reads back so
+    task automatic clip_trial(input int lane, input int group, input longint diff, input longint sum,
+                              input clip_kind_t kind, input bit shown = 1'b1);
+        longint k;
+        bit clipped;
+        if (clip_kind(lane, group, diff, sum) != kind)
+            fail($sformatf("test plan: lane %0d group %0d with d %0d and s %0d is not %s", lane, group, diff, sum,
+                           kind.name()));
+        clipped = shown && kind != CLIP_EMPTY && kind != CLIP_NONE;
+        pos_clip_clear();
+        shape(lane, group, diff, sum);
+        shapes_driven();
+        k = shape_edge[lane][group];
+        pos_clip_reach(k + 1);
+        if (pos_clip_at(k - 1) != ABSENT)
+            fail($sformatf("test timing: POS_CLIP %s before the planned bucket of lane %0d", trit_name(pos_clip_at(k - 1)),
+                           lane));
+        else if (pos_clip_at(k) != (clipped ? PRESENT : ABSENT))
+            fail($sformatf("reference: POS_CLIP %s at the edge of lane %0d's planned bucket, expected %b",
+                           trit_name(pos_clip_at(k)), lane, clipped));
+        pos_clip_read(clipped);
+        if (shown) clip_phase_seen[lane][kind][shape_coincide[lane][group]]++;
+    endtask
+
+    // Landing edge of a W1C of POS_CLIP: the edge at which cfg_irq falls, with only POS_CLIP enabled and no
+    // clip event near the write
+    task automatic w1c_calibrate();
+        longint landing;
+        int i;
+        clip_trial(0, 3, 700, 600, CLIP_POSITION);
+        wait_cycles(6);
+        pos_clip_clear();
+        wait_edge(axi_response_edge + 3);
+        if (!clip_quiet(axi_start_edge - 2, axi_response_edge + 2))
+            fail("test timing: a clip event next to the W1C that finds the landing edge");
+        landing = -1;
+        for (longint k = axi_accept_edge; k <= axi_response_edge; k++) begin
+            i = int'(k % EDGE_RING);
+            if (landing < 0 && irq_pin_tag[i] == k && irq_pin[i] === 1'b0) landing = k;
+        end
+        if (landing < 0) begin
+            fail("W1C of POS_CLIP: cfg_irq still high at the edge that raises BVALID");
+            return;
+        end
+        w1c_offset = int'(landing - axi_accept_edge);
+        w1c_start_lead = int'(landing - axi_start_edge);
+        w1c_calibrated = 1'b1;
+        note($sformatf("W1C lands %0d cfg edges after its accept, %0d after the request", w1c_offset,
+                       w1c_start_lead));
+    endtask
+
+    // A W1C of a set POS_CLIP that lands lead edges after a clip event's edge. The bit stays set when both
+    // fall in one cfg cycle, and when the event comes later, after a one-cycle dip of cfg_irq.
+    task automatic meeting_trial(input int lane, input int group, input int lead);
+        longint k;
+        longint start;
+        wait_position(6);
+        shape(lane, 12, 700, 600);
+        shape(lane, group, 700, 600);
+        while (shape_armed[lane][group]) @(posedge core_clk);
+        k = shape_edge[lane][group];
+        start = k + lead - w1c_start_lead;
+        if (cfg_edges >= start) begin
+            fail($sformatf("test timing: the W1C for cfg edge %0d had to start at %0d", k + lead, start));
+            return;
+        end
+        wait_edge(start - 1);
+        pos_clip_clear();
+        pos_clip_reach(k + 1);
+        if (last_clear_edge != k + lead)
+            fail($sformatf("test timing: the W1C landed at cfg edge %0d, planned %0d", last_clear_edge, k + lead));
+        wait_edge(k + 2);
+        pos_clip_read(lead <= 0);
+        meet_seen[lead + 1][shape_coincide[lane][group]]++;
+    endtask
+
+    task automatic pos_clip_checks();
+        int groups;
+        longint empty_sums[4] = '{-1, -1024, 0, -2048};
+        groups = 32;
+
+        // Clean traffic in turns of 32 groups, long enough for a lane to start between markers, with the planned
+        // groups' words written while every lane runs
+        diff_mode = 2;
+        for (int l = 0; l < 4; l++) for (int g = 16; g < groups; g++) gain_write(l, g, random_gain_word());
+        wait_position(4);
+        register_write(ADDR_TURN_GROUPS, 32'(groups));
+        gen_turn_next = groups;
+        wait_markers(4);
+        control_write(32'hF, 4);
+        for (int l = 0; l < 4; l++) for (int g = 7; g <= 8; g++) base_sum[l][g] = empty_sums[l];
+        wait_markers(2);
+        for (int l = 0; l < 4; l++) begin
+            for (int g = 3; g <= 4; g++) gain_write(l, g, GAIN_UNITY);
+            for (int g = 5; g <= 6; g++) gain_write(l, g, GAIN_STEEP);
+            for (int g = 7; g <= 8; g++) gain_write(l, g, GAIN_FULL);
+        end
+        register_write(ADDR_IRQ_ENABLE, POS_CLIP);
+        wait_markers(2);
+        pos_clip_clear();
+        wait_markers(1);
+        pos_clip_read(1'b0);
+        w1c_calibrate();
+
+        // Each lane clips its position, its output and both, in either cfg phase and with IRQ_ENABLE[5] set
+        // and clear
+        for (int lane = 0; lane < 4; lane++) begin
+            for (int kind = CLIP_POSITION; kind <= CLIP_BOTH; kind++) begin
+                for (int phase = 0; phase < 2; phase++) begin
+                    bit enabled;
+                    longint sign;
+                    enabled = (lane + kind + phase) % 2 == 0;
+                    sign = ((lane + phase) % 2 == 0) ? 1 : -1;
+                    if (enabled != irq_enable_word[5]) register_write(ADDR_IRQ_ENABLE, enabled ? POS_CLIP : 32'h0);
+                    case (kind)
+                        CLIP_POSITION: clip_trial(lane, 3 + phase, sign * 700, 600, CLIP_POSITION);
+                        CLIP_OUTPUT: clip_trial(lane, 5 + phase, sign * 600, 800, CLIP_OUTPUT);
+                        default: clip_trial(lane, 5 + phase, sign * 900, 800, CLIP_BOTH);
+                    endcase
+                    if (cfg_irq !== enabled)
+                        fail($sformatf("cfg_irq %b with POS_CLIP set and IRQ_ENABLE[5] %b", cfg_irq, enabled));
+                end
+            end
+        end
+
+        // Empty buckets never clip, at any difference and under a full-scale gain and offset
+        register_write(ADDR_IRQ_ENABLE, POS_CLIP);
+        for (int round = 0; round < 2; round++)
+            for (int lane = 0; lane < 4; lane++)
+                for (int phase = 0; phase < 2; phase++)
+                    clip_trial(lane, 7 + phase, ((phase + round) % 2 == 0) ? 2047 : -2048, empty_sums[(lane + round) % 4],
+                               CLIP_EMPTY);
+
+        // A stopped lane shows zero and gives no event for buckets that would clip
+        for (int lane = 0; lane < 4; lane++) begin
+            control_write(32'hF & ~(32'h1 << lane), 4);
+            wait_markers(1);
+            clip_trial(lane, 3, 700, 600, CLIP_POSITION, 1'b0);
+            clip_trial(lane, 6, -900, 800, CLIP_BOTH, 1'b0);
+            control_write(32'hF, 4);
+            wait_markers(2);
+        end
+
+        // Clipped buckets still in the pipeline when the lock drops leave after the output has closed, and give
+        // no event. The lock drops at the second missed marker, and the planned groups close the turn before it.
+        wait_position(2);
+        skip_markers = 2;
+        wait_position(groups - 8);
+        wait_position(2);
+        pos_clip_clear();
+        for (int lane = 0; lane < 4; lane++) shape(lane, groups - 5 + lane, 700, 600);
+        shapes_driven();
+        wait_cycles(24);
+        if (track == LOCKED) fail("test timing: the lock did not drop after the planned buckets");
+        pos_clip_read(1'b0);
+        wait_markers(4);
+
+        // Clips in consecutive cycles and in several lanes at once leave one set bit, which one W1C clears
+        write_expect(ADDR_IRQ_STATUS, 32'h0000_0FFF, 4'hF, OKAY, REGISTER_BOUND);
+        wait_position(8);
+        shape(2, 3, 700, 600);
+        shape(2, 4, -700, 600);
+        shape(0, 3, -700, 600);
+        shape(1, 5, 900, 800);
+        shape(3, 5, -600, 800);
+        shapes_driven();
+        wait_edge(shape_edge[3][5] + 2);
+        irq_status_expect(POS_CLIP);
+        pos_clip_clear();
+        wait_markers(1);
+        pos_clip_read(1'b0);
+
+        // A W1C of every other bit leaves POS_CLIP set
+        clip_trial(1, 4, 700, 600, CLIP_POSITION);
+        write_expect(ADDR_IRQ_STATUS, ~POS_CLIP, 4'hF, OKAY, REGISTER_BOUND);
+        irq_status_expect(POS_CLIP);
+        pos_clip_read(1'b1);
+
+        // W1C landing one edge before, at and one edge after a clip event, in either cfg phase
+        for (int lead = -1; lead <= 1; lead++)
+            for (int phase = 0; phase < 2; phase++)
+                meeting_trial((2 * (lead + 1) + phase) % 4, 3 + phase, lead);
+
+        // Every bucket clips, and a W1C during a core reset clears the bit until the lanes run again
+        diff_mode = 3;
+        wait_markers(2);
+        pos_clip_read(1'b1);
+        fork
+            core_reset(40);
+            begin
+                wait_cycles(8);
+                pos_clip_clear();
+                wait_cycles(4);
+                pos_clip_read(1'b0);
+                if (cfg_irq !== 1'b0) fail("cfg_irq high in a core reset after POS_CLIP was cleared");
+            end
+        join
+        wait_markers(4);
+        pos_clip_read(1'b1);
+
+        // cfg reset clears POS_CLIP and IRQ_ENABLE[5]
+        wait_position(3);
+        cfg_reset(8);
+        diff_mode = 2;
+        wait_cycles(4);
+        read_expect(ADDR_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, REGISTER_BOUND);
+        pos_clip_read(1'b0);
+        if (cfg_irq !== 1'b0) fail("cfg_irq high after a cfg reset");
+        reconfigure(groups, 4'hF);
+        wait_markers(4);
+        pos_clip_read(1'b0);
+        register_write(ADDR_IRQ_ENABLE, POS_CLIP);
+        clip_trial(3, 5, 600, 800, CLIP_OUTPUT);
+
+        for (int lane = 0; lane < 4; lane++) begin
+            for (int kind = CLIP_POSITION; kind <= CLIP_EMPTY; kind++) begin
+                for (int phase = 0; phase < 2; phase++) begin
+                    if (clip_phase_seen[lane][kind][phase] == 0)
+                        fail($sformatf("test timing: no %s bucket of lane %0d in cfg phase %0d",
+                                       clip_kind_t'(kind), lane, phase));
+                end
+            end
+        end
+        for (int lead = 0; lead < 3; lead++)
+            for (int phase = 0; phase < 2; phase++)
+                if (meet_seen[lead][phase] == 0)
+                    fail($sformatf("test timing: no W1C landing %0d edges after a clip in cfg phase %0d", lead - 1,
+                                   phase));
+    endtask
+
     task automatic run_registers();
         logic [31:0] data;
         logic [31:0] status;
         both_reset(20);
         wait_cycles(4);
 
-        // Reset values
-        read_expect(ADDR_ID, 32'h4247_4501, 32'hFFFF_FFFF, REGISTER_BOUND);
+        // Reset values; byte-address bits are not decoded
+        read_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_ID + 16'd3, ID_VALUE, 32'hFFFF_FFFF, REGISTER_BOUND);
         read_expect(ADDR_CONTROL, 32'h0, 32'hFFFF_FFFF, REGISTER_BOUND);
         read_expect(ADDR_TURN_GROUPS, 32'd512, 32'hFFFF_FFFF, REGISTER_BOUND);
         read_expect(ADDR_CHARGE_FILTER, 32'h0100_0004, 32'hFFFF_FFFF, REGISTER_BOUND);
@@ -2360,7 +2978,7 @@ module dordogne_bge_tb;
         write_expect(ADDR_RLS_CONTROL, 32'h0000_0000, 4'hF, OKAY, REGISTER_BOUND);
         read_expect(ADDR_RLS_CONTROL, 32'h0000_0001, 32'hFFFF_FFFF, REGISTER_BOUND);
         write_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 4'hF, OKAY, REGISTER_BOUND);
-        read_expect(ADDR_IRQ_ENABLE, 32'h0000_0F1F, 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_IRQ_ENABLE, 32'h0000_0F3F, 32'hFFFF_FFFF, REGISTER_BOUND);
 
         // Errors: unmapped addresses and partial strobes on registers
         write_expect(ADDR_SCALE_SLOPE, 32'h0000_1234, 4'h3, SLVERR, REGISTER_BOUND);
@@ -2389,7 +3007,7 @@ module dordogne_bge_tb;
 
         // Read-only registers keep their values
         write_expect(ADDR_ID, 32'h0, 4'hF, OKAY, REGISTER_BOUND);
-        read_expect(ADDR_ID, 32'h4247_4501, 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, REGISTER_BOUND);
 
         // Back to a working configuration, then lock and IRQ flow
         config_defaults();
@@ -2429,18 +3047,17 @@ module dordogne_bge_tb;
         wait_markers(4);
         read_value(ADDR_STATUS, status, REGISTER_BOUND);
         if (status !== 32'h0010_00F1) fail($sformatf("STATUS %h, expected 001000F1", status));
-        read_value(ADDR_IRQ_STATUS, data, REGISTER_BOUND);
-        if (data !== 32'h2) fail($sformatf("IRQ_STATUS %h after lock, expected 2", data));
+        irq_status_expect(32'h2);
         if (cfg_irq !== 1'b1) fail("cfg_irq low with LOCK_ACQUIRED enabled");
         write_expect(ADDR_IRQ_STATUS, 32'h2, 4'hF, OKAY, REGISTER_BOUND);
-        read_expect(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, REGISTER_BOUND);
+        irq_status_expect(32'h0);
         wait_cycles(4);
         if (cfg_irq !== 1'b0) fail("cfg_irq high after W1C");
 
         // Lane 1 disabled: LANE_STOPPED[1] and LANE_RUNNING
         control_write(32'hD, 3);
         wait_cycles(40);
-        read_expect(ADDR_IRQ_STATUS, 32'h200, 32'hFFFF_FFFF, REGISTER_BOUND);
+        irq_status_expect(32'h200);
         read_expect(ADDR_STATUS, 32'h0010_00D1, 32'hFFFF_FFFF, REGISTER_BOUND);
         if (cfg_irq !== 1'b1) fail("cfg_irq low with LANE_STOPPED enabled");
         register_write(ADDR_IRQ_ENABLE, 32'h0000_0003);
@@ -2450,12 +3067,14 @@ module dordogne_bge_tb;
         // Two missed markers: LOCK_LOST, LOCK_LOSSES
         skip_markers = 2;
         wait_markers(4);
-        read_expect(ADDR_IRQ_STATUS, 32'hF03, 32'hFFFF_FFFF, REGISTER_BOUND);
+        irq_status_expect(32'hF03);
         read_expect(ADDR_LOCK_LOSSES, 32'd1, 32'hFFFF_FFFF, REGISTER_BOUND);
         wait_markers(2);
         for (int g = 0; g < 16; g += 5) charge_check(0, g, 16 + 24);
         read_error(charge_address(0, 16), 16 + 24);
         write_expect(charge_address(3, 2), 32'h0, 4'hF, SLVERR, 16 + 24);
+
+        pos_clip_checks();
     endtask
 
     // Shift mode in the middle of traffic, with the last read data still on RDATA. The edge monitors check that
@@ -2466,7 +3085,7 @@ module dordogne_bge_tb;
         diff_mode = 1;
         start_up(groups, 0, 4'hF);
         wait_markers(2);
-        read_expect(ADDR_ID, 32'h4247_4501, 32'hFFFF_FFFF, REGISTER_BOUND);
+        read_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, REGISTER_BOUND);
         wait_position(8);
         shift_visit();
         start_up(groups, 0, 4'hF);
@@ -3277,6 +3896,36 @@ module dordogne_bge_tb;
         cfg_pin_rise = 0;
         axi_last_accept = 0;
         for (int e = 0; e < RING; e++) r_cycle[e] = -1;
+        cfg_edges = 0;
+        shapes_armed = 0;
+        for (int k = 0; k < EDGE_RING; k++) begin
+            clip_edge_tag[k] = -1;
+            irq_pin_tag[k] = -1;
+            pos_clip_state[k] = UNSURE;
+        end
+        pos_clip_edge = 0;
+        irq_hold_edge = FOREVER;
+        for (int i = 0; i < CLEAR_SLOTS; i++) begin
+            clear_from[i] = -10;
+            clear_to[i] = -10;
+        end
+        clear_next = 0;
+        last_clear_edge = -1;
+        w1c_calibrated = 1'b0;
+        w1c_offset = 0;
+        w1c_start_lead = 0;
+        for (int i = 0; i < RESET_SLOTS; i++) begin
+            reset_fall[i] = -100;
+            reset_rise[i] = -100;
+        end
+        reset_last = 0;
+        reset_fall[0] = 0;
+        reset_rise[0] = FOREVER;
+        irq_enable_word = 32'h0;
+        irq_enable_stable_from = FOREVER;
+        axi_start_edge = 0;
+        axi_accept_edge = 0;
+        axi_response_edge = 0;
         for (int l = 0; l < 4; l++) begin
             zero_from[l] = 0;
             either_from[l] = 0;
@@ -3297,6 +3946,7 @@ module dordogne_bge_tb;
                 gain_alt_valid[l][g] = 1'b0;
                 gain_pending[l][g] = 1'b0;
                 gain_sweep_meet[l][g] = 1'b0;
+                shape_armed[l][g] = 1'b0;
             end
             rls_model[l] = rls_initial(64'sh1000_0000);
             rls_model[l].committed = 1'b0;

@@ -1,6 +1,0 @@
-# Release 1.4's database on the workload with lane 1 masked and lane 2 without
-# stored beam, for the power of the regional gates; run with --only power
-include = ["signoff/dordogne_bge_metal.toml"]
-
-[power]
-workload = "+test=workload_masked"

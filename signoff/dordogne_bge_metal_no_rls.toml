@@ -1,6 +1,0 @@
-# Release 1.4's database on the workload with the RLS engine never enabled, so
-# that its region stays gated off; run with --only power
-include = ["signoff/dordogne_bge_metal.toml"]
-
-[power]
-workload = "+test=workload_no_rls"
