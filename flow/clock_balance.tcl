@@ -18,6 +18,17 @@
 set ::balance_window 0.04
 # Regions within this much of the latest region's mean are left alone
 set ::region_window 0.05
+# Each region's goal against the core regions', in ns. cfg_clk's flops come
+# this much earlier than core_clk's: the static settings that the register
+# block holds (slope, gains, thresholds) feed the lanes' datapath in one
+# core cycle and were the worst paths at global route on the first routed
+# plan (-0.642 ns, u_regs/slope[6] to u_lane0/u_gain_scaler/scale_s7[2]),
+# while the paths from core_clk into the register block had 0.53 ns or more.
+set ::region_offset {cfg -0.15}
+proc clock_region_offset {region} {
+    if {[dict exists $::region_offset $region]} { return [dict get $::region_offset $region] }
+    return 0.0
+}
 
 # Root delay cells and their delay at the slow corner ahead of a root driver, in ns
 set ::root_delay_cells {
@@ -95,7 +106,7 @@ set latest [tcl::mathfunc::max {*}[dict values $means]]
 set root_delays 0
 dict for {region mean} $means {
     set root [dict get $region_roots $region]
-    set gap [expr {$latest - $mean}]
+    set gap [expr {$latest + [clock_region_offset $region] - $mean}]
     set added 0.0
     if {$gap > $::region_window} {
         lassign [$root getLocation] x y
@@ -143,7 +154,7 @@ foreach {level rounds} {top 4 mid 3 leaf 4} {
             set cells [dict get [dict get $::clock_plan [clock_region_kind $region]] $cell_list]
             set flops [lindex [clock_sinks_below $inst] 0]
             if {![llength $flops]} continue
-            set offset [expr {[clock_mean $flops] - $goal}]
+            set offset [expr {[clock_mean $flops] - $goal - [clock_region_offset $region]}]
             if {$offset > $::balance_window} {
                 incr resized [clock_resize $inst $cells 1]
             } elseif {$offset < -$::balance_window} {
@@ -157,12 +168,19 @@ foreach {level rounds} {top 4 mid 3 leaf 4} {
     }
 }
 
-# 3. SRAM branches, against the earliest flop of their region: each SRAM's
-# clock pins are brought between sram_lead_min and sram_lead_max before it,
-# by sizing its leaf, then the buffer above it, then the region's SRAM top
-set sram_lead_min 0.08
-set sram_lead_max 0.22
-for {set round 1} {$round <= 10} {incr round} {
+# 3. SRAM branches, against the earliest flop of their region. A size a step
+# at a time overshot: lane 0's and lane 1's SRAMs went from 0.04 ns after
+# their earliest flop to 0.27 ns before it and back. So each level of the
+# branches is searched instead, from the top down: every size of the
+# level's list is tried on all its buffers at once, and each buffer keeps
+# the size whose SRAMs come nearest to sram_lead before the earliest flop of
+# their region. An SRAM still more than sram_lead_max ahead with the
+# smallest sizes gets one sg13g2_buf_2 ahead of its leaf, whose size is then
+# searched again.
+set sram_lead 0.15
+set sram_lead_max 0.25
+
+proc clock_earliest_flops {} {
     set earliest [dict create]
     dict for {leaf region} $::clock_tree_leaves {
         foreach arrival [lindex [clock_sinks_below $leaf] 0] {
@@ -171,39 +189,82 @@ for {set round 1} {$round <= 10} {incr round} {
             }
         }
     }
-    set resized 0
+    return $earliest
+}
+
+# {SRAM leaf: its lead}
+proc clock_sram_leads {} {
+    set earliest [clock_earliest_flops]
+    set leads [dict create]
     dict for {inst node} $::clock_tree_nodes {
-        lassign $node node_level region cell_list
+        lassign $node level region cell_list
         if {$cell_list ne "sram_leaf_cells"} continue
-        set plan [dict get $::clock_plan [clock_region_kind $region]]
-        set arrival [clock_mean [lindex [clock_sinks_below $inst] 1]]
-        set lead [expr {[dict get $earliest $region] - $arrival}]
-        set step [expr {$lead < $sram_lead_min ? 1 : ($lead > $sram_lead_max ? -1 : 0)}]
-        if {!$step} continue
-        # The leaf, the buffer above it, the region's SRAM top
-        set chain [list $inst sram_leaf_cells]
-        set above [[[$inst findITerm A] getNet] getITerms]
-        foreach level_cells {sram_mid_cells sram_top_cells} {
-            set driver ""
-            foreach iterm $above {
-                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        dict set leads $inst [expr {[dict get $earliest $region] - [clock_mean [lindex [clock_sinks_below $inst] 1]]}]
+    }
+    return $leads
+}
+
+# The SRAM leaves below a tree buffer
+proc clock_sram_leaves_below {inst} {
+    if {[lindex [dict get $::clock_tree_nodes $inst] 2] eq "sram_leaf_cells"} { return [list $inst] }
+    set leaves {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[dict exists $::clock_tree_nodes $load]} { lappend leaves {*}[clock_sram_leaves_below $load] }
+    }
+    return $leaves
+}
+
+proc clock_search_sram_level {cell_list nodes} {
+    set db [ord::get_db]
+    set cells [dict get [dict get $::clock_plan [clock_region_kind [lindex [dict get $::clock_tree_nodes [lindex $nodes 0]] 1]]] $cell_list]
+    set best [dict create]
+    foreach cell $cells {
+        foreach inst $nodes { $inst swapMaster [$db findMaster $cell] }
+        clock_refresh
+        set leads [clock_sram_leads]
+        foreach inst $nodes {
+            set error 0.0
+            foreach leaf [clock_sram_leaves_below $inst] {
+                set error [expr {max($error, abs([dict get $leads $leaf] - $::sram_lead))}]
             }
-            if {$driver eq "" || ![dict exists $::clock_tree_nodes $driver]} break
-            lappend chain $driver $level_cells
-            set above [[[$driver findITerm A] getNet] getITerms]
-        }
-        foreach {node_inst level_cells} $chain {
-            if {[clock_resize $node_inst [dict get $plan $level_cells] $step]} {
-                incr resized
-                break
+            if {![dict exists $best $inst] || $error < [lindex [dict get $best $inst] 1] - 1e-6} {
+                dict set best $inst [list $cell $error]
             }
         }
     }
-    puts [format "Clock balance: SRAM round %d resized %d" $round $resized]
-    incr resized_total $resized
+    dict for {inst choice} $best {
+        $inst swapMaster [$db findMaster [lindex $choice 0]]
+    }
     clock_refresh
-    if {!$resized} break
 }
+
+foreach cell_list {sram_top_cells sram_mid_cells sram_leaf_cells} {
+    set nodes {}
+    dict for {inst node} $::clock_tree_nodes {
+        if {[lindex $node 2] eq $cell_list} { lappend nodes $inst }
+    }
+    if {[llength $nodes]} { clock_search_sram_level $cell_list $nodes }
+}
+set sram_pads {}
+dict for {leaf lead} [clock_sram_leads] {
+    if {$lead <= $sram_lead_max} continue
+    lassign [$leaf getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [sta::find_pin "[$leaf getName]/A"] \
+        -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name [$leaf getName]_delay -net_name [$leaf getName]_delay_net
+    lappend sram_pads $leaf
+}
+if {[llength $sram_pads]} {
+    clock_refresh
+    clock_search_sram_level sram_leaf_cells $sram_pads
+}
+dict for {leaf lead} [clock_sram_leads] {
+    puts [format "Clock balance: SRAM leaf %s (%s) leads its region's earliest flop by %.3f ns" \
+        [$leaf getName] [[$leaf getMaster] getName] $lead]
+}
+puts "Clock balance: [llength $sram_pads] SRAM branches given a buffer ahead of their leaf"
 
 set means [clock_region_means]
 dict for {region mean} $means {
