@@ -27,8 +27,10 @@ set ::clock_plan {
         leaf_size 8
         leaf_span 120
         leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-        mid_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-        top_cells {sg13g2_buf_8 sg13g2_buf_16}
+        mid_span 400
+        top_span 1200
+        mid_cells {sg13g2_buf_8 sg13g2_buf_16}
+        top_cells {sg13g2_buf_16}
         sram_leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
         sram_mid_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
         sram_top_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -37,8 +39,10 @@ set ::clock_plan {
         leaf_size 8
         leaf_span 120
         leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-        mid_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-        top_cells {sg13g2_buf_8 sg13g2_buf_16}
+        mid_span 400
+        top_span 1200
+        mid_cells {sg13g2_buf_8 sg13g2_buf_16}
+        top_cells {sg13g2_buf_16}
         sram_leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
         sram_mid_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
         sram_top_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -47,8 +51,10 @@ set ::clock_plan {
         leaf_size 8
         leaf_span 120
         leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-        mid_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-        top_cells {sg13g2_buf_8 sg13g2_buf_16}
+        mid_span 400
+        top_span 1200
+        mid_cells {sg13g2_buf_8 sg13g2_buf_16}
+        top_cells {sg13g2_buf_16}
         sram_leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
         sram_mid_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
         sram_top_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -57,8 +63,10 @@ set ::clock_plan {
         leaf_size 8
         leaf_span 120
         leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-        mid_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-        top_cells {sg13g2_buf_8 sg13g2_buf_16}
+        mid_span 400
+        top_span 1200
+        mid_cells {sg13g2_buf_8 sg13g2_buf_16}
+        top_cells {sg13g2_buf_16}
         sram_leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
         sram_mid_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
         sram_top_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -265,6 +273,14 @@ proc clock_build_region {region root} {
     foreach level {mid top} {
         set cells [dict get $plan ${level}_cells]
         set groups [clock_split $inputs [expr {int(ceil([llength $inputs] / 8.0))}]]
+        set span [dict get $plan ${level}_span]
+        # The root drives the tops and the SRAM top, eight loads at most
+        while {1} {
+            set limited [clock_limit_span $groups $span]
+            if {$level ne "top" || [llength $limited] <= 7} break
+            set span [expr {$span * 1.25}]
+        }
+        set groups $limited
         set inputs {}
         set index 0
         foreach group $groups {

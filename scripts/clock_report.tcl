@@ -26,6 +26,11 @@ read_sdc $::env(BGE_ROOT)/constraints/dordogne_bge_func.sdc
 if {[info exists ::env(BGE_SPEF)] && $::env(BGE_SPEF) ne ""} {
     read_spef $::env(BGE_SPEF)
     set parasitics "extracted ([file tail $::env(BGE_SPEF)])"
+} elseif {[info exists ::env(BGE_PARASITICS)] && $::env(BGE_PARASITICS) eq "global_routing"} {
+    set ::env(BGE_RC_CORNER) $corner
+    source $::env(BGE_ROOT)/flow/set_rc.tcl
+    estimate_parasitics -global_routing
+    set parasitics "global-route estimates"
 } else {
     set ::env(BGE_RC_CORNER) $corner
     source $::env(BGE_ROOT)/flow/set_rc.tcl
