@@ -4,12 +4,15 @@ Dordogne-BGE clock plan
 The block has two clocks. core_clk (119 MHz, 8.4 ns) clocks the lanes, the
 RLS engine, the slot tracker and the core side of the register file, and
 cfg_clk (59.5 MHz, 16.8 ns, in phase with every other core_clk edge) clocks
-the AXI side. Both run on a trunk that ``flow/cts_trunk.tcl`` builds and
-places by script, and the tree builder only builds the local trees below the
-spine taps. ``flow/cts_balance.tcl`` then halves long leaves, gives every
-SRAM clock pin its own buffer and pads the early trees and leaves. This
-document describes the tree as built, its insertion budget and the figures
-measured on the database of record.
+the AXI side. From release 1.5 the clock stage is the project's own script,
+``flow/cts.tcl``: ``flow/cts_trunk.tcl`` builds and places the trunk and the
+regional gates, ``flow/clock_tree.tcl`` builds a planned tree below each
+region root, and ``flow/clock_balance.tcl`` trims the trees by root delays
+and sizing. The stock tree builder is not run, and no pad cell is put in a
+leaf. This document describes the trunk and the trees as built, why they are
+built so, the insertion budget and the figures measured on the database of
+record. Releases 1.4.1 and earlier had spine taps, the stock tree builder
+below them and pads after it (release notes).
 
 Structure
 ---------
@@ -53,71 +56,158 @@ region. The ungated tap (``core_ungated_tap``) takes the place of a gate and
 its driver for the 383 flops that run on every edge, among them the slot
 tracker, the lanes' input stages and the enable flops.
 
-Below each region root, two half drivers at the centroids of the west and
-east halves of the region's sinks each drive eight spine taps, one at the
-centroid of each sixteenth of the sinks, cut by halving along the wider side.
-The tree builder builds only the 112 tap nets, in clusters of at most eight
-sinks 60 um across and with a buffer every 400 um, because the kit's fanout
-limit of 8 holds on clocks too. A region's SRAM clock pins hang on an
-``sg13g2_buf_8`` of their own off the region root, on each side, so that each
-SRAM is clocked before the flops that capture its DOUT.
-
 The cfg tree has its own root pad of three stages beside its mux and a root
-(``cfg_root``) that drives two half drivers and sixteen taps like a core
-region. It is built to meet the insertion target on its own, not to copy the
-core leaves' delay, because the balance only needs the two clocks within the
-skew target of each other.
+(``cfg_root``), which counts as its region root.
 
-The trunk cells and the taps are held in place (FIRM) once legalized. Every
-trunk and spine net (from the muxes to the tap outputs) carries the
-non-default rule ``clock_trunk``, twice the width and twice the spacing on
-Metal4 and Metal5, and every clock net is routed on Metal4 and Metal5 only
+The trunk cells are held in place (FIRM) once legalized; the tree buffers
+stay PLACED, so that legalization after their sizing can move them. Every
+trunk net (from the muxes to the region roots' outputs) and every tree net
+above the leaves carries the non-default rule ``clock_trunk``, twice the
+width and twice the spacing on Metal4 and Metal5, and every clock net is routed on Metal4 and Metal5 only
 (``flow/pre_grt.tcl``). The rule stays on through detailed routing and the
 ECO. The ECO stage edits no clock net or clock cell and fails if the router
 changed the wiring of a clock net that it did not edit.
 
+Planned trees
+-------------
+
+Below each region root the tree is built from the flops up, by recursive
+bisection of the region's flop clock pins along the wider side of their
+bounding box:
+
+#. leaves of at most ``leaf_size`` sinks, each halved again until its sinks
+   span at most ``leaf_span`` um of half perimeter (or it has one sink);
+#. mid buffers over at most eight leaves, halved again until their leaves
+   span at most ``mid_span`` um;
+#. top levels over at most eight buffers of the level below, each group
+   halved again until its estimated net, from the middle of its loads, is
+   at most ``net_wire`` um (mid levels too), added until the region root
+   can drive what is left, seven loads at most, within the same limit.
+
+A region thus gets as many top levels as its extent needs: on route-12's
+placement, two for lanes 2 and 3 and the RLS engine, three for the ungated
+tree, four for lanes 0 and 1 and one for the cfg tree (run cts-4). Each
+buffer stands at the middle of its loads' bounding box (moved off a macro
+where that falls on one) and takes the smallest cell of its level's list
+that drives its estimated load: its loads' pin capacitance and a Steiner
+estimate of the net at 0.20 fF/um, against 20, 40, 80, 160 and 320 fF for
+``buf_1``, ``buf_2``, ``buf_4``, ``buf_8`` and ``buf_16``. A region's SRAM
+clock pins get a branch as deep as its flops: a leaf at each SRAM's two
+clock pins, a buffer above it, one buffer at the middle of the region's
+SRAMs and one ``buf_8`` for each top level past the first, which the root
+drives beside the top level.
+
+The plan is the same for every region (``::clock_plan`` in
+``flow/clock_tree.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cluster
+     - cells
+   * - leaf
+     - at most 8 sinks, at most 120 um of half perimeter
+     - ``buf_1``, ``buf_2``, ``buf_4``, ``buf_8``
+   * - mid
+     - at most 8 leaves, at most 400 um of half perimeter, a net of at most
+       1,300 um
+     - ``buf_8``, ``buf_16``
+   * - top levels
+     - at most 8 buffers of the level below, a net of at most 1,300 um
+     - ``buf_16``
+   * - SRAM leaf and the buffer above it
+     - one SRAM's two clock pins
+     - ``buf_1``, ``buf_2``, ``buf_4``, ``buf_8``
+   * - SRAM top
+     - the region's SRAMs
+     - ``buf_2``, ``buf_4``, ``buf_8``, ``buf_16``
+
+The reasons:
+
+- Fanout: the kit's fanout limit of 8 holds on clocks too, so no buffer
+  drives more than eight.
+- Power: each buffer's internal energy and input capacitance grow with its
+  size (``buf_16`` against ``buf_4`` in the typical Liberty: 4.0 times the
+  internal energy at the middle entry of its table, 4.6 times the input
+  capacitance), and a leaf drives at most eight clock
+  pins of about 3 fF and a short net. Leaves of ``buf_16`` (release 1.4.1)
+  made its trees draw 28.61 mW. The large cells stay where the long nets are:
+  the top and mid levels and the trunk, a few per region.
+- Span: count alone put scattered sinks, such as the ungated flops spread
+  over the die, on leaves with up to 1.5 mm of wire, whose delay was 0.45 to
+  0.56 ns against 0.22 ns for the median leaf (run cts-3, trial 3). A leaf
+  spans at most 120 um, which also keeps a leaf from reaching round a bank.
+- Net length: one ``buf_16`` driving seven loads across half a lane's band
+  gave its far loads 0.5 to 0.85 ns of slew (route-12), and the estimates'
+  error grows with such nets. 1,300 um of wire, about 0.26 pF, kept every
+  tree buffer's input under 0.3 ns on global-route estimates (cts-4).
+- Depth: regions of other extents get other depths, and the root delays
+  even them out (0.4 ns ahead of most roots on cts-4, where lanes 0 and 1
+  are two levels deeper than the rest).
+- Compact upper nets: on the first routed plan (route-11) the placement
+  estimates missed the routed arrivals by 0.14 ns (standard deviation) at
+  the sinks, most of it on the top nets (the ungated tree's first, nine pins
+  over 2.2 mm, put -0.29 to +0.10 ns on its mid buffers) and least on the
+  leaf nets, at most 120 um across. Mid and top nets are therefore limited
+  in span too, and the upper levels keep strong cells, whose delay follows
+  their load less.
+- SRAMs: each SRAM must be clocked before the flops that capture its DOUT,
+  and the SRAM read path is the block's longest, so an SRAM branch needs a
+  lead, sized for it, not its own root as the flops' trees have.
+
 Balance
 -------
 
-The tree builder balances each tap net by wire length only, so the local
-trees land up to a nanosecond apart. ``flow/cts_balance.tcl`` runs after it
-and before timing repair:
+``flow/clock_balance.tcl`` runs on placement estimates at the slow corner,
+before timing repair:
 
-#. clock buffers with more than eight loads get new buffers for eight loads
-   each;
-#. every SRAM clock pin gets its own ``sg13g2_buf_8``, so that it can be
-   padded alone;
-#. flops on an inner node of a local tree get a leaf buffer of their own;
-#. every leaf with flops on both sides of a bank is split by side, and every
-   other leaf whose estimated clock-pin slew passes 0.08 ns at the slow
-   corner is halved, for up to four rounds. Where the parent has room, one
-   part moves to a sibling buffer on the same parent and each buffer moves to
-   its part, and otherwise each part gets a buffer below the leaf driver.
-   Sinks that lie along a bank's 685 um pin edge, or a single sink far from
-   the rest, otherwise make leaves with up to 0.27 ns of slew at the typical
-   corner (route-5). Two flops are on both sides of a bank when both lie
-   within its span along one axis and on either side of it along the other.
-   The router takes such a leaf round the bank while the placement estimate
-   takes the straight line: on route-8 four leaves across lane 2's gain bank
-   had about 0.2 pF of wire each and up to 150.35 ps at the typical corner,
-   after the estimate had read them under the halving limit;
-#. each tree is raised at its root, and then each early leaf at its leaf
-   buffer, with delay cells (``sg13g2_dlygate4sd3_1``,
-   ``sg13g2_dlygate4sd1_1``) and ``sg13g2_buf_4``, until every flop lands
-   within 0.3 ns of the latest leaf and every SRAM clock pin up to 0.15 ns
-   before that window;
-#. every leaf with a flop that captures an SRAM's DOUT (through up to six
-   levels of logic) and leads that SRAM's clock pin by less than 0.16 ns is
-   padded towards a lead of 0.25 ns, as far as its latest flop allows. On
-   route-8 the SRAM clock pins lost 0.003 to 0.078 ns of lead between the
-   tree stage's estimate and the routed database with the sign-off
-   extraction, and lane 0's charge bank went from 0.023 ns ahead of its
-   earliest capture flop to 0.055 ns behind it. The paths out of the capture
-   flops met setup by 0.85 ns or more on route-8, so the pads cost them
-   nothing that binds.
+#. each region whose mean flop arrival is more than 0.05 ns before the
+   latest region's gets root delay cells ahead of its root (0.6, 0.3 and
+   0.1 ns cells), named after the root; cfg_clk aims 0.15 ns earlier than
+   core_clk, because the register block's static settings feed the lanes'
+   datapath in one core cycle, while the paths from core_clk into the
+   register block have more slack;
+#. the top, mid and leaf buffers, level by level from the top, are sized one
+   step at a time within their level's list against a goal that stays fixed:
+   the arrival that 80% of all flops reach after the root delays. A buffer
+   whose flops come more than 0.04 ns late is sized up, one whose flops come
+   more than 0.04 ns early is sized down. A goal late in the spread sizes
+   most buffers down, which the power follows, and spends insertion that the
+   plan leaves;
+#. each level of the SRAM branches is searched from the top down: every size
+   of the level's list is tried on all its buffers at once, and each keeps
+   the size whose SRAMs come nearest to 0.15 ns before the earliest flop of
+   their region. One step at a time overshot (lanes 0 and 1 went from 0.04 ns
+   after that flop to 0.27 ns before it and back). An SRAM still more than
+   0.25 ns ahead with the smallest sizes gets one ``buf_2`` ahead of its leaf.
+
+The plan on routed databases
+----------------------------
+
+Release 1.5's plan has not yet held once routed. On route-11 (top nets
+without a span limit) the clock report with the sign-off extraction read
+core_clk insertion 2.560 ns and skew 0.825 ns, and the RLS state SRAM
+0.115 ns after a flop that captures its DOUT, where the tree stage's
+placement estimates had read 2.339 ns, 0.491 ns and every SRAM ahead. The
+estimates' error at the sinks had a spread of 0.14 ns, most of it put on by
+the long nets above the leaves, and sizing alone on the routed database
+could not take the skew back (route-11). On route-12's global route (top
+nets at most about 1,200 um across) the root and top nets' far loads saw
+0.5 to 0.85 ns of slew at the slow corner: one ``sg13g2_buf_16`` cannot
+drive a net across half a lane's band, and the balance, which judges
+arrivals only, did not see it (route-12). The next plan keeps every net
+above the leaves short enough for its driver, with a repeater level where a
+region's extent needs one, as release 1.4.1's half drivers and spine taps
+did.
 
 Insertion budget
 ----------------
+
+The budget and the measured figures in this section and under Measured
+figures are those of release 1.4.1's tree (route-7 and route-9), with its
+spine taps and pads. Release 1.5's trees have no signed-off database yet:
+runs cts-3 and route-11 give what they measured so far.
 
 Insertion is the specification's target at the slow corner, from each clock
 port to every flop and SRAM clock pin, at most 2.7 ns. The budget below

@@ -205,20 +205,23 @@ every output has 20 fF.
 Clock plan
 ----------
 
-The clock tree is planned, and the tree builder only builds the local trees
-at its ends. ``flow/cts_trunk.tcl`` runs as the tree stage's first hook. It
+The clock is planned from the ports to the leaves, and the stock tree
+builder is not run: the tree stage is ``flow/cts.tcl``. ``flow/cts_trunk.tcl``
 finds the ports, the clock muxes, the five regional gates, their enable flops
 and the SRAM clock pins by query, computes every position from the die and
 the banks, and builds the port buffers, the three trunk runs, the gates with
-their drivers, the ungated tap, the cfg root pad, and below each region root
-two half drivers and sixteen spine taps. It holds those cells in place, gives
-their nets the double-width rule on Metal4 and Metal5, and hands the tree
-builder only the 112 tap nets. ``flow/post_cts.tcl`` then runs
-``flow/cts_balance.tcl``, which splits clock buffers over a fanout of 8,
-gives each SRAM clock pin its own buffer, halves leaves that are too long for
-the clock-pin slew target and pads early trees and leaves, and then repairs
-setup and hold. The structure, the insertion budget and the measured figures
-are in :doc:`clock_plan`.
+their drivers, the ungated tap and the cfg root pad, and holds those cells in
+place. ``flow/clock_tree.tcl`` then builds the buffer levels below each
+region root by bisection of its sinks, as many as keep every net above the
+leaves within 1,300 um of wire, each buffer chosen from its level's list by
+its load, with an SRAM branch of the same depth, and gives every net
+above the leaves the double-width rule on Metal4 and Metal5.
+``flow/post_cts.tcl`` runs ``flow/clock_balance.tcl``, which trims the
+regions by root delays and the buffers by size, and then repairs setup and
+hold. ``scripts/clock_report.tcl`` and ``scripts/clock_power.tcl`` judge the
+tree on the stage's database before routing. The structure, the plan by
+region with its reasons, the insertion budget and the measured figures are
+in :doc:`clock_plan`.
 
 The estimates that build and balance the tree use the sign-off extraction's
 cut resistances and Metal4's wire values for clock nets, because the clock is
@@ -358,10 +361,18 @@ named ``spare_c<cluster>_<cell>_<index>`` and the tie nets
 185 um reach over the standard-cell rows at 25 offsets, moves each point to
 the nearest row point whose surroundings are 30% free and have room for two
 spare flops, and patches what is left uncovered; the offset that needs the
-fewest clusters is kept. A region that ends up without a cluster gets one
-where its flops are densest. The regions are the lanes, the RLS engine, the
+fewest clusters is kept. The regions are the lanes, the RLS engine, the
 register block and slot tracker, the ungated logic (by the clock of the
-flops nearby) and the central column (by place).
+flops nearby) and the central column (by place). Each region then gets at
+least one cluster, the register block at least two and the central column at
+least eight, by the change history: release 1.4's change in metal took 3
+cells of the register block's one cluster, among them its only AOI21 and
+NOR, and 22 of the column's 60, among them 4 each of the buffer, NAND and
+NOR that a cluster has one of. Room for two more changes of that size needs
+2 clusters and 8. A region's first cluster goes where its flops are densest
+(in the column, at its middle row), each further one where they are densest
+at least 120 um from every other cluster (in the column, on its row point
+farthest from every cluster).
 
 ``flow/spares.tcl`` then works on the ECO's database. The fill is removed and
 each row of a cluster goes on the nearest free sites whose Metal1 keeps
@@ -421,133 +432,12 @@ the other 92,612 routed nets changed (runs/route-9.rst).
 Metal-only change (release 1.4)
 -------------------------------
 
-Release 1.4 adds IRQ bit POS_CLIP and raises the revision byte of ID, in
-metal alone, on release 1.3's database. ``rtl/`` and ``tb/`` stay as they
-were released, so ``make`` still builds release 1.3's layout byte for byte.
-The change's RTL and bench are ``eco/pos_clip/rtl_bench.patch``, which
-``make change-sources`` applies to a copy in ``build/eco/pos_clip``. That
-copy is what the metal variant synthesizes (its ``1_2_yosys.v`` is
-``files.synth``) and what ``signoff/dordogne_bge_metal.toml`` judges.
-
-We made the logic from spare cells and nets that the routed netlist already
-has. No tool computes such a patch, so ``eco/pos_clip/find_nets.py``
-searches for it. It simulates release 1.3's routed netlist on 65,536 biased
-random vectors of the register outputs involved and lists every net whose
-values equal a needed function, or its inverse:
-
-.. list-table::
-   :header-rows: 1
-
-   * - function
-     - found, in each lane or in the register block
-   * - position above or below the Q1.15 range
-     - the two compares that the normalizer decides saturation with (above
-       in true form, below inverted)
-   * - output over or under the range
-     - the two gates that end those compares share the sign input, so
-       ``over | under`` is a mux on it of their other inputs
-   * - the output mask's next value
-     - the D net of ``output_open``, inverted
-   * - a W1C write of IRQ_STATUS, a write of IRQ_ENABLE
-     - the decodes that the other interrupt bits use
-   * - address bits [9:2] of ID, IRQ_STATUS and IRQ_ENABLE, a read in
-       register space, EXECUTE, the cfg reset
-     - decodes, state flops and reset buffers
-
-The bus state machine is one-hot, and the equivalence check compares every
-register's next state in every state, the unused mixed ones too. The search
-therefore draws mixed bus states as well. A net that matched ``EXECUTE and a
-read of address 0`` over one-hot states only turned out to be part of
-another bit's logic. The read data register changes at its D pin: bit 5 ORs
-in the interrupt bits on a read of IRQ_STATUS or IRQ_ENABLE, and a read of ID
-clears bit 0 and sets bit 1. Removing a constant from the register mux in
-every mixed state cannot be done from these nets, so the RTL of release 1.4
-keeps release 1.3's ID bits in the mux and sets bits 1:0 at the read data
-register, as the metal does.
-
-``eco/pos_clip/plan.py`` picks the cells. The first plan took each small
-circuit from the one cluster nearest to the nets it joins that had all of
-its cells; a cluster's rows lie up to 240 um from its centre, so single x1
-gates came to drive nets of 300 to 700 um, and the routed trial missed
-setup by 1.9 ns on ``cfg_irq`` and broke the antenna rule on 8 to 14 nets
-(runs/metal-1.rst). The plan now chooses each cell by place:
-
-- Each cell moves to the free spare that makes its nets shortest, counted as
-  a spanning tree over each net's pins. A net driven by a new x1 cell or
-  flop weighs 3, one driven by a spare ``sg13g2_buf_4`` 1, an existing net
-  that gets a new load 6 (its branch loads a driver placed for other loads).
-  The read data bits' D nets, the interrupt's and each lane's output clip
-  nets, which have the least slack, weigh four times as much, and a pin more
-  than 350 um from the rest of its net costs 6 a micron over that. Two cells
-  of one function swap places when that helps.
-- Every input of a spare is tied low, and a pin that the plan leaves alone
-  stays so. An inverter may therefore also be a NOR2 on A or an AOI21 on B1,
-  and a NAND2 an AOI21 on A1 and A2 or an OAI21 on A1 and B1. Read data bit 0
-  is one MUX2 (the ID read on S, the old value on A0, A1 on its tie), and
-  bits 1 and 5 are one MUX2 each, the old value on A1 and the new term, as a
-  NAND2 on S, selecting A0 on the tie-high net of a nearby flop's reset, so
-  that one cell stands in each read data path.
-- Loads still more than 350 um from the rest of their net are reached
-  through repeaters: the shortest path over the free spare ``sg13g2_buf_4``
-  cells (or, off the paths with little slack, XOR2 cells with B on their tie
-  and MUX2 cells with S on theirs), a hop over 350 um costing five times its
-  excess. Far loads in different directions get a chain each. A net that
-  broke the antenna rule in a routed trial with no repeater in reach is named
-  ``short`` in ``eco/pos_clip/avoid.txt`` and is split from 175 um on, ahead
-  of the others, so that the few spares between the register block's two
-  rows of clusters serve it.
-
-A tapped net must have room for one more load under the kit's fanout limit
-of 8, else another copy of it is taken; each tapped pin takes the nearest
-copy with room once its cell is placed. Each new flop gets its clock from
-the nearest leaf of its own region's tree with fewer than 8 loads, its reset
-pin from the tie-high net of a nearby flop, and its place on a scan chain in
-front of the nearest chain flop of the same clock region: that flop's scan
-input moves to the new flop's Q, and the new flop takes the scan input's old
-net and the flop's scan enable net. ``make metal-estimate`` times the
-committed plan before routing (the edits in memory on release 1.3's
-database, placement parasitics, slow corner), which is how plans were
-compared before a routed trial.
-The plan is ``eco/pos_clip/edits.tsv`` (new nets and pin connections) and
-``eco/pos_clip/spares_used.tsv`` (each spare cell used, its cluster and its
-role). ``make metal-plan`` writes both again from the routed netlist. The
-metal stage runs the plan again from release 1.3's netlist, fails if it
-does not give the committed edits, and writes the chain list after the
-change, which the scan flush checks the netlist against.
-
-``flow/metal_eco.tcl`` (``make metal FLOW_VARIANT=metal``) makes the edits on
-the spares stage's final database. A tie net left without loads keeps its
-tie cell and loses its wire (release 1.4's run removed such nets, which left
-their tie cells on no net, and the sign-off counted them as 8 cells
-removed). Every net whose pins changed is routed
-again, with every other net held as in the ECO, on Metal2 to Metal5; no cell
-is moved and no fill is taken out. The stage fails if a cell moved, was added
-or removed, if a net it did not edit changed its wiring, if the supply
-wiring changed, if an edited net has no wires, or on any router or antenna
-violation. Router violations name held nets, which the next pass routes
-again, up to three passes; the nets that the development passes named are
-routed again from the first pass (``eco/pos_clip/free_nets.txt``). The
-incremental global route leaves out a net whose pins did not change, so such
-a net is routed inside guides made from its old wire, 1.5 um around each
-segment and via. Long edited signal nets get jumpers to a higher layer near
-the gate that breaks the antenna rule (``repair_antennas -jumper_only``),
-with every held net special and the edited clock nets kept out, because a
-jumper near a clock buffer left its output without an access point
-(DRT-1231). Chain flops, leaves and nets that the router could not reach
-again in a trial are listed in ``eco/pos_clip/avoid.txt``, and the plan
-leaves them out.
-
-With the plan by place the stage routes without router violations and
-left one antenna violation: ``u_regs/irq_read_n_r00``, 373 um from a spare
-buffer into a NOR2 input, read 217.63 against 200 at Metal4, and the global
-route's estimate put it under the limit, so it got no jumper. The register
-block is where spares are fewest: its interrupt and ID logic sits in the
-clusters on either side of it, about 400 um apart, and three nets cross
-between them over the two spare buffers in the rows between. The charge
-that a net's metal collects during etch is shared by every gate on it, so a
-net named ``gate`` in ``eco/pos_clip/avoid.txt`` also takes the input of the
-free spare nearest its far load (here an ``sg13g2_buf_4`` 114 um beyond
-the NOR2), whose other inputs stay tied and whose output stays open, like
-any spare in reserve. The stage then passes with no router or antenna
-violation. The development passes, and what each changed, are in
-runs/metal-1.rst.
+Release 1.4 added IRQ bit POS_CLIP and raised the revision byte of ID in
+metal alone, on release 1.3's database: 88 spare cells rewired and 23 pins
+of existing cells moved, by a net search, a connection plan and a metal
+stage that the repository held at commits 8746723 to 066c28c (runs
+metal-1 and release-1.4; release notes). Release 1.5 folds the change into
+the RTL, as its next base layers allow, and builds it from synthesis, so the
+metal stage and its plan are gone from the flow. The RTL does what the metal
+did, with one difference: ID's read data comes from the register mux alone,
+where the metal change had to set bits 1:0 at the read data register.

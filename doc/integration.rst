@@ -10,9 +10,13 @@ clocks and resets are on the north edge. The test ports are on the south
 edge.
 
 Every figure here names the run it comes from. The views are taken from
-release 1.4's database: route-10's routed database after its ECO and spares
-stage (release 1.3) with release 1.4's change made in metal (run metal-1,
-Dordogne-BGE README, Status).
+release 1.4's database, which is release 1.4.1's, the signed-off release:
+route-10's routed database after its ECO and spares stage (release 1.3)
+with release 1.4's change made in metal (run metal-1, Dordogne-BGE README,
+Status). Release 1.5, not yet signed off, changes the clock trees below the
+regional gates and the spare clusters, and builds release 1.4's change from
+the RTL; where a section says how release 1.5 differs, it says so, and its
+figures come with its release.
 
 Views
 -----
@@ -486,8 +490,10 @@ What the regional gates save
 
 Two further power-only runs of the release configuration take their
 activity from variants of the workload (``make power-breakdown``, which
-runs ``signoff/dordogne_bge_metal_masked.toml`` and
-``signoff/dordogne_bge_metal_no_rls.toml``). In workload_masked, lane 1 is
+ran ``signoff/dordogne_bge_metal_masked.toml`` and
+``signoff/dordogne_bge_metal_no_rls.toml`` at release 1.4.1's commit; from
+release 1.5 they are ``signoff/dordogne_bge_masked.toml`` and
+``signoff/dordogne_bge_no_rls.toml`` on the ECO variant). In workload_masked, lane 1 is
 masked in CONTROL and lane 2 is enabled with every sum at zero or below, so
 neither lane runs and both gates stay shut. In workload_no_rls, RLS_ENABLE
 is never set, so the engine's gate opens for no round. Both runs are
@@ -622,12 +628,15 @@ cutting its tie net's wire at the pin and is then routed to its new driver.
 Unused tie pins can stay tied. A spare flop that goes into use needs:
 
 - its clock pin taken off the tie net and joined to the nearest leaf net of
-  its region's clock tree (the leaf buffers are ``clkbuf_*`` and the balance
-  buffers ``clock_*``). A leaf of this tree drives eight sinks at most, so
-  the flop goes on a leaf with seven or fewer, or the leaf's load is checked
-  against the kit's fanout limit of 8. The clock report
-  (``scripts/clock_report.tcl``) must then be run again for the skew of that
-  region;
+  its region's clock tree. In releases 1.4.1 and earlier the leaf buffers
+  are ``clkbuf_*`` and the balance buffers ``clock_*``; from release 1.5 the
+  leaves are ``<root>_leaf_<n>`` (``core_gate_0_drive_leaf_12`` and the
+  like), each a cell from ``sg13g2_buf_1`` to ``sg13g2_buf_8`` sized for its
+  load, so a leaf that takes a further flop may need the next size. A leaf
+  drives eight sinks at most, so the flop goes on a leaf with seven or
+  fewer, or the leaf's load is checked against the kit's fanout limit of 8.
+  The clock report (``scripts/clock_report.tcl``) must then be run again for
+  the skew of that region;
 - its reset pin joined to the reset net of the flops beside it, which comes
   from the synchronizer of its domain;
 - its scan enable and scan input left tied. The flop is then left off the
@@ -641,9 +650,10 @@ be removed by a metal-only change.
 
 Release 1.4 made one such change: IRQ_STATUS[5] POS_CLIP with IRQ_ENABLE[5],
 and the revision byte of ID raised to 0x02 (Dordogne-BGE interface). It was
-made on release 1.3's database by the metal stage (``make metal
-FLOW_VARIANT=metal``, Dordogne-BGE implementation notes, "Metal-only change
-(release 1.4)"), which rewires 88 spare cells and moves 23 pins of existing
+made on release 1.3's database by the metal stage of commits 8746723 to
+066c28c (``make metal FLOW_VARIANT=metal`` there; Dordogne-BGE
+implementation notes, "Metal-only change (release 1.4)"), which rewires 88
+spare cells and moves 23 pins of existing
 cells: the D pins of ``cfg_irq`` and of read data bits 0, 1 and 5, and the
 scan inputs of the 19 chain flops that now follow a new flop. The steps
 above were followed, with two differences. Each new flop joined a scan chain
@@ -653,8 +663,9 @@ flop's, as for every register of the design without an asynchronous reset:
 where the RTL resets a new register, it does so through the register's D
 logic. And one long net in the register block takes the input of a spare
 buffer beside its far load as a second gate, to share its antenna charge.
-``eco/pos_clip/spares_used.tsv`` lists every spare used, by cluster, with
-its function. Spare cells left after the change, tie cells not counted
+``eco/pos_clip/spares_used.tsv`` at those commits lists every spare used,
+by cluster, with its function. From release 1.5 the change is in the RTL and
+the spare cells are placed anew, all of them unused. Spare cells left after the change, tie cells not counted
 (run metal-1):
 
 .. list-table::

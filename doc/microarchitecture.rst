@@ -408,12 +408,9 @@ is reset, because active_s7 and running_q are, and a reset outlasts the
 pipeline.
 
 Release 1.4 added POS_CLIP and the revision byte in metal, on release 1.3's
-layout. The register block's RTL keeps release 1.3's ID bits 1:0 in its
-register mux and sets them at the read data register, because that is where
-the metal change made them. The equivalence check compares every register's
-next state in every state of the one-hot bus state machine, the unused ones
-included, and a read of ID in a state with more than one bit set would
-otherwise differ from the layout.
+layout, and its RTL set ID's bits 1:0 at the read data register, where the
+metal change made them. From release 1.5, which builds the change from its
+RTL, ID's read data comes from the register mux like every other register's.
 
 bge_axi_regs
 ------------

@@ -68,7 +68,8 @@ proc clock_sinks_below {inst} {
             lappend srams [clock_arrival "[$load getName]/[[$iterm getMTerm] getName]"]
         } elseif {[string match sg13g2_*dfrbp* [$master getName]]} {
             lappend flops [clock_arrival "[$load getName]/[[$iterm getMTerm] getName]"]
-        } else {
+        } elseif {[$load findITerm X] ne "NULL"} {
+            # A tree buffer below; a routed database's antenna diodes end here
             lassign [clock_sinks_below $load] below_flops below_srams
             lappend flops {*}$below_flops
             lappend srams {*}$below_srams

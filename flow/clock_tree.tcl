@@ -28,7 +28,7 @@ set ::clock_plan {
         leaf_span 120
         leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
         mid_span 400
-        top_span 1200
+        net_wire 1300
         mid_cells {sg13g2_buf_8 sg13g2_buf_16}
         top_cells {sg13g2_buf_16}
         sram_leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -40,7 +40,7 @@ set ::clock_plan {
         leaf_span 120
         leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
         mid_span 400
-        top_span 1200
+        net_wire 1300
         mid_cells {sg13g2_buf_8 sg13g2_buf_16}
         top_cells {sg13g2_buf_16}
         sram_leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -52,7 +52,7 @@ set ::clock_plan {
         leaf_span 120
         leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
         mid_span 400
-        top_span 1200
+        net_wire 1300
         mid_cells {sg13g2_buf_8 sg13g2_buf_16}
         top_cells {sg13g2_buf_16}
         sram_leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -64,7 +64,7 @@ set ::clock_plan {
         leaf_span 120
         leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
         mid_span 400
-        top_span 1200
+        net_wire 1300
         mid_cells {sg13g2_buf_8 sg13g2_buf_16}
         top_cells {sg13g2_buf_16}
         sram_leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -159,6 +159,21 @@ proc clock_limit_span {groups span} {
             lappend result $group
         } else {
             lappend result {*}[clock_limit_span [clock_split $group 2] $span]
+        }
+    }
+    return $result
+}
+
+# Groups halved again until each one's estimated net, from the middle of its
+# points, is at most wire um, or it holds one point
+proc clock_limit_wire {groups wire} {
+    set result {}
+    foreach group $groups {
+        set pins [concat [lmap point $group {lrange $point 1 2}] [list [clock_middle $group]]]
+        if {[llength $group] < 2 || [clock_wire_estimate $pins] <= $wire} {
+            lappend result $group
+        } else {
+            lappend result {*}[clock_limit_wire [clock_split $group 2] $wire]
         }
     }
     return $result
@@ -270,28 +285,40 @@ proc clock_build_region {region root} {
         incr index
     }
     set leaves [llength $inputs]
-    foreach level {mid top} {
+    # Mid buffers, then top levels until the root can drive what is left:
+    # at most seven loads and a net of at most net_wire um. Every net above
+    # the leaves is held to net_wire um of estimated wire, so that one buffer
+    # drives it with a short slew.
+    set net_wire [dict get $plan net_wire]
+    set level_names {}
+    set depth 0
+    lassign [pin_xy [$root findITerm X]] root_x root_y
+    while {1} {
+        set level [expr {$depth == 0 ? "mid" : "top"}]
+        set name [expr {$depth <= 1 ? $level : "top$depth"}]
+        if {$depth >= 1} {
+            set root_points [concat [list [list $root_x $root_y]] [lmap input $inputs {lrange $input 1 2}]]
+            if {[llength $inputs] <= 7 && [clock_wire_estimate $root_points] <= $net_wire} break
+        }
+        if {$depth > 6} { error "clock tree of $region: no root net within $net_wire um after six levels" }
         set cells [dict get $plan ${level}_cells]
         set groups [clock_split $inputs [expr {int(ceil([llength $inputs] / 8.0))}]]
-        set span [dict get $plan ${level}_span]
-        # The root drives the tops and the SRAM top, eight loads at most
-        while {1} {
-            set limited [clock_limit_span $groups $span]
-            if {$level ne "top" || [llength $limited] <= 7} break
-            set span [expr {$span * 1.25}]
-        }
-        set groups $limited
+        if {$level eq "mid"} { set groups [clock_limit_span $groups [dict get $plan mid_span]] }
+        set groups [clock_limit_wire $groups $net_wire]
         set inputs {}
         set index 0
         foreach group $groups {
-            set input [clock_node ${prefix}_${level}_$index $cells $group]
+            set input [clock_node ${prefix}_${name}_$index $cells $group]
             lappend ::clock_tree_upper_nets [[[lindex $input 0] getInst] findITerm X]
             dict set ::clock_tree_nodes [[lindex $input 0] getInst] [list $level $region ${level}_cells]
             lappend inputs $input
             incr index
         }
-        set count($level) [llength $inputs]
+        lappend level_names $name [llength $inputs]
+        incr depth
     }
+    set count(mid) [lindex $level_names 1]
+    set count(top) [lrange $level_names 2 end]
 
     # SRAM branches of the same depth: a leaf at each SRAM's clock pins, a
     # buffer above each leaf, and one at the middle of the region's SRAMs.
@@ -308,6 +335,11 @@ proc clock_build_region {region root} {
     if {[llength $sram_inputs]} {
         set top [clock_node ${prefix}_sram_top [dict get $plan sram_top_cells] $sram_inputs]
         dict set ::clock_tree_nodes [[lindex $top 0] getInst] [list top $region sram_top_cells]
+        # One stage for each top level past the first, so that the SRAMs
+        # stay as deep as the flops
+        for {set extra 2} {$extra < $depth} {incr extra} {
+            set top [clock_node ${prefix}_sram_top${extra} {sg13g2_buf_8} [list $top]]
+        }
         lappend inputs $top
     }
 
@@ -317,7 +349,7 @@ proc clock_build_region {region root} {
     }
     $root_net setSigType CLOCK
     lappend ::clock_tree_upper_nets [$root findITerm X]
-    puts [format "Clock tree: %s (%s), %d flop sinks, %d leaves, %d mid, %d top, %d SRAMs, root fanout %d" \
+    puts [format "Clock tree: %s (%s), %d flop sinks, %d leaves, %d mid, top levels {%s}, %d SRAMs, root fanout %d" \
         $region [$root getName] [llength $points] $leaves $count(mid) $count(top) [dict size $sram_pins] [llength $inputs]]
 }
 

@@ -331,3 +331,47 @@ ABC inserts, which the flow removes at the floorplan.
      - 69,444 (no cell added)
      - core 2,463.84 x 1,644.30 um
      - :doc:`release-1.4.1`
+   * - cts-3
+     - d641463 (release 1.4's change in the RTL)
+     - tree stage without repair, five trials of the planned trees; trial 5 met insertion (2.331 ns) and skew (0.517 ns) at 17.30 mW with every gate open (release 1.4.1's tree: 44.76 mW the same way)
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 1,374 clock cells
+     -
+     - :doc:`cts-3`
+   * - route-11
+     - d641463 (RTL), e8e4987 (clock stage)
+     - detailed route (0 violations), then stopped in the ECO stage (router at 50 violations after 56 iterations); no sign-off run
+     - -0.360 (sign-off extraction, before the ECO)
+     - -9.86 at global route
+     - -0.176 (fast, sign-off extraction, before the ECO)
+     - 0 at global route
+     - 0
+     - 1,375 clock cells
+     -
+     - :doc:`route-11`
+   * - route-12
+     - d641463 (RTL), 1066949 (clock stage)
+     - tree stage and global route (no overflow, WNS -0.634, TNS -9.63, hold +0.034); root and top nets with 0.5 to 0.85 ns of slew at their far loads; detailed route below
+     - -0.634 at global route
+     - -9.63 at global route
+     - +0.034 at global route
+     - 0
+     - see the record
+     - 1,468 clock cells
+     -
+     - :doc:`route-12`
+   * - cts-4
+     - d641463 (RTL), the head's clock stage
+     - tree stage and a global route without repair: every net above the leaves within 1,300 um; insertion 2.631, skew 0.576 on global-route estimates, no tree buffer input over 0.3 ns of slew; not routed
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - 1,509 clock cells
+     -
+     - :doc:`cts-4`

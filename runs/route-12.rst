@@ -1,0 +1,50 @@
+route-12: compact nets above the leaves
+=======================================
+
+Route-11's routed clock missed its skew target by 0.225 ns, with the
+placement estimates' error largest on the long top nets (run route-11).
+This run limits the span of the mid nets to 400 um and of the top nets to
+1,200 um (raised by a quarter at a time while a root would drive more than
+seven tops), keeps the upper levels at ``sg13g2_buf_8`` and ``buf_16``
+(commit 1066949), and routes the result: ``make finish NUM_CORES=8`` in
+route-11's build, the stages to placement kept by their input hashes.
+
+Tree stage
+----------
+
+The trees: lanes 150 to 165 leaves, 32 to 37 mid and 4 to 7 top buffers
+each, the RLS engine 333, 42 and 6, the ungated tree 109, 32 and 7, the cfg
+tree 76, 10 and 2; 1,468 cells in the clock network, 11 of them root delay
+cells. On placement estimates at the slow corner: core_clk insertion
+2.322 ns, skew 0.554 ns, cfg_clk 2.057 ns, every SRAM ahead of its region's
+earliest flop; 17.28 mW with every gate open at the typical corner. Timing
+repair after the tree added 12 buffers for setup and 939 for hold.
+
+Global route
+------------
+
+No overflow; WNS -0.634 ns, TNS -9.63 ns, hold +0.034 ns on global-route
+estimates, after 646 buffers for setup and 6 for hold in its repair.
+
+The clock report on the global-route database with global-route estimates
+(``BGE_PARASITICS=global_routing``) already misses: core_clk insertion
+2.840 ns and skew 1.020 ns, from one top net of lane 0
+(``core_gate_0_drive_top_1_out``: seven mid buffers over 575 x 778 um,
+0.50 pF of wire on one ``sg13g2_buf_16``, 0.84 ns of slew at its far load
+``core_gate_0_drive_mid_12``, whose leaves reach 2.84 ns). Counted over all
+tree buffers' inputs at the slow corner:
+
+.. code-block:: text
+
+   placement estimates                                   global-route estimates
+   top        inputs   36, slew over 0.3 ns 17, worst 0.532 ns      16, worst 0.693 ns
+   mid        inputs  224, slew over 0.3 ns  0, worst 0.263 ns      11, worst 0.849 ns
+   leaf       inputs 1149, slew over 0.3 ns  0, worst 0.112 ns       0, worst 0.154 ns
+
+The root nets (a root driver to its tops, across a lane's 2.4 mm band) and
+the top nets are too long for one buffer each: their far loads see 0.5 to
+0.85 ns of slew, and the estimates' error grows with it. The balance judges
+arrivals and never looked at these slews. A tree that holds once routed
+needs every net above the leaves short enough for its driver, with a
+repeater level where a region's extent asks for it, as release 1.4.1's
+half drivers and spine taps did.
