@@ -355,12 +355,12 @@ ABC inserts, which the flow removes at the floorplan.
      - :doc:`route-11`
    * - route-12
      - d641463 (RTL), 1066949 (clock stage)
-     - tree stage and global route (no overflow, WNS -0.634, TNS -9.63, hold +0.034); root and top nets with 0.5 to 0.85 ns of slew at their far loads; detailed route below
-     - -0.634 at global route
+     - detailed route (0 violations), no ECO or sign-off run; root and top nets with 0.5 to 0.85 ns of slew at their far loads at global route; routed clock report FAIL: insertion 2.716, skew 1.014 (one long top net of lane 0), the ungated tree 0.256 (route-11: 0.682)
+     - -0.138 (sign-off extraction, before an ECO)
      - -9.63 at global route
-     - +0.034 at global route
+     - -0.322 (fast, sign-off extraction, before an ECO)
      - 0
-     - see the record
+     - 0
      - 1,468 clock cells
      -
      - :doc:`route-12`

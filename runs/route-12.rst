@@ -48,3 +48,40 @@ arrivals and never looked at these slews. A tree that holds once routed
 needs every net above the leaves short enough for its driver, with a
 repeater level where a region's extent asks for it, as release 1.4.1's
 half drivers and spine taps did.
+
+Detailed route and the routed clock
+-----------------------------------
+
+Detailed routing ended with 0 violations. With the sign-off extraction
+(``make final-timing``): setup -0.138 ns at the slow corner (the same path
+as route-11's, ``u_slot_tracker/group_index[8]`` to
+``u_lane2/obs_pilot[12]``), hold -0.131 ns at the slow corner
+(``u_lane1/charge_b_wdata[4]`` to its charge bank's ``B_DIN[4]``) and
+-0.322 ns at the fast corner (the scan path
+``u_lane0/charge_word_s4[28]`` to ``u_lane0/u_normalizer/seed_carry_s3[6]/SCD``).
+No ECO and no sign-off run were made on it.
+
+The clock report with the sign-off extraction, slow corner:
+
+.. code-block:: text
+
+   region         sinks  flops srams  flop_min  flop_max   skew_ns  sram_min  sram_max   trunk  leaf_min  leaf_max
+   ungated          384    384     0     1.929     2.185     0.256         -         -   1.044     0.886     1.142
+   cfg              488    488     0     1.879     2.030     0.151         -         -   1.186     0.692     0.843
+   u_lane0          813    809     4     1.857     2.716     1.014     1.702     1.706   0.666     1.035     2.049
+   u_lane1          813    809     4     1.779     2.241     0.462     1.779     1.784   0.666     1.113     1.575
+   u_lane2          813    809     4     1.910     2.175     0.266     1.943     1.945   0.698     1.212     1.477
+   u_lane3          813    809     4     1.913     2.199     0.335     1.864     1.867   0.698     1.166     1.501
+   u_rls           2472   2471     1     1.842     2.156     0.395     1.761     1.761   0.629     1.133     1.528
+   core_clk insertion 2.716 ns (target 2.70), skew 1.014 ns
+   FAIL: core_clk insertion 2.716 ns over 2.70 ns
+   FAIL: core_clk skew 1.014 ns over 0.60 ns
+
+At the fast corner the skew was 0.734 ns. Lane 0's late flops hang on the
+top net that global route had flagged (``core_gate_0_drive_top_1_out``);
+without it the regions' flops span 1.779 to 2.241 ns, and the ungated
+tree, whose first top net had put the worst error on route-11, spreads
+0.256 ns (route-11: 0.682 ns). So the compact nets hold where they are
+compact, and one long net is enough to miss. The clock network's power on
+this routed database with the sign-off extraction, typical corner, every
+gate open: 16.12 mW.
