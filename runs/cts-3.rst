@@ -94,3 +94,8 @@ level spreads 0.15 to 0.28 ns (trial 3: up to 0.56 ns). Regions (ns):
 The skew is the SRAMs' lead: the flops of every region lie within 2.035 to
 2.331 ns, and the SRAM branches of lanes 2 and 3 and of the RLS engine could
 not be sized later within six rounds of one step each.
+
+.. image:: cts-3.png
+   :width: 450
+
+Trial 5's tree stage database: cells coloured by unit, the SRAMs in grey, and the planned clock tree buffers in black, drawn 3 um larger than they are.

@@ -54,3 +54,8 @@ of insertion and 0.024 ns of skew on global-route estimates, against an
 error of the estimates that was 0.14 ns (spread at the sinks) on route-11's
 longer nets. Lanes 0 and 1, two levels deeper than the others, set the
 insertion, and every other region waits 0.4 ns for them in root delay.
+
+.. image:: cts-4.png
+   :width: 450
+
+The plan's tree stage database (the scratch build of commit 186c70b that was then routed further): cells coloured by unit, the SRAMs in grey, and the planned clock tree buffers in black, drawn 3 um larger than they are.

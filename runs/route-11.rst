@@ -100,3 +100,8 @@ clock on the routed database with the sign-off extraction. Commit e8e4987's
 successor limits the span of the mid nets to 400 um and of the top nets to
 1,200 um and keeps the upper levels at ``buf_8`` and ``buf_16``
 (run route-12).
+
+.. image:: route-11.png
+   :width: 450
+
+Route-11's routed database (before its ECO): cells coloured by unit as in the README's picture, the SRAMs in grey, and the 1,340 buffers of the planned clock trees in black, drawn 3 um larger than they are (``scripts/layout_dump.tcl`` and ``scripts/layout_picture.py``).

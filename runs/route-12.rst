@@ -85,3 +85,8 @@ tree, whose first top net had put the worst error on route-11, spreads
 compact, and one long net is enough to miss. The clock network's power on
 this routed database with the sign-off extraction, typical corner, every
 gate open: 16.12 mW.
+
+.. image:: route-12.png
+   :width: 450
+
+Route-12's routed database (before an ECO): cells coloured by unit, the SRAMs in grey, and the 1,432 planned clock tree buffers in black, drawn 3 um larger than they are.

@@ -30,6 +30,9 @@ foreach inst [$block getInsts] {
         set kind spare_used
     } elseif {[string match "spare_*" $name]} {
         set kind spare
+    } elseif {[regexp {_(leaf|mid|top\d*|sram_leaf|sram_mid|sram_top\d*)(_\d+)?$} $name]} {
+        # Buffers of release 1.5's planned clock trees
+        set kind clock
     } else {
         foreach unit $units {
             if {[string match "${unit}/*" $name] || [string match "${unit}.*" $name]} {

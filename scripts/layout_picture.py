@@ -13,6 +13,7 @@ colours = {
     "other": 0x303030,
     "spare": 0xff00ff,
     "spare_used": 0xffff00,
+    "clock": 0x000000,
 }
 
 layout = pya.Layout()
@@ -27,6 +28,9 @@ with open(dump) as lines:
         box = pya.DBox(*(float(value) for value in coords))
         if kind == "die":
             top.shapes(outline).insert(pya.DPath([box.p1, pya.DPoint(box.left, box.top), box.p2, pya.DPoint(box.right, box.bottom), box.p1], 2.0))
+        elif kind == "clock":
+            # Clock tree buffers are a few microns wide, so they are drawn larger
+            top.shapes(layers[kind]).insert(box.enlarged(3.0, 3.0))
         elif kind == "spare_used":
             # Spare cells in use are a few microns wide, so they are drawn larger
             top.shapes(layers[kind]).insert(box.enlarged(8.0, 8.0))
