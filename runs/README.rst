@@ -375,3 +375,14 @@ ABC inserts, which the flow removes at the floorplan.
      - 1,509 clock cells
      -
      - :doc:`cts-4`
+   * - route-13
+     - d641463 (RTL), 186c70b (clock stage, cts-4's plan)
+     - detailed route (0 violations), no ECO or sign-off run; routed clock report PASS at slow and fast (insertion 2.429, skew 0.507, every SRAM ahead by 0.074 or more); 16.20 mW clock network with every gate open
+     - +0.180 (sign-off extraction, before an ECO)
+     - -25.21 at global route
+     - +0.031 (fast, sign-off extraction, before an ECO)
+     - 0
+     - 0
+     - 1,509 clock cells
+     -
+     - :doc:`route-13`

@@ -4,7 +4,7 @@ cts-4: every net above the leaves within 1,300 um of wire
 Route-12's global route showed why the routed trees missed: the root and
 top nets, up to seven loads across half a lane's band on one
 ``sg13g2_buf_16``, gave their far loads 0.5 to 0.85 ns of slew at the slow
-corner (run route-12). This plan (commit after 1066949) groups each level
+corner (run route-12). This plan (commit 186c70b) groups each level
 by count and then halves a group until its estimated net, from the middle
 of its loads, is at most ``net_wire`` um (1,300 um, about 0.26 pF), and
 adds top levels until the root can drive what is left within the same
@@ -16,8 +16,9 @@ placed database (``flow/cts.tcl`` on a copy), and then after a global route
 of that database without repair (the flow's layer adjustments and clock
 layers, ``-congestion_iterations 30``), both at the slow corner. Route-12's
 own tree stage database went through the same global route for
-comparison. Neither was routed in detail; the scripts of the global-route
-judgement were scratch copies and are not kept.
+comparison. Route-12's tree was routed in detail as run route-12, and this plan as run
+route-13; the scripts of the global-route judgement were scratch copies and
+are not kept.
 
 Levels below each root: lanes 2 and 3 a mid level and two top levels, lanes
 0 and 1 a mid level and four top levels, the RLS engine and the ungated
@@ -52,7 +53,9 @@ Every SRAM leads its earliest capture flop by 0.137 ns or more on the
 global-route estimates. The plan leaves little in hand once routed: 0.069 ns
 of insertion and 0.024 ns of skew on global-route estimates, against an
 error of the estimates that was 0.14 ns (spread at the sinks) on route-11's
-longer nets. Lanes 0 and 1, two levels deeper than the others, set the
+longer nets. Routed (route-13), it passed the clock report: insertion
+2.429 ns and skew 0.507 ns at the slow corner with the sign-off extraction.
+Lanes 0 and 1, two levels deeper than the others, set the
 insertion, and every other region waits 0.4 ns for them in root delay.
 
 .. image:: cts-4.png
