@@ -196,10 +196,14 @@ could not take the skew back (route-11). On route-12's global route (top
 nets at most about 1,200 um across) the root and top nets' far loads saw
 0.5 to 0.85 ns of slew at the slow corner: one ``sg13g2_buf_16`` cannot
 drive a net across half a lane's band, and the balance, which judges
-arrivals only, did not see it (route-12). The next plan keeps every net
-above the leaves short enough for its driver, with a repeater level where a
-region's extent needs one, as release 1.4.1's half drivers and spine taps
-did.
+arrivals only, did not see it (route-12). The present plan keeps every net
+above the leaves within 1,300 um of wire, with as many top levels as a
+region's extent needs (cts-4). Routed (route-13), it passes the clock
+report with the sign-off extraction: core_clk insertion 2.429 ns and skew
+0.507 ns at the slow corner (0.314 ns at the fast), cfg_clk 2.325 ns, every
+SRAM ahead of its capture flops by 0.074 ns or more, the routed skew within
+0.004 ns of the tree stage's estimate. That database has had no ECO or
+sign-off run yet.
 
 Insertion budget
 ----------------
