@@ -131,6 +131,8 @@ run-cts:
 	$(ORFS) do-4_cts
 	RESULTS_DIR=$(RESULTS) BGE_ROOT=$(ROOT) STAGE_DB=4_cts.odb \
 		$(OPENROAD) -log $(REPORTS)/clock_report.log scripts/clock_report.tcl; test $$? -le 1
+	RESULTS_DIR=$(RESULTS) BGE_ROOT=$(ROOT) STAGE_DB=4_cts.odb BGE_MODE=shift \
+		$(OPENROAD) -log $(REPORTS)/clock_report_shift.log scripts/clock_report.tcl; test $$? -le 1
 	RESULTS_DIR=$(RESULTS) BGE_ROOT=$(ROOT) STAGE_DB=4_cts.odb \
 		$(OPENROAD) -log $(REPORTS)/clock_power.log scripts/clock_power.tcl
 
@@ -270,7 +272,7 @@ signoff-variant: $(FINAL_STAGE) power-sources
 	rc=0; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --record \
 		--out build/signoff/full_$(FLOW_VARIANT) || rc=1; \
-	$(MAKE) --no-print-directory -k scan-flush reset-xcheck clock-check gate-enable-report floorplan-check || rc=1; \
+	$(MAKE) --no-print-directory -k scan-flush reset-xcheck clock-check crossing-skew gate-enable-report floorplan-check || rc=1; \
 	exit $$rc
 
 scan-flush: $(FINAL_STAGE)
@@ -280,16 +282,30 @@ reset-xcheck:
 	python3 scripts/reset_xcheck.py --work build/reset_xcheck
 
 # Clock targets on the final database with the sign-off extraction: insertion,
-# skew, gate inputs and gated share at the slow corner, skew at the fast one
+# skew, gate inputs and gated share at the slow corner, skew at the fast one,
+# and scan_clk's insertion in shift mode at the slow corner
 clock-check: $(FINAL_STAGE)
 	rc=0; \
+	for run in func:slow func:fast shift:slow; do \
+		mode=$${run%:*}; corner=$${run#*:}; \
+		spef=$$(ls $(ROOT)/build/signoff/parasitics_$(FLOW_VARIANT)/parasitics/$${corner}_*.spef) || exit 1; \
+		BGE_MODE=$$mode BGE_CORNER=$$corner BGE_SPEF=$$spef RESULTS_DIR=$(RESULTS) BGE_ROOT=$(ROOT) STAGE_DB=6_final.odb \
+			$(OPENROAD) -log $(REPORTS)/clock_report_final_$${mode}_$$corner.log scripts/clock_report.tcl > /dev/null || rc=1; \
+		grep -A40 "^region" $(REPORTS)/clock_report_final_$${mode}_$$corner.log | grep -v "^\[" ; \
+	done; \
+	exit $$rc
+
+# Skew that the chip may add between core_clk and cfg_clk: the crossing
+# paths' setup slack at the slow corner and hold slack at the fast one
+.PHONY: crossing-skew
+crossing-skew: $(FINAL_STAGE)
 	for corner in slow fast; do \
 		spef=$$(ls $(ROOT)/build/signoff/parasitics_$(FLOW_VARIANT)/parasitics/$${corner}_*.spef) || exit 1; \
 		BGE_CORNER=$$corner BGE_SPEF=$$spef RESULTS_DIR=$(RESULTS) BGE_ROOT=$(ROOT) STAGE_DB=6_final.odb \
-			$(OPENROAD) -log $(REPORTS)/clock_report_final_$$corner.log scripts/clock_report.tcl > /dev/null || rc=1; \
-		grep -A40 "^region" $(REPORTS)/clock_report_final_$$corner.log | grep -v "^\[" ; \
-	done; \
-	exit $$rc
+			$(OPENROAD) -log $(REPORTS)/crossing_$$corner.log scripts/crossing_slack.tcl > /dev/null || exit 1; \
+	done
+	python3 scripts/crossing_skew.py $(REPORTS)/crossing_slow.log $(REPORTS)/crossing_fast.log > $(REPORTS)/crossing_skew.txt; \
+		rc=$$?; cat $(REPORTS)/crossing_skew.txt; exit $$rc
 
 floorplan-check: $(FINAL_STAGE)
 	python3 scripts/check_floorplan.py --results $(RESULTS) --floorplan $(WORK_HOME)/floorplan/$(if $(filter eco%,$(FLOW_VARIANT)),$(ECO_FROM),$(FLOW_VARIANT)) \

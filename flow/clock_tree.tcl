@@ -1,22 +1,29 @@
 # Planned clock trees below the region roots, sourced by flow/cts_trunk.tcl
 # once the trunk, the regional gates and their root drivers stand.
 #
-# Each region gets a tree of three buffer levels below its root driver,
-# built by recursive bisection of its sinks: leaves of at most the region's
-# cluster size, then groups of at most eight leaves, then groups of at most
-# eight of those. Every sink of a region is thus the same number of stages
-# from its root. Each buffer stands at the middle of its loads' bounding
-# box, and takes the smallest cell of its level's list that drives its
-# estimated load (its loads' pin capacitance and a Steiner estimate of the
-# net). The plan of each region, and its reasons, are in the clock plan
-# document.
+# Each region gets a tree below its root driver, built by recursive
+# bisection of its flop sinks. Leaves hold at most leaf_size sinks within
+# leaf_span um. A mid level groups at most eight leaves within mid_span um.
+# Top levels of at most eight are then added until the root drives at most
+# seven loads over at most net_wire um of estimated wire, and every net above
+# the leaves is held to net_wire um too. A region thus has two or more levels
+# above its leaves, as many as its spread needs, and every flop of a region
+# is the same number of stages from its root. Each buffer stands at the
+# middle of its loads' bounding box, and takes the smallest cell of its
+# level's list that drives its estimated load (its loads' pin capacitance and
+# a Steiner estimate of the net). The plan of each region, and its reasons,
+# are in the clock plan document.
 #
-# SRAM clock pins hang on a branch of two levels from the root, so that they
-# lead the flops that capture their DOUT by about one stage.
+# A region's SRAM clock pins hang on a branch from the root: a leaf at each
+# SRAM, a buffer above each leaf, one buffer at the middle of the region's
+# SRAMs, and one sg13g2_buf_8 for each top level past the first, so that the
+# SRAMs stay as deep as the flops.
 #
-# After the build, the leaves are sized again by their arrival at the slow
-# corner on placement estimates, and each region's root gets the delay that
-# brings its mean flop arrival to the latest region's (flow/clock_balance.tcl).
+# After the build, flow/clock_balance.tcl puts one to three delay cells ahead
+# of each early region's root, to bring its mean flop arrival to the latest
+# region's (cfg_clk's 0.15 ns earlier), sizes the buffers of each level
+# towards a common goal, and sizes each SRAM branch so that the SRAM leads
+# the flops that capture its DOUT.
 
 # Cluster size and buffer lists by region kind.
 # leaf_size: at most this many sinks a leaf; leaf_span: at most this half

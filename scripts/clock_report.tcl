@@ -7,6 +7,14 @@ set max_gate_spread 0.15
 set min_gated_share 0.90
 set stage_db [expr {[info exists ::env(STAGE_DB)] ? $::env(STAGE_DB) : "4_cts.odb"}]
 
+# In shift mode both clock muxes pass scan_clk, and only its insertion is a target
+set mode [expr {[info exists ::env(BGE_MODE)] ? $::env(BGE_MODE) : "func"}]
+switch $mode {
+    func { set mux_input A0 }
+    shift { set mux_input A1 }
+    default { error "unknown mode $mode" }
+}
+
 # Insertion is judged at the slow corner; skew at both
 set corner [expr {[info exists ::env(BGE_CORNER)] ? $::env(BGE_CORNER) : "slow"}]
 switch $corner {
@@ -20,7 +28,7 @@ read_liberty $pdk/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_${sram_corner}
 read_liberty $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_${sram_corner}.lib
 read_db $::env(RESULTS_DIR)/$stage_db
 set ::clock_tree_built 1
-read_sdc $::env(BGE_ROOT)/constraints/dordogne_bge_func.sdc
+read_sdc $::env(BGE_ROOT)/constraints/dordogne_bge_${mode}.sdc
 
 # The sign-off extraction where it is given, else placement estimates
 if {[info exists ::env(BGE_SPEF)] && $::env(BGE_SPEF) ne ""} {
@@ -37,7 +45,7 @@ if {[info exists ::env(BGE_SPEF)] && $::env(BGE_SPEF) ne ""} {
     estimate_parasitics -placement
     set parasitics "placement estimates"
 }
-puts "Clock report: $stage_db, corner $corner, $parasitics"
+puts "Clock report: $stage_db, mode $mode, corner $corner, $parasitics"
 sta::worst_slack_cmd max
 
 set failures {}
@@ -63,16 +71,17 @@ proc late_arrival {pin_name} {
 # Walk a clock pin's net back to its port, noting the regional gate on the way
 proc trace_clock {iterm} {
     set gate ""
+    set mux ""
     set buffers 0
     for {set depth 0} {$depth < 64} {incr depth} {
         set net [$iterm getNet]
-        if {$net eq "NULL"} { return [list "" $gate $buffers] }
-        foreach bterm [$net getBTerms] { return [list [$bterm getName] $gate $buffers] }
+        if {$net eq "NULL"} { return [list "" $gate $buffers $mux] }
+        foreach bterm [$net getBTerms] { return [list [$bterm getName] $gate $buffers $mux] }
         set driver ""
         foreach candidate [$net getITerms] {
             if {[$candidate isOutputSignal]} { set driver $candidate; break }
         }
-        if {$driver eq ""} { return [list "" $gate $buffers] }
+        if {$driver eq ""} { return [list "" $gate $buffers $mux] }
         set inst [$driver getInst]
         switch -glob [[$inst getMaster] getName] {
             sg13g2_slgcp_* -
@@ -80,17 +89,20 @@ proc trace_clock {iterm} {
                 if {$gate eq ""} { set gate [$inst getName] }
                 set iterm [$inst findITerm CLK]
             }
-            sg13g2_mux2_* { set iterm [$inst findITerm A0] }
+            sg13g2_mux2_* {
+                set mux [$inst getName]
+                set iterm [$inst findITerm $::mux_input]
+            }
             sg13g2_inv_* -
             sg13g2_dlygate* -
             sg13g2_buf_* {
                 incr buffers
                 set iterm [$inst findITerm A]
             }
-            default { return [list "" $gate $buffers] }
+            default { return [list "" $gate $buffers $mux] }
         }
     }
-    return [list "" $gate $buffers]
+    return [list "" $gate $buffers $mux]
 }
 
 # Sinks: flop clock pins and SRAM clock pins
@@ -113,17 +125,19 @@ foreach inst [$block getInsts] {
         continue
     }
     foreach pin $pins {
-        lassign [trace_clock [$inst findITerm $pin]] root gate buffers
+        lassign [trace_clock [$inst findITerm $pin]] root gate buffers mux
         if {$root eq ""} continue
         set tree_buffers [expr {max($tree_buffers, $buffers)}]
+        set domain $root
+        if {$mode eq "shift"} { set domain [expr {[string match *core* $mux] ? "core_clk" : "cfg_clk"}] }
         if {$gate ne ""} {
             set region [lindex [split $gate /] 0]
-        } elseif {$root eq "core_clk"} {
+        } elseif {$domain eq "core_clk"} {
             set region ungated
         } else {
             set region cfg
         }
-        lappend sinks [list "[$inst getName]/$pin" $root $region $kind]
+        lappend sinks [list "[$inst getName]/$pin" $root $region $kind $domain]
     }
 }
 if {![llength $sinks]} { fail "no clock sinks traced to a clock port" }
@@ -131,14 +145,19 @@ if {$tree_buffers == 0} { fail "no clock buffers between the ports and the sinks
 
 # Latency of every sink
 set latency [dict create]
+set all_scan {}
 foreach sink $sinks {
-    lassign $sink pin root region kind
+    lassign $sink pin root region kind domain
     set arrival [late_arrival $pin]
     if {$arrival eq ""} {
         fail "no clock arrival at $pin"
         continue
     }
-    dict lappend latency $region [list $arrival $kind $root $pin]
+    if {$mode eq "shift"} {
+        if {$root ne "scan_clk"} { fail "$pin traced to $root in shift mode" }
+        lappend all_scan $arrival
+    }
+    dict lappend latency $region [list $arrival $kind $domain $pin]
 }
 
 # Trunk latency: the arrival at the region's gate or root driver input
@@ -163,10 +182,10 @@ dict for {region entries} $latency {
     set flop_times {}
     set sram_times {}
     foreach entry $entries {
-        lassign $entry arrival kind root pin
+        lassign $entry arrival kind domain pin
         lappend times $arrival
         lappend ${kind}_times $arrival
-        if {$root eq "core_clk"} {
+        if {$domain eq "core_clk"} {
             lappend all_core $arrival
             if {$kind eq "flop"} {
                 incr core_flops
@@ -262,7 +281,7 @@ foreach inst [$block getInsts] {
             continue
         }
         puts [format "  %-40s %-6s %9.3f, earliest capture %9.3f, lead %6.3f" [$inst getName] $pin $sram_arrival $earliest [expr {$earliest - $sram_arrival}]]
-        if {$sram_arrival > $earliest} {
+        if {$mode eq "func" && $sram_arrival > $earliest} {
             fail [format "%s/%s clocked %.3f ns after a flop that captures its DOUT" [$inst getName] $pin [expr {$sram_arrival - $earliest}]]
         }
     }
@@ -270,6 +289,22 @@ foreach inst [$block getInsts] {
 
 # Targets
 puts ""
+if {$mode eq "shift"} {
+    if {![llength $all_scan]} {
+        fail "no scan_clk sinks"
+    } else {
+        set high [tcl::mathfunc::max {*}$all_scan]
+        set low [tcl::mathfunc::min {*}$all_scan]
+        puts [format "scan_clk insertion %.3f ns (target %.2f), skew %.3f ns over %d sinks" $high $max_insertion [expr {$high - $low}] [llength $all_scan]]
+        if {$corner eq "slow" && $high > $max_insertion} { fail [format "scan_clk insertion %.3f ns over %.2f ns" $high $max_insertion] }
+    }
+    if {[llength $failures]} {
+        puts "CLOCK REPORT FAIL ([llength $failures])"
+        exit 1
+    }
+    puts "CLOCK REPORT PASS"
+    exit 0
+}
 foreach {label times} [list core_clk $all_core cfg_clk $all_cfg] {
     if {![llength $times]} { fail "no $label sinks"; continue }
     set high [tcl::mathfunc::max {*}$times]
