@@ -91,7 +91,7 @@ module bge_axi_regs (
     input  logic [63:0]  state_ack_rdata
 );
 
-    localparam logic [31:0] ID_VALUE  = 32'h4247_4502;
+    localparam logic [31:0] ID_VALUE  = 32'h4247_4503;
     localparam logic [1:0]  RESP_OKAY = 2'b00;
     localparam logic [1:0]  RESP_ERR  = 2'b10;
 
@@ -361,21 +361,32 @@ module bge_axi_regs (
                     end
                 end
 
+                // The readies are high all through these two states, so the
+                // valids alone decide the handshake. A master that drops them
+                // in its reset has sent nothing, and we go back to IDLE.
                 WRITE_ACCEPT: begin
-                    s_axi_awready  <= 1'b0;
-                    s_axi_wready   <= 1'b0;
-                    transfer_write <= 1'b1;
-                    transfer_addr  <= s_axi_awaddr[15:2];
-                    transfer_wdata <= s_axi_wdata;
-                    transfer_wstrb <= s_axi_wstrb;
-                    bus_state      <= EXECUTE;
+                    s_axi_awready <= 1'b0;
+                    s_axi_wready  <= 1'b0;
+                    if (s_axi_awvalid && s_axi_wvalid) begin
+                        transfer_write <= 1'b1;
+                        transfer_addr  <= s_axi_awaddr[15:2];
+                        transfer_wdata <= s_axi_wdata;
+                        transfer_wstrb <= s_axi_wstrb;
+                        bus_state      <= EXECUTE;
+                    end else begin
+                        bus_state <= IDLE;
+                    end
                 end
 
                 READ_ACCEPT: begin
-                    s_axi_arready  <= 1'b0;
-                    transfer_write <= 1'b0;
-                    transfer_addr  <= s_axi_araddr[15:2];
-                    bus_state      <= EXECUTE;
+                    s_axi_arready <= 1'b0;
+                    if (s_axi_arvalid) begin
+                        transfer_write <= 1'b0;
+                        transfer_addr  <= s_axi_araddr[15:2];
+                        bus_state      <= EXECUTE;
+                    end else begin
+                        bus_state <= IDLE;
+                    end
                 end
 
                 EXECUTE,

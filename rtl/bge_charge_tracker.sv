@@ -12,11 +12,12 @@ module bge_charge_tracker (
     input  logic [10:0] step_threshold,
     input  logic        inject_valid,
     input  logic [8:0]  inject_group,
+    input  logic        entry_active,
+    input  logic [8:0]  entry_index,
     input  logic        group_read,
     input  logic        group_start,
     input  logic        group_load_turn,
     input  logic        group_write,
-    input  logic [8:0]  group_index,
     input  logic [11:0] group_sum,
     input  logic [18:0] stored_charge,
     output logic [31:0] new_word,
@@ -28,19 +29,35 @@ module bge_charge_tracker (
 );
 
     // Pending top-up event
+    // The mark is tested as a group enters the lane, and the result travels
+    // with the group to the update. inject_valid is high while the group
+    // driven with the event enters, so the mark reaches only later groups.
+    // The first active group of the bucket spends the mark even when a stop
+    // drops its write, because the lane then starts with a load turn.
     logic       pending_valid;
     logic [8:0] pending_group;
-    logic       pending_hit;
+    logic       pending_match;
+    logic       pending_s2;
+    logic       pending_s3;
+    logic       pending_s4;
 
-    assign pending_hit = pending_valid & (group_index == pending_group);
+    assign pending_match = pending_valid & (entry_index == pending_group);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pending_valid <= 1'b0;
-        end else if (inject_valid) begin
-            pending_valid <= 1'b1;
-        end else if (group_write & pending_hit) begin
-            pending_valid <= 1'b0;
+            pending_s2    <= 1'b0;
+            pending_s3    <= 1'b0;
+            pending_s4    <= 1'b0;
+        end else begin
+            if (inject_valid) begin
+                pending_valid <= 1'b1;
+            end else if (entry_active & pending_match) begin
+                pending_valid <= 1'b0;
+            end
+            pending_s2 <= pending_match;
+            pending_s3 <= pending_s2;
+            pending_s4 <= pending_s3;
         end
     end
 
@@ -105,7 +122,7 @@ module bge_charge_tracker (
     assign filter_amount = (filter_shift > 4'd8) ? 4'd8 : filter_shift;
     assign filter_move   = signed'(delta) >>> filter_amount;
     assign filtered      = prefix_add(stored_wide, filter_move, 1'b0)[18:0];
-    assign load          = group_load_turn | pending_hit | step;
+    assign load          = group_load_turn | pending_s4 | step;
 
     assign new_word = {group_sum, load ? target : filtered, load};
 

@@ -250,6 +250,18 @@ module bge_lane (
             active_s6 <= active_s5;
             active_s7 <= active_s6;
             active_s8 <= active_s7;
+
+            // Clear the tags on a stop, so that the groups in flight neither
+            // show nor write if the lane starts again before they leave.
+            if (stop_now) begin
+                active_s2 <= 1'b0;
+                active_s3 <= 1'b0;
+                active_s4 <= 1'b0;
+                active_s5 <= 1'b0;
+                active_s6 <= 1'b0;
+                active_s7 <= 1'b0;
+                active_s8 <= 1'b0;
+            end
         end
     end
 
@@ -368,11 +380,12 @@ module bge_lane (
         .step_threshold  (step_threshold),
         .inject_valid    (inject_valid),
         .inject_group    (inject_group),
+        .entry_active    (active_s1),
+        .entry_index     (group_index),
         .group_read      (read_s4),
         .group_start     (start_s4),
         .group_load_turn (load_s4),
         .group_write     (write_s4),
-        .group_index     (index_s4),
         .group_sum       (sum_s4),
         .stored_charge   (charge_word_s4[19:1]),
         .new_word        (new_word),

@@ -226,7 +226,7 @@ module reset_xcheck_tb;
         wait_cfg_edges(1);
         axi_write(16'h0048, 32'h0000_0F1F);
         axi_read(16'h0048, 32'h0000_0F1F);
-        axi_read(16'h0000, 32'h4247_4502);
+        axi_read(16'h0000, 32'h4247_4503);
         axi_write(16'h8000, 32'h4000_0000);
         axi_read(16'h8000, 32'h4000_0000);
         repeat (TAIL_CYCLES) @(posedge core_clk);
