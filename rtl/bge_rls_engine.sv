@@ -159,6 +159,38 @@ module bge_rls_engine
     assign busy = round_active;
 
     // ------------------------------------------------------------------
+    // Round parameters (ungated)
+
+    // Every step of a round reads the RLS registers through these copies. They
+    // load at each core edge outside a round, the round-start edge included,
+    // and hold through the round, so a register write or a cfg reset during a
+    // round applies from the next one. They run on core_clk because the
+    // engine's gate opens only a cycle after the round-start edge.
+    logic [3:0]  round_lambda_shift;
+    logic [4:0]  round_x_shift;
+    logic [10:0] round_x_ref;
+    logic [20:0] round_mean_scale;
+    logic [30:0] round_pilot_gain;
+    logic [15:0] round_pilot_min;
+    logic [31:0] round_p_max;
+    logic [31:0] round_p0;
+    logic [31:0] clamp_floor;
+
+    always_ff @(posedge core_clk) begin
+        if (!round_active) begin
+            round_lambda_shift <= lambda_shift;
+            round_x_shift      <= x_shift;
+            round_x_ref        <= x_ref;
+            round_mean_scale   <= mean_scale;
+            round_pilot_gain   <= pilot_gain;
+            round_pilot_min    <= pilot_min;
+            round_p_max        <= p_max;
+            round_p0           <= p0;
+            clamp_floor        <= ($signed(g_min) < 1) ? 32'd1 : g_min;
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Round sequencer
 
     typedef enum logic [3:0] {
@@ -372,7 +404,7 @@ module bge_rls_engine
             end
             if (obs_seen && !obs_judged) begin
                 obs_judged <= 1'b1;
-                obs_good   <= obs_ok_q & (obs_pilot_q >= pilot_min);
+                obs_good   <= obs_ok_q & (obs_pilot_q >= round_pilot_min);
             end
         end
     end
@@ -402,8 +434,8 @@ module bge_rls_engine
     logic [31:0] lambda_value;
     logic [31:0] forget_scale;
 
-    assign lambda_value = forget_active ? (ONE - (ONE >> lambda_shift)) : ONE;
-    assign forget_scale = 32'd1 << (5'd24 - {1'b0, lambda_shift});
+    assign lambda_value = forget_active ? (ONE - (ONE >> round_lambda_shift)) : ONE;
+    assign forget_scale = 32'd1 << (5'd24 - {1'b0, round_lambda_shift});
 
     // Codes each operand port can read; any other code reads zero
     localparam logic [31:0] PORT_A = (32'd1 << R_X) | (32'd1 << R_X2) | (32'd1 << R_T0) | (32'd1 << R_T1)
@@ -442,9 +474,9 @@ module bge_rls_engine
         sources[R_FSCALE] = forget_scale;
         sources[R_QSUM]   = {4'd0, obs_qsum_q};
         sources[R_PILOT]  = {16'd0, obs_pilot_q};
-        sources[R_MSCALE] = {11'd0, mean_scale};
-        sources[R_PGAIN]  = {1'b0, pilot_gain};
-        sources[R_P0]     = p0;
+        sources[R_MSCALE] = {11'd0, round_mean_scale};
+        sources[R_PGAIN]  = {1'b0, round_pilot_gain};
+        sources[R_P0]     = round_p0;
         sources[R_COUNT]  = 32'd0;
     end
 
@@ -692,13 +724,13 @@ module bge_rls_engine
             sweep_arithmetic <= 1'b1;
     end
 
-    assign tap_offset_value = 20'(charge_offset({13'd0, tap_q_q}, x_ref));
-    assign acc_offset_value = charge_offset(regs[R_ACC], x_ref);
+    assign tap_offset_value = 20'(charge_offset({13'd0, tap_q_q}, round_x_ref));
+    assign acc_offset_value = charge_offset(regs[R_ACC], round_x_ref);
 
     // One shifter for each input, picked after the shift: the select's
     // fanout in front of a shared shifter missed 8.4 ns after placement
-    assign first_scaled     = offset_scale(imm_first_value, x_shift);
-    assign sweep_scaled     = offset_scale(33'($signed(intake_head_offset)), x_shift);
+    assign first_scaled     = offset_scale(imm_first_value, round_x_shift);
+    assign sweep_scaled     = offset_scale(33'($signed(intake_head_offset)), round_x_shift);
     assign scale_value      = imm_first_scale ? first_scaled : sweep_scaled;
 
     logic step_seed;
@@ -708,12 +740,7 @@ module bge_rls_engine
     // saturates to 0x7FFF.
     logic        norm_start;
     logic [31:0] norm_input_q;
-    logic [31:0] clamp_floor;
     logic        clamp_taken_q;
-
-    always_ff @(posedge clk) begin
-        clamp_floor <= ($signed(g_min) < 1) ? 32'd1 : g_min;
-    end
 
     // The sweep takes each step's input from the multiplier's result register, in
     // the one cycle that it holds it, and writes no register of the file.
@@ -907,7 +934,7 @@ module bge_rls_engine
             // FORGET compares ACC, its operand in the program, straight from the
             // register file to keep the operand selects out of the compare
             if (issue && instr.op == OP_FORGET)
-                forget_active <= ($signed(regs[R_ACC]) <= $signed(p_max));
+                forget_active <= ($signed(regs[R_ACC]) <= $signed(round_p_max));
         end
     end
 
