@@ -116,9 +116,12 @@ horizontal Metal5 straps (2.2 um at a 37.8 um pitch) and vertical TopMetal1
 straps (2.2 um at a 75.6 um pitch), which carry the block's supply pins. The
 rails and the Metal5 straps are both horizontal, so the rails are joined to
 TopMetal1 by via stacks where they cross. There is no ring, because TopMetal2
-is left to the chip. Each SRAM has its own grid of Metal5 straps at a 15 um
-pitch across its Metal4 VDD!, VDDARRAY! and VSS! stripes. The pitch is chosen
-so that the 38 um tall VDD! stripe of the state store is crossed at least twice.
+is left to the chip. Each SRAM has its own grid of Metal5 straps across its
+Metal4 VDD!, VDDARRAY! and VSS! stripes. Over the eight banks the straps are
+45 um apart, because at 15 um they took 43% of Metal5, the banks' only free
+signal layer, and global route overflowed in every gcell row with a strap
+pair. Over the state store they are 15 um apart, so that its 38 um tall VDD!
+stripe is crossed at least twice.
 Signals are routed on Metal2 to Metal5.
 
 Integration notes

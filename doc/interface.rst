@@ -57,8 +57,8 @@ ADC channel k. In the table, lane k of a wide port is the slice shown, so lane
      - 64
      - core_clk
      - west
-     - pilot amplitude of channel k in [16k+15:16k], unsigned, read with a
-       valid marker
+     - pilot amplitude of channel k in [16k+15:16k], unsigned, read with the
+       next valid group after a turn's last, which has index 0, marker or not
    * - fb_valid
      - out
      - 1
@@ -330,10 +330,13 @@ AXI4-Lite
 Transfers
 ~~~~~~~~~
 
-The slave serves one transfer at a time. A write is accepted when AWVALID and
+The slave serves one transfer at a time. A write is presented once AWVALID and
 WVALID are both high, and AWREADY and WREADY are then raised together for one
-cycle. A read is accepted when ARVALID is high. When a write and a read are
-both presented to an idle slave, the write is accepted first. The next
+cycle. A read is presented when ARVALID is high, and ARREADY is then raised
+for one cycle. A transfer takes place only at the edge at which its valids and
+readies are all high, so a write or read whose valids have fallen by then (a
+master in reset) is neither performed nor answered. When a write and a read
+are both presented to an idle slave, the write is accepted first. The next
 transfer is accepted only after the BVALID or RVALID handshake of the current
 one. A write that waits is never passed by a read, so a core-backed write
 waiting through a core reset also holds back register reads.
@@ -350,7 +353,7 @@ below.
    * - address in no range of the map, or a register address not in the
        register table
      - SLVERR
-   * - register write with WSTRB other than 0xF
+   * - register write with WSTRB other than 0xF, read-only registers included
      - SLVERR
    * - write to a read-only register (ID, STATUS, LOCK_LOSSES, RLS_ROUNDS)
      - OKAY, ignored
@@ -441,8 +444,8 @@ reset.
    * - 0x0000
      - ID
      - RO
-     - [31:8] 0x42_4745 ("BGE" in ASCII), [7:0] revision 0x02, so the
-       register reads 0x4247_4502
+     - [31:8] 0x42_4745 ("BGE" in ASCII), [7:0] revision 0x03, so the
+       register reads 0x4247_4503
    * - 0x0004
      - CONTROL
      - RW
@@ -503,14 +506,16 @@ reset.
    * - 0x0040
      - STATUS
      - RO
-     - [0] LOCKED, [7:4] LANE_RUNNING, [8] RLS_BUSY, [10:9] RLS_CHANNEL,
+     - [0] LOCKED, [7:4] LANE_RUNNING, [8] RLS_BUSY, [10:9] RLS_CHANNEL (the
+       channel of the running round, or the next one while none runs),
        [25:16] active TURN_GROUPS
    * - 0x0044
      - IRQ_STATUS
      - W1C
-     - [0] LOCK_LOST, [1] LOCK_ACQUIRED, [2] RLS_ROUND_DONE, [3] RLS_SKIP,
-       [4] RLS_RESTART, [5] POS_CLIP, [11:8] LANE_STOPPED (one bit for each
-       lane); all 0 at reset
+     - [0] LOCK_LOST (a relock after a TURN_GROUPS change counts),
+       [1] LOCK_ACQUIRED, [2] RLS_ROUND_DONE (a round with an update ended),
+       [3] RLS_SKIP (a round was skipped), [4] RLS_RESTART, [5] POS_CLIP,
+       [11:8] LANE_STOPPED (one bit for each lane); all 0 at reset
    * - 0x0048
      - IRQ_ENABLE
      - RW
@@ -518,7 +523,8 @@ reset.
    * - 0x004C
      - LOCK_LOSSES
      - RO
-     - [15:0] lock losses since core reset, saturating
+     - [15:0] lock losses since core reset, saturating; a relock after a
+       TURN_GROUPS change counts
    * - 0x0050
      - RLS_ROUNDS
      - RO
@@ -531,7 +537,10 @@ event pulse is sampled at exactly one cfg_clk edge. Two events of the same
 bit before software clears it leave one set bit.
 
 The revision in ID [7:0] is raised with every functional change, so that
-software can tell the parts apart. Revision 0x02 adds POS_CLIP.
+software can tell the parts apart. Revision 0x02 adds POS_CLIP. Revision
+0x03 (ID 0x4247_4503) blanks the groups that a stopped lane had in flight,
+applies a top-up event from the next group on, takes AXI transfers only on a
+full handshake, and holds the RLS parameters for a round.
 
 POS_CLIP is one bit for all four lanes. A clip event happens in every core_clk
 cycle in which a running lane with its output open shows the result of a
@@ -746,6 +755,12 @@ Other meetings
        from the charge tap. Buckets already taken are finished and written to
        the gain bank, whose clock runs for them, and the round then ends. The
        next channel follows.
+   * - write of an RLS parameter (LAMBDA_SHIFT, X_SHIFT, X_REF, MEAN_SCALE,
+       PILOT_GAIN, PILOT_MIN, P0, P_MAX, G_MIN) during a round
+     - The round keeps the values that the registers held at the marker that
+       started it, through its update and sweep, and the write applies from
+       the next round. RLS_ENABLE and UPDATE_INTERVAL act at once, since they
+       only decide whether a round starts.
    * - counter or STATUS read and a change of the same value
      - order free, the value from before or after the change
 

@@ -51,7 +51,8 @@ Hierarchy
      - u_rls
      - core, own gate
      - round control and turn counter (ungated), gate enable (ungated),
-       microcode, multipliers, state store
+       the round's copies of the RLS parameters (ungated), microcode,
+       multipliers, state store
    * - bge_axi_regs
      - u_regs
      - cfg
@@ -235,6 +236,13 @@ The lane's gate is open while the lane runs, during the 12-cycle drain, while
 a bank access or a gain write is pending, in test_mode, and while
 handshake_rst_n is low.
 
+A stop clears the group tags active_s2 to active_s8, so a group that was in
+flight at a stop is neither shown nor written when the lane starts again
+before it leaves. The charge tracker compares a pending top-up mark with a
+group's index as the group enters, and the match travels with the group to
+its update at n + 4. An event that is on the pins while a group enters
+therefore reaches only the groups after it.
+
 bge_rls_engine ports
 --------------------
 
@@ -303,6 +311,12 @@ bge_rls_engine ports
      - one-cycle pulses for IRQ bits and counters
 
 A state write with state_req_high_only writes bits [63:32] alone (bit mask).
+
+The engine reads LAMBDA_SHIFT, X_SHIFT, X_REF, MEAN_SCALE, PILOT_GAIN,
+PILOT_MIN, P0, P_MAX and G_MIN through copies that load at every core edge
+outside a round, the round-start edge included, and hold through the round.
+They are on the ungated clock because the engine's gate opens a cycle after
+the round-start edge.
 
 RLS engine pipeline
 -------------------

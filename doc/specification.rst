@@ -100,7 +100,8 @@ Both clocks must run during either reset.
      - registers return to their reset values, so every lane is masked and
        stops; an AXI transfer in progress is abandoned without a response (the
        AXI master is in reset with it); the core-side handshake flops are
-       cleared
+       cleared; an RLS round in progress completes, sweep included, with the
+       parameters that it started with, and commits
    * - both
      - as both rows above
 
@@ -303,7 +304,8 @@ In LOCKED the index keeps its predicted value (the tracker flywheels). The
 second error in a row drops the lock: to CHECK with index 0 when the second
 error is a misplaced marker, to HUNT when it is a missed marker.
 
-T is taken from ``TURN_GROUPS`` at every marker. When it changes while
+T is taken from ``TURN_GROUPS`` at every marker. A marker is judged with the
+T taken at the marker before it. When it changes while
 LOCKED, the tracker goes to CHECK with index 0 at that marker, so a turn
 length change has the same relock sequence as a lost marker.
 
@@ -343,15 +345,19 @@ Starting:
    group index from the slot tracker, which is ungated, so the index is never
    stale;
 2. the load turn begins with the first group of index 0 that enters the
-   lane's pipeline after its gate has clocked once with the lane running. Its
-   charge words are loaded with the raw sums, and the RLS charge tap opens.
+   lane's pipeline after its gate has clocked once with the lane running. For
+   a lane that starts on the group of slot t, that is the first locked group
+   with index 0 after slot t + 1; a group with index 0 in slot t + 1 may begin
+   it or not, as the lane's gate was still open or not. Its charge words are loaded with the raw sums, and the RLS charge tap opens.
    When a lane starts at the marker that locks the tracker, the load turn is
    therefore the next turn;
 3. outputs are unmasked from that same group, which is the first group of the
    lane with nonzero outputs.
 
 A lane's outputs for group n are nonzero only when the lane was unmasked when
-group n entered and is still running when the result leaves.
+group n entered and has not stopped before the result leaves, even if it has
+started again. A group whose charge write falls after a stop is not written,
+even if the lane has started again.
 
 Banks and their schedules
 -------------------------
@@ -368,8 +374,8 @@ engine has a single-port 64x64 state store.
    * - charge bank
      - lane read, every cycle while the lane runs; AXI while the lane is
        stopped
-     - charge tracker write, every cycle while the lane runs; AXI writes while
-       the lane is stopped
+     - charge tracker write, every cycle while the lane runs, from its load
+       turn on; AXI writes while the lane is stopped
    * - gain bank
      - lane read, every cycle while the lane runs
      - AXI reads and writes, RLS sweep writes of the gain half (bit mask)
@@ -427,8 +433,9 @@ MEAN_SCALE is set by software to round(2^24 / TURN_GROUPS) and PILOT_GAIN to
 round(2^32 / PILOT_REF), so that y = 1.0 at the reference pilot.
 
 An observation belongs to the turn whose last group it sums. The pilot is the
-one that arrives with the next marker, since the capture block measures the
-tone over a turn and delivers it at the end. An observation is dropped when
+one on the bus with the next valid group, which has index 0, whether or not it
+carries the marker, since the capture block measures the tone over a turn and
+delivers it at the end. An observation is dropped when
 the lane was not running with charge writes for every group of the turn, when
 that turn was its load turn, or when the pilot is below PILOT_MIN.
 
@@ -455,7 +462,8 @@ Update of channel c, with P symmetric and stored as its upper triangle:
 4. s = v_0 + fmul(x, v_1) + fmul(x2, v_2) + fmul(x3, v_3).
 5. lambda = ONE - (ONE >> LAMBDA_SHIFT) when forgetting is active, else ONE;
    den = lambda + s. When den <= 0 the channel's state is corrupt and it
-   restarts from its initial state without an update.
+   restarts from its initial state without an update. Such a round counts as
+   skipped (RLS_SKIP and RLS_RESTART) and sweeps nothing.
 6. inv = recip(den); k_i = fmul(v_i, inv).
 7. e = y - (t0 + fmul(t1, x) + fmul(t2, x2) + fmul(t3, x3)).
 8. t_i = t_i + fmul(k_i, e).
@@ -499,8 +507,11 @@ Rounds
 
 The engine works in rounds, one channel per round, round robin from channel 0
 after reset. An ungated turn counter starts a round at a marker when RLS_ENABLE
-is set, no round is running, and at least UPDATE_INTERVAL markers have passed
-since the last round started (0 starts the next round at the next marker).
+is set, no round is running, and the marker is at least the
+UPDATE_INTERVAL-th marker seen while LOCKED after the one that started the
+last round (0 and 1 both allow the next one). Every step of a round, its
+sweep included, uses the RLS parameters as the registers hold them at the
+round's start marker.
 
 1. The round checks the channel's status word and restarts an uncommitted
    channel (IRQ bit RLS_RESTART).
@@ -528,9 +539,12 @@ since the last round started (0 starts the next round at the next marker).
 The engine's clock runs only during a round or an AXI state access. It never
 reads a charge bank.
 
-A round takes one turn at most to wait for its observation, about 120 cycles
-for the update and six turns for the sweep, and the next round starts at the
-following marker. With TURN_GROUPS = 512, one multiplier and UPDATE_INTERVAL
+A round takes one turn at most to wait for its observation, about 260
+cycles for the update and six turns for the sweep, and the next round starts
+at the following marker. The update's commit comes 271 cycles after the
+marker that starts the round when the observation is ready there, with one
+multiplier or two, because the microcode issues one multiply at a time and the
+second multiplier serves only the sweep. With TURN_GROUPS = 512, one multiplier and UPDATE_INTERVAL
 0, every channel is refreshed every 4 x 7 = 28 turns, about 120 us.
 
 AXI access to the state
