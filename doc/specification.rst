@@ -100,8 +100,9 @@ Both clocks must run during either reset.
      - registers return to their reset values, so every lane is masked and
        stops; an AXI transfer in progress is abandoned without a response (the
        AXI master is in reset with it); the core-side handshake flops are
-       cleared; an RLS round in progress completes, sweep included, with the
-       parameters that it started with, and commits
+       cleared; an RLS round in progress completes with the parameters that
+       it started with and commits, and its sweep ends early because the
+       lanes stop
    * - both
      - as both rows above
 
@@ -536,8 +537,9 @@ round's start marker.
    the sweep takes no further bucket from the charge tap, finishes and
    writes the buckets it has already taken, and the round then ends.
 
-The engine's clock runs only during a round or an AXI state access. It never
-reads a charge bank.
+The engine's clock runs only during a round or an AXI state access, apart
+from its copies of the RLS parameters, which load at every core_clk edge
+outside a round. It never reads a charge bank.
 
 A round takes one turn at most to wait for its observation, about 260
 cycles for the update and six turns for the sweep, and the next round starts

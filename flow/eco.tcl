@@ -153,6 +153,27 @@ foreach net_name $electrical_nets {
     puts [format "ECO: buffer at %s (%.1f, %.1f um)" [$driver getName /] $x $y]
     incr pin_buffers
 }
+# A net that still misses after repair_design gets a sg13g2_buf_8 beside its
+# driver's pin, which then drives the whole wire. repair_design sees only its
+# own estimate, not the sign-off extraction, and left a 305 fF net of a flop
+# (inject_group[4]) and a buf_1 with 200 um of wire to an SRAM input
+# (0.612 ns of slew against 0.595) on the run of the planned trees.
+set driver_buffers 0
+foreach net_name [eco_electrical_nets] {
+    set net [sta::sta_to_db_net [get_nets $net_name]]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || [lsearch -exact $clock_nets $net_name] >= 0} continue
+    lassign [$driver getAvgXY] found x y
+    if {!$found} { error "ECO: no place for the driver pin of $net_name" }
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    insert_buffer -net [get_nets $net_name] -buffer_cell sg13g2_buf_8 -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name eco_driver_buffer_$driver_buffers -net_name eco_driver_net_$driver_buffers
+    puts [format "ECO: driver buffer at %s on %s" [$driver getName /] $net_name]
+    incr driver_buffers
+}
 repair_timing -setup -setup_margin 0.03 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 repair_timing -setup -setup_margin 0.03 -verbose

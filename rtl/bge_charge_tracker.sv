@@ -6,6 +6,7 @@
 // turn's first group reaches the write stage.
 module bge_charge_tracker (
     input  logic        clk,
+    input  logic        core_clk,
     input  logic        rst_n,
     input  logic        running,
     input  logic [3:0]  filter_shift,
@@ -34,6 +35,9 @@ module bge_charge_tracker (
     // driven with the event enters, so the mark reaches only later groups.
     // The first active group of the bucket spends the mark even when a stop
     // drops its write, because the lane then starts with a load turn.
+    // The mark is on the ungated clock: its compare with the tracker's index
+    // draws it towards the slot tracker in placement, which left lanes 0
+    // and 1 with gated flops 1,300 um from the rest of their trees.
     logic       pending_valid;
     logic [8:0] pending_group;
     logic       pending_match;
@@ -43,27 +47,31 @@ module bge_charge_tracker (
 
     assign pending_match = pending_valid & (entry_index == pending_group);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge core_clk) begin
         if (!rst_n) begin
             pending_valid <= 1'b0;
-            pending_s2    <= 1'b0;
-            pending_s3    <= 1'b0;
-            pending_s4    <= 1'b0;
-        end else begin
-            if (inject_valid) begin
-                pending_valid <= 1'b1;
-            end else if (entry_active & pending_match) begin
-                pending_valid <= 1'b0;
-            end
-            pending_s2 <= pending_match;
-            pending_s3 <= pending_s2;
-            pending_s4 <= pending_s3;
+        end else if (inject_valid) begin
+            pending_valid <= 1'b1;
+        end else if (entry_active & pending_match) begin
+            pending_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (inject_valid) begin
+            pending_group <= inject_group;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (inject_valid) begin
-            pending_group <= inject_group;
+        if (!rst_n) begin
+            pending_s2 <= 1'b0;
+            pending_s3 <= 1'b0;
+            pending_s4 <= 1'b0;
+        end else begin
+            pending_s2 <= pending_match;
+            pending_s3 <= pending_s2;
+            pending_s4 <= pending_s3;
         end
     end
 

@@ -374,6 +374,7 @@ module bge_lane (
 
     bge_charge_tracker u_charge_tracker (
         .clk             (lane_clk),
+        .core_clk        (core_clk),
         .rst_n           (rst_n),
         .running         (running_q),
         .filter_shift    (filter_shift),
