@@ -33,55 +33,59 @@ set ::clock_plan {
     lane {
         leaf_size 8
         leaf_span 120
-        leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+        leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
         mid_span 400
         net_wire 1300
         mid_cells {sg13g2_buf_8 sg13g2_buf_16}
         top_cells {sg13g2_buf_16}
-        sram_leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-        sram_mid_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+        sram_leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+        sram_mid_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
         sram_top_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     }
     rls {
         leaf_size 8
         leaf_span 120
-        leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+        leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
         mid_span 400
         net_wire 1300
         mid_cells {sg13g2_buf_8 sg13g2_buf_16}
         top_cells {sg13g2_buf_16}
-        sram_leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-        sram_mid_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+        sram_leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+        sram_mid_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
         sram_top_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     }
     ungated {
         leaf_size 8
         leaf_span 120
-        leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+        leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
         mid_span 400
         net_wire 1300
         mid_cells {sg13g2_buf_8 sg13g2_buf_16}
         top_cells {sg13g2_buf_16}
-        sram_leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-        sram_mid_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+        sram_leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+        sram_mid_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
         sram_top_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     }
     cfg {
         leaf_size 8
         leaf_span 120
-        leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+        leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
         mid_span 400
         net_wire 1300
         mid_cells {sg13g2_buf_8 sg13g2_buf_16}
         top_cells {sg13g2_buf_16}
-        sram_leaf_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-        sram_mid_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+        sram_leaf_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+        sram_mid_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
         sram_top_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     }
 }
 
 # Load in fF that each buffer drives at most when it is chosen by load. At
-# these loads each cell's output slew at the slow corner stays near 0.15 ns.
+# these loads each cell's output slew at the slow corner stays near 0.15 ns,
+# except for sg13g2_buf_1, which is in no list: on the first full sign-off
+# of this plan its leaves gave the clock pins up to 240 ps of slew at the
+# typical corner (3,135 of 6,579 pins over 150 ps), against at most 105 ps
+# behind sg13g2_buf_2.
 set ::clock_cell_load {
     sg13g2_buf_1 20.0
     sg13g2_buf_2 40.0
