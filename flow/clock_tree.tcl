@@ -300,13 +300,15 @@ proc clock_build_region {region root} {
     # at most seven loads and a net of at most net_wire um. Every net above
     # the leaves is held to net_wire um of estimated wire, so that one buffer
     # drives it with a short slew.
-    # A region as wide as the die can leave two halves whose middles lie
-    # further apart than net_wire, and no number of levels then brings the
-    # root's net within it. From the fifth level on the bound grows by a
-    # tenth a level: lane 2 of the release run needed it.
+    # A region as wide as the die can leave groups whose middles lie further
+    # apart than net_wire, and a level then splits them again without
+    # reducing their count (lane 2 of the release run's first tree stage).
+    # The bound then grows by a tenth until the level reduces the count or
+    # the root's net fits.
     set net_wire [dict get $plan net_wire]
     set level_names {}
     set depth 0
+    set relaxed 0
     lassign [pin_xy [$root findITerm X]] root_x root_y
     while {1} {
         set level [expr {$depth == 0 ? "mid" : "top"}]
@@ -314,12 +316,15 @@ proc clock_build_region {region root} {
         if {$depth >= 1} {
             set root_points [concat [list [list $root_x $root_y]] [lmap input $inputs {lrange $input 1 2}]]
             if {[llength $inputs] <= 7 && [clock_wire_estimate $root_points] <= $net_wire} break
+            set trial [clock_limit_wire [clock_split $inputs [expr {int(ceil([llength $inputs] / 8.0))}]] $net_wire]
+            if {[llength $trial] >= [llength $inputs]} {
+                if {[incr relaxed] > 8} { error "clock tree of $region: no level reduces [llength $inputs] loads within $net_wire um" }
+                set net_wire [expr {1.1 * $net_wire}]
+                puts [format "Clock tree: %s, nets above the leaves within %.0f um from level %d" $region $net_wire $depth]
+                continue
+            }
         }
         if {$depth > 8} { error "clock tree of $region: no root net within $net_wire um after eight levels" }
-        if {$depth >= 5} {
-            set net_wire [expr {1.1 * $net_wire}]
-            puts [format "Clock tree: %s, nets above the leaves within %.0f um from level %d" $region $net_wire $depth]
-        }
         set cells [dict get $plan ${level}_cells]
         set groups [clock_split $inputs [expr {int(ceil([llength $inputs] / 8.0))}]]
         if {$level eq "mid"} { set groups [clock_limit_span $groups [dict get $plan mid_span]] }
