@@ -159,13 +159,15 @@ module bge_rls_engine
     assign busy = round_active;
 
     // ------------------------------------------------------------------
-    // Round parameters (ungated)
+    // Round parameters
 
-    // Every step of a round reads the RLS registers through these copies. They
-    // load at each core edge outside a round, the round-start edge included,
-    // and hold through the round, so a register write or a cfg reset during a
-    // round applies from the next one. They run on core_clk because the
-    // engine's gate opens only a cycle after the round-start edge.
+    // Every step of a round reads the RLS registers through these copies.
+    // They load at the engine's first edge of a round, one core cycle after
+    // the start marker, and hold through the round, so a register write or a
+    // cfg reset during a round applies from the next one. The gate opens a
+    // cycle after the round-start edge, so the copies cannot load on it and
+    // stay behind the gate.
+    logic        round_first;
     logic [3:0]  round_lambda_shift;
     logic [4:0]  round_x_shift;
     logic [10:0] round_x_ref;
@@ -177,7 +179,14 @@ module bge_rls_engine
     logic [31:0] clamp_floor;
 
     always_ff @(posedge core_clk) begin
-        if (!round_active) begin
+        if (!rst_n)
+            round_first <= 1'b0;
+        else
+            round_first <= round_start;
+    end
+
+    always_ff @(posedge clk) begin
+        if (round_first) begin
             round_lambda_shift <= lambda_shift;
             round_x_shift      <= x_shift;
             round_x_ref        <= x_ref;
