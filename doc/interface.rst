@@ -757,9 +757,9 @@ Other meetings
        next channel follows.
    * - write of an RLS parameter (LAMBDA_SHIFT, X_SHIFT, X_REF, MEAN_SCALE,
        PILOT_GAIN, PILOT_MIN, P0, P_MAX, G_MIN) during a round
-     - The round keeps the values that the registers held at the marker that
-       started it, through its update and sweep, and the write applies from
-       the next round. RLS_ENABLE and UPDATE_INTERVAL act at once, since they
+     - The round keeps the values that the registers held one core cycle
+       after the marker that started it, through its update and sweep, and
+       the write applies from the next round. RLS_ENABLE and UPDATE_INTERVAL act at once, since they
        only decide whether a round starts.
    * - counter or STATUS read and a change of the same value
      - order free, the value from before or after the change

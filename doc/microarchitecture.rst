@@ -51,8 +51,8 @@ Hierarchy
      - u_rls
      - core, own gate
      - round control and turn counter (ungated), gate enable (ungated),
-       the round's copies of the RLS parameters (ungated), microcode,
-       multipliers, state store
+       the round's copies of the RLS parameters, microcode, multipliers,
+       state store
    * - bge_axi_regs
      - u_regs
      - cfg
@@ -313,10 +313,9 @@ bge_rls_engine ports
 A state write with state_req_high_only writes bits [63:32] alone (bit mask).
 
 The engine reads LAMBDA_SHIFT, X_SHIFT, X_REF, MEAN_SCALE, PILOT_GAIN,
-PILOT_MIN, P0, P_MAX and G_MIN through copies that load at every core edge
-outside a round, the round-start edge included, and hold through the round.
-They are on the ungated clock because the engine's gate opens a cycle after
-the round-start edge.
+PILOT_MIN, P0, P_MAX and G_MIN through copies that load at the engine's
+first edge of a round, one core cycle after the start marker, because the
+gate opens a cycle after the round-start edge. They hold through the round.
 
 RLS engine pipeline
 -------------------

@@ -511,8 +511,8 @@ after reset. An ungated turn counter starts a round at a marker when RLS_ENABLE
 is set, no round is running, and the marker is at least the
 UPDATE_INTERVAL-th marker seen while LOCKED after the one that started the
 last round (0 and 1 both allow the next one). Every step of a round, its
-sweep included, uses the RLS parameters as the registers hold them at the
-round's start marker.
+sweep included, uses the RLS parameters as the registers hold them one core
+cycle after the round's start marker.
 
 1. The round checks the channel's status word and restarts an uncommitted
    channel (IRQ bit RLS_RESTART).
@@ -537,9 +537,8 @@ round's start marker.
    the sweep takes no further bucket from the charge tap, finishes and
    writes the buckets it has already taken, and the round then ends.
 
-The engine's clock runs only during a round or an AXI state access, apart
-from its copies of the RLS parameters, which load at every core_clk edge
-outside a round. It never reads a charge bank.
+The engine's clock runs only during a round or an AXI state access. It never
+reads a charge bank.
 
 A round takes one turn at most to wait for its observation, about 260
 cycles for the update and six turns for the sweep, and the next round starts
