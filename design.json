@@ -63,15 +63,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=random_core+lanes +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=random_core+lanes+lane_restart+topup_timing +verilator+rand+reset+2 +verilator+seed+11",
       "+test=random_cfg+banks +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=random_both+rls +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=random_both+rls+rls_params +verilator+rand+reset+2 +verilator+seed+13",
       "+test=random_core+rls_reset +verilator+rand+reset+2 +verilator+seed+14",
       "+test=random_cfg+resets+both_resets +verilator+rand+reset+2 +verilator+seed+15",
-      "+test=random_both+registers +verilator+rand+reset+2 +verilator+seed+16",
+      "+test=random_both+registers+axi_drop +verilator+rand+reset+2 +verilator+seed+16",
       "+test=random_core+rls_curve +verilator+rand+reset+2 +verilator+seed+17",
       "+test=random_cfg+shift +verilator+rand+reset+2 +verilator+seed+18",
-      "+test=random_both+cfg_reset_words +verilator+rand+reset+2 +verilator+seed+19",
+      "+test=random_both+cfg_reset_words+rls_timing +verilator+rand+reset+2 +verilator+seed+19",
       "+test=random_core+rls_limits+core_cuts +verilator+rand+reset+2 +verilator+seed+20",
       "+test=random_cfg+rls_observe+cfg_cuts +verilator+rand+reset+2 +verilator+seed+21"
     ]

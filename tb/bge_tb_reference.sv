@@ -177,18 +177,30 @@ package bge_tb_reference;
         return state;
     endfunction
 
+    // RLS parameters as a round takes them at its start marker
+    typedef struct {
+        int     lambda_shift;
+        int     x_ref;
+        int     x_shift;
+        longint mean_scale;
+        longint pilot_gain;
+        longint p_max;
+        longint p0;
+        longint g_min;
+    } rls_params_t;
+
     // Observation of one turn
-    function automatic void rls_observation(longint qsum, longint pilot, longint mean_scale, longint pilot_gain,
-                                            int x_ref, int x_shift, output longint x_obs, output longint y);
+    function automatic void rls_observation(longint qsum, longint pilot, rls_params_t params, output longint x_obs,
+                                            output longint y);
         longint mean;
-        mean = (qsum * mean_scale + 64'sd8388608) >>> 24;
-        x_obs = regressor(mean, x_ref, x_shift);
-        y = sat32((pilot * pilot_gain + 64'sd128) >>> 8);
+        mean = (qsum * params.mean_scale + 64'sd8388608) >>> 24;
+        x_obs = regressor(mean, params.x_ref, params.x_shift);
+        y = sat32((pilot * params.pilot_gain + 64'sd128) >>> 8);
     endfunction
 
     // Update of one channel; restarted is set when den <= 0
-    function automatic rls_state_t rls_update(rls_state_t state, longint x, longint y, int lambda_shift,
-                                              longint p_max, longint p0, output bit restarted);
+    function automatic rls_state_t rls_update(rls_state_t state, longint x, longint y, rls_params_t params,
+                                              output bit restarted);
         rls_state_t next;
         longint phi[4];
         longint v[4];
@@ -209,18 +221,18 @@ package bge_tb_reference;
         phi[3] = fmul(phi[2], x);
         trace = add32(add32(add32(state.p[p_slot(0, 0)], state.p[p_slot(1, 1)]), state.p[p_slot(2, 2)]),
                       state.p[p_slot(3, 3)]);
-        forgetting = (trace <= p_max);
+        forgetting = (trace <= params.p_max);
         for (int i = 0; i < 4; i++) begin
             v[i] = state.p[p_slot(i, 0)];
             for (int j = 1; j < 4; j++) v[i] = add32(v[i], fmul(state.p[p_slot(i, j)], phi[j]));
         end
         s = v[0];
         for (int j = 1; j < 4; j++) s = add32(s, fmul(phi[j], v[j]));
-        lambda = forgetting ? (ONE - (ONE >> lambda_shift)) : ONE;
+        lambda = forgetting ? (ONE - (ONE >> params.lambda_shift)) : ONE;
         den = add32(lambda, s);
         if (den <= 0) begin
             restarted = 1'b1;
-            next = rls_initial(p0);
+            next = rls_initial(params.p0);
             return next;
         end
         inv = recip(den);
@@ -233,7 +245,7 @@ package bge_tb_reference;
             for (int j = i; j < 4; j++) begin
                 longint value;
                 value = sub32(state.p[p_slot(i, j)], fmul(k[i], v[j]));
-                if (forgetting) value = add32(value, value >>> lambda_shift);
+                if (forgetting) value = add32(value, value >>> params.lambda_shift);
                 next.p[p_slot(i, j)] = value;
             end
         end
@@ -245,17 +257,17 @@ package bge_tb_reference;
     endfunction
 
     // Gain of one bucket from the channel's coefficients
-    function automatic logic [15:0] rls_gain(rls_state_t state, longint q, int x_ref, int x_shift, longint g_min);
+    function automatic logic [15:0] rls_gain(rls_state_t state, longint q, rls_params_t params);
         longint xb;
         longint h;
         longint inv;
         longint g;
-        xb = regressor(q, x_ref, x_shift);
+        xb = regressor(q, params.x_ref, params.x_shift);
         h = state.t[3];
         h = add32(fmul(h, xb), state.t[2]);
         h = add32(fmul(h, xb), state.t[1]);
         h = add32(fmul(h, xb), state.t[0]);
-        if (h < g_min) h = g_min;
+        if (h < params.g_min) h = params.g_min;
         inv = recip(h);
         g = (inv + 512) >>> 10;
         if (g > 32767) g = 32767;

@@ -69,7 +69,7 @@ module dordogne_bge_tb;
     localparam logic [15:0] ADDR_LOCK_LOSSES = 16'h004C;
     localparam logic [15:0] ADDR_RLS_ROUNDS = 16'h0050;
 
-    localparam logic [31:0] ID_VALUE = 32'h4247_4502;
+    localparam logic [31:0] ID_VALUE = 32'h4247_4503;
     localparam logic [31:0] POS_CLIP = 32'h0000_0020;
 
     localparam logic [1:0] OKAY = 2'b00;
@@ -98,6 +98,10 @@ module dordogne_bge_tb;
     int     watchdog_cycles;
     int     show_limit = 40;
     bit     verbose;
+
+    // Gain words left as the SRAM holds them: the lane slices go unchecked, but fb_valid, fb_turn and every
+    // stopped lane's zeros are still checked
+    bit     gains_unknown = 1'b0;
 
     // Clocks: cfg_clk rises on every second core_clk rising edge. Both stop low while clocks_held is set.
     bit      clocks_held;
@@ -483,6 +487,7 @@ module dordogne_bge_tb;
             if (!valid && phase[l] == ACTIVE) r_mode[e][l] = DONT_CARE;
             if (r_cycle[e] >= zero_from[l]) r_mode[e][l] = ZERO;
             else if (r_cycle[e] >= either_from[l] && r_mode[e][l] == VALUE) r_mode[e][l] = EITHER;
+            if (gains_unknown && r_mode[e][l] != ZERO) r_mode[e][l] = DONT_CARE;
         end
     endfunction
 
@@ -1104,19 +1109,19 @@ module dordogne_bge_tb;
             @(posedge cfg_clk);
             edge_count++;
             if (axi_abort) break;
-            if (aw_now) begin
-                aw_done = 1'b1;
-                s_axi_awvalid <= 1'b0;
-            end
-            if (w_now) begin
-                w_done = 1'b1;
-                s_axi_wvalid <= 1'b0;
-            end
             if (aw_now || w_now) begin
                 accepted = edge_count;
                 axi_last_accept = cycle;
                 axi_accept_edge = cfg_edges;
+
+                // A valid dropped in the time step of the handshake edge can reach the slave's flops before
+                // that edge does, through the clock's mux cell, so it is dropped half a cycle later
+                @(negedge core_clk);
+                if (aw_now) s_axi_awvalid <= 1'b0;
+                if (w_now) s_axi_wvalid <= 1'b0;
             end
+            if (aw_now) aw_done = 1'b1;
+            if (w_now) w_done = 1'b1;
             if (done) break;
             if (edge_count > 1500) begin
                 fail($sformatf("AXI write %h: no response after 3000 cycles", addr));
@@ -1170,10 +1175,11 @@ module dordogne_bge_tb;
             if (axi_abort) break;
             if (ar_now) begin
                 ar_done = 1'b1;
-                s_axi_arvalid <= 1'b0;
                 accepted = edge_count;
                 axi_last_accept = cycle;
                 axi_accept_edge = cfg_edges;
+                @(negedge core_clk);
+                s_axi_arvalid <= 1'b0;
             end
             if (done) break;
             if (edge_count > 1500) begin
@@ -1458,11 +1464,16 @@ module dordogne_bge_tb;
     // cfg reset: the register block and the AXI master both return to reset
     task automatic cfg_reset(input int length);
         @(negedge core_clk);
+        cfg_reset_now(length);
+    endtask
+
+    // The same from the negedge that the caller is at
+    task automatic cfg_reset_now(input int length);
         cfg_rst_n = 1'b0;
         cfg_in_reset = 1'b1;
         axi_abort = 1'b1;
         for (int l = 0; l < 4; l++) if (cfg_enable[l]) stop_window_from[l] = cycle;
-        if (cycle - last_marker_cycle < 2 || (gen_turn - gen_pos) < 12)
+        if (traffic_on && (cycle - last_marker_cycle < 2 || (gen_turn - gen_pos) < 12))
             fail("test timing: cfg reset next to a marker");
         config_defaults();
         s_axi_awvalid <= 1'b0;
@@ -1604,23 +1615,40 @@ module dordogne_bge_tb;
         return phase[channel] == ACTIVE && turns_active[channel] >= 2 && longint'(pilot_level[channel]) >= cfg_pilot_min;
     endfunction
 
+    // RLS parameters as the core sees them now
+    function automatic rls_params_t rls_params_now();
+        rls_params_t params;
+        params.lambda_shift = cfg_lambda_shift;
+        params.x_ref = cfg_x_ref;
+        params.x_shift = cfg_x_shift;
+        params.mean_scale = cfg_mean_scale;
+        params.pilot_gain = cfg_pilot_gain;
+        params.p_max = cfg_p_max;
+        params.p0 = cfg_p0;
+        params.g_min = cfg_g_min;
+        return params;
+    endfunction
+
+    // A round takes every parameter at its start marker and keeps it to its end, sweep included. The monitor
+    // takes them when it sees the previous round end, so no run writes them between that and the start marker.
+    rls_params_t rls_round_params[4];
+
     // Next state and sweep gains of one channel
-    function automatic void rls_prepare(int channel);
+    function automatic void rls_prepare(int channel, rls_params_t params);
         longint x_obs;
         longint y;
         bit restarted;
         rls_state_t start;
+        rls_round_params[channel] = params;
         start = rls_model[channel];
         rls_expect_restart[channel] = !start.committed;
-        if (!start.committed) start = rls_initial(cfg_p0);
-        rls_observation(channel_qsum(channel), longint'(pilot_level[channel]), cfg_mean_scale, cfg_pilot_gain,
-                        cfg_x_ref, cfg_x_shift, x_obs, y);
-        rls_next[channel] = rls_update(start, x_obs, y, cfg_lambda_shift, cfg_p_max, cfg_p0, restarted);
+        if (!start.committed) start = rls_initial(params.p0);
+        rls_observation(channel_qsum(channel), longint'(pilot_level[channel]), params, x_obs, y);
+        rls_next[channel] = rls_update(start, x_obs, y, params, restarted);
         rls_den_restart[channel] = restarted;
         if (restarted) return;
         for (int g = 0; g < cfg_turn_groups; g++)
-            rls_gain_new[channel][g] = rls_gain(rls_next[channel], charge_q[channel][g], cfg_x_ref, cfg_x_shift,
-                                                cfg_g_min);
+            rls_gain_new[channel][g] = rls_gain(rls_next[channel], charge_q[channel][g], params);
         rls_alt[channel] = 1'b1;
     endfunction
 
@@ -1628,7 +1656,8 @@ module dordogne_bge_tb;
     function automatic void rls_next_round(int channel);
         rls_den_restart[channel] = 1'b0;
         rls_alt[channel] = 1'b0;
-        if (rls_predict_update(channel)) rls_prepare(channel);
+        rls_round_params[channel] = rls_params_now();
+        if (rls_predict_update(channel)) rls_prepare(channel, rls_round_params[channel]);
     endfunction
 
     // State words of a channel after its round; a partial check gives up when the channel's next round begins
@@ -1721,7 +1750,7 @@ module dordogne_bge_tb;
                 rls_model[channel] = rls_next[channel];
                 rls_restarts++;
             end else if (!rls_model[channel].committed) begin
-                rls_model[channel] = rls_initial(cfg_p0);
+                rls_model[channel] = rls_initial(rls_round_params[channel].p0);
                 rls_restarts++;
             end
         end
@@ -2477,7 +2506,7 @@ module dordogne_bge_tb;
         for (int d = 0; d < 272; d += 4) begin
             old_state = rls_model[0];
             old_committed = old_state.committed;
-            rls_prepare(0);
+            rls_prepare(0, rls_params_now());
             control_write(control_word() | 32'h10, 2);
             wait_markers(1);
             wait_cycles(d);
@@ -3543,6 +3572,7 @@ module dordogne_bge_tb;
             end
             @(posedge cfg_clk);
             if (accepted) begin
+                @(negedge core_clk);
                 s_axi_arvalid <= 1'b0;
                 rvalid_watch = 1'b0;
             end
@@ -3823,6 +3853,526 @@ module dordogne_bge_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // AXI handshakes
+    // ------------------------------------------------------------------
+    // A transfer takes place only at a cfg edge with VALID and READY both high, and each response answers one
+    // such transfer. The open transfers are dropped once a cfg reset has reached the port, at the third edge
+    // with the pin low, and are counted from the first such reset on, since the slave starts at random.
+    bit drop_watch = 1'b0;
+    int handshake_writes = 0;
+    int handshake_data = 0;
+    int handshake_reads = 0;
+    int handshake_reset_edges = 0;
+    bit handshake_judged = 1'b0;
+
+    always @(negedge core_clk) begin
+        if (cfg_clk === 1'b0) begin
+            // The levels that the coming cfg edge takes, after any change made at this negedge
+            #(period_ns / 4.0);
+            if (cfg_rst_n === 1'b0) handshake_reset_edges++;
+            else handshake_reset_edges = 0;
+            if (handshake_reset_edges > 3) begin
+                handshake_writes = 0;
+                handshake_data = 0;
+                handshake_reads = 0;
+                handshake_judged = 1'b1;
+            end else if (handshake_judged && test_mode !== 1'b1) begin
+                if (s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1) begin
+                    if (handshake_writes == 0 || handshake_data == 0)
+                        fail("BVALID with no write taken at a handshake of AWVALID and AWREADY, WVALID and WREADY");
+                    else begin
+                        handshake_writes--;
+                        handshake_data--;
+                    end
+                end
+                if (s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1) begin
+                    if (handshake_reads == 0) fail("RVALID with no read taken at a handshake of ARVALID and ARREADY");
+                    else handshake_reads--;
+                end
+                if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) handshake_writes++;
+                if (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1) handshake_data++;
+                if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) handshake_reads++;
+            end
+            if (drop_watch && (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1))
+                fail($sformatf("AXI response %b%b to a request dropped by the master's reset before its handshake",
+                               s_axi_bvalid, s_axi_rvalid));
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Lanes that stop and start again within their pipeline
+    // ------------------------------------------------------------------
+    // A lane that starts again shows zero from the second cycle after its stop until the marker group of its
+    // load turn reaches the outputs, whatever groups it had in flight. Each lane's window of cycles is watched.
+    longint restart_zero_from[4] = '{FOREVER, FOREVER, FOREVER, FOREVER};
+    longint restart_zero_to[4] = '{0, 0, 0, 0};
+
+    always @(negedge core_clk) begin
+        for (int l = 0; l < 4; l++) begin
+            if (cycle >= restart_zero_from[l] && cycle < restart_zero_to[l]
+                && (fb_pos[16 * l +: 16] !== 16'h0 || fb_scale[8 * l +: 8] !== 8'h0))
+                fail($sformatf("lane %0d stopped and started again: fb_pos %h fb_scale %h, expected zero until its load turn",
+                               l, fb_pos[16 * l +: 16], fb_scale[8 * l +: 8]));
+        end
+    end
+
+    // Wait for the negedge after which the generator drives the group at this position, and give that cycle
+    task automatic wait_drive(input int position, output longint at);
+        do @(negedge core_clk); while (gen_pos != position);
+        at = cycle + 1;
+    endtask
+
+    // Negedge of the given cycle; a caller already at a negedge of it stays there
+    task automatic wait_negedge(input longint at);
+        while (cycle < at) @(negedge core_clk);
+        if (cycle != at) fail($sformatf("test timing: cycle %0d already passed", at));
+    endtask
+
+    // Top-up event on the pins in the given cycle
+    task automatic inject_at(input int bucket, input longint at);
+        wait_negedge(at - 1);
+        inject_target = bucket;
+        inject_request = 1'b1;
+    endtask
+
+    // CONTROL written with one lane's enable cleared, and set again by a second write that is presented as soon
+    // as the first is taken, so that the slave takes it right after the first response
+    task automatic control_blink(input int lane, output longint off_seen, output longint on_seen);
+        logic [31:0] on_word;
+        logic [31:0] off_word;
+        bit taken;
+        bit accept;
+        on_word = control_word();
+        off_word = on_word & ~(32'h1 << lane);
+        axi_acquire();
+        stop_window_from[lane] = cycle;
+        @(posedge cfg_clk);
+        s_axi_awaddr <= ADDR_CONTROL;
+        s_axi_wdata <= off_word;
+        s_axi_wstrb <= 4'hF;
+        s_axi_awvalid <= 1'b1;
+        s_axi_wvalid <= 1'b1;
+        taken = 1'b0;
+        off_seen = -1;
+        on_seen = -1;
+        for (int i = 0; i < 40 && on_seen < 0; i++) begin
+            before_cfg_edge();
+            accept = s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+            if (s_axi_bvalid === 1'b1) begin
+                if (s_axi_bresp !== OKAY) fail($sformatf("CONTROL write: response %b", s_axi_bresp));
+                if (off_seen < 0) begin
+                    off_seen = cycle;
+                    register_apply(ADDR_CONTROL, off_word);
+                end else begin
+                    on_seen = cycle;
+                    register_apply(ADDR_CONTROL, on_word);
+                end
+            end
+            @(posedge cfg_clk);
+            if (accept) @(negedge core_clk);
+            if (accept && !taken) begin
+                taken = 1'b1;
+                s_axi_wdata <= on_word;
+            end else if (accept) begin
+                s_axi_awvalid <= 1'b0;
+                s_axi_wvalid <= 1'b0;
+            end
+        end
+        s_axi_awvalid <= 1'b0;
+        s_axi_wvalid <= 1'b0;
+        axi_busy = 1'b0;
+        if (on_seen < 0) fail("CONTROL writes back to back: no second response");
+        if (last_marker_cycle >= stop_window_from[lane] - 2) fail("test timing: lane enabled across a marker");
+    endtask
+
+    task automatic lanes_active();
+        while (!(phase[0] == ACTIVE && phase[1] == ACTIVE && phase[2] == ACTIVE && phase[3] == ACTIVE))
+            @(posedge core_clk);
+    endtask
+
+    // BEAM_MIN above every turn sum stops every lane at a marker. Top-up events for groups beyond TURN_GROUPS
+    // set the beam flags of lanes 2, 3 and 1 again on the pins one, two and three cycles after the marker, and
+    // lane 0 stays stopped. The next marker stops the three lanes again, so every bank can then be read
+    // directly. The stop drops the charge writes of the groups that it catches, and a group that entered
+    // before the stop is never written or shown after the lane starts again.
+    //
+    // Then LANE_ENABLE of lane 3 is cleared and set again by two writes back to back, and the lane shows zero
+    // until its load turn.
+    task automatic run_lane_restart();
+        int groups;
+        longint marker;
+        longint off_seen;
+        longint on_seen;
+        logic [31:0] kept[4][4];
+        logic [31:0] data;
+        int group;
+        groups = 32;
+        jitter = 24;
+        diff_mode = 1;
+        start_up(groups, 2, 4'hF);
+        register_write(ADDR_BEAM_MIN, 32'd1);
+        wait_markers(3);
+
+        // Stop at a marker and start again
+        wait_position(4);
+        register_write(ADDR_BEAM_MIN, 32'h001F_FFFF);
+        wait_drive(0, marker);
+        for (int l = 0; l < 4; l++) begin
+            restart_zero_from[l] = marker + 5;
+            restart_zero_to[l] = marker + groups + LATENCY + 4;
+        end
+        wait_negedge(marker);
+        for (int l = 0; l < 4; l++) begin
+            if (running[l]) fail($sformatf("reference: lane %0d running below BEAM_MIN", l));
+            for (int g = 0; g < groups; g++)
+                if (!charge_known[l][g]) fail($sformatf("test timing: lane %0d group %0d charge unknown at the stop", l, g));
+            kept[l][0] = charge_before[l][groups - 1];
+            for (int g = 0; g < 3; g++) kept[l][g + 1] = charge_now[l][g];
+        end
+        inject_at(4 * 40 + 2, marker + 1);
+        inject_at(4 * 40 + 3, marker + 2);
+        inject_at(4 * 40 + 1, marker + 3);
+        wait_negedge(marker + 4);
+        for (int l = 1; l < 4; l++) if (!running[l]) fail($sformatf("reference: top-up did not start lane %0d", l));
+        wait_markers(1);
+        for (int l = 0; l < 4; l++) if (running[l]) fail($sformatf("reference: lane %0d running below BEAM_MIN", l));
+        wait_cycles(20);
+
+        // Lane 2 ran on group 2 before the second stop, and so wrote it
+        for (int l = 0; l < 4; l++) begin
+            for (int i = 0; i < ((l == 2) ? 3 : 4); i++) begin
+                group = (i == 0) ? groups - 1 : i - 1;
+                read_value(charge_address(l, group), data, GAIN_BOUND);
+                if (data !== kept[l][i])
+                    fail($sformatf("charge word lane %0d group %0d after a stop on the marker and a restart: %h, expected %h from before the stop",
+                                   l, group, data, kept[l][i]));
+            end
+        end
+        wait_position(4);
+        register_write(ADDR_BEAM_MIN, 32'd1);
+        lanes_active();
+        wait_markers(1);
+
+        // Enable cleared and set again
+        wait_position(4);
+        control_blink(3, off_seen, on_seen);
+        restart_zero_from[3] = off_seen + 5;
+        restart_zero_to[3] = FOREVER;
+        if (on_seen - off_seen > 12)
+            fail($sformatf("test timing: lane 3 enabled again %0d cycles after it was disabled", on_seen - off_seen));
+        wait_markers(1);
+        restart_zero_to[3] = last_marker_cycle + LATENCY;
+        if (phase[3] != ACTIVE) fail("reference: lane 3 did not begin its load turn");
+        wait_markers(2);
+        note($sformatf("lane 3 enabled again %0d cycles after it was disabled", on_seen - off_seen));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Top-up events next to their bucket's update
+    // ------------------------------------------------------------------
+    // An event on the pins lead cycles after the cycle that drives its bucket's group applies from the next
+    // group on: with a lead of -1 that group's update is a load, with 1 or 2 it is filtered and the bucket's
+    // next update is the load. A charge read issued after the group is answered as the bucket next passes with
+    // the word of that group's update, and a second read with the word of the update after it. The group takes
+    // a sum far from its filtered charge, so that a load and a filtered update differ in q as well as in the
+    // step flag.
+    task automatic topup_trial(input int groups, input int lane, input int group, input int lead);
+        longint at;
+        logic [31:0] data;
+        logic [31:0] expected;
+        wait_position((group + 6) % groups);
+        shape(lane, group, 0, base_sum[lane][group] + 500);
+        do @(negedge core_clk); while (gen_pos != (group + lead + groups) % groups);
+        inject_target = 4 * group + lane;
+        inject_request = 1'b1;
+        at = cycle + 1 - lead;
+        wait_negedge(at + 4);
+        if (shape_armed[lane][group]) fail("test timing: the planned group was not driven");
+        for (int pass = 0; pass < 2; pass++) begin
+            expected = charge_now[lane][group];
+            if (expected[0] !== ((pass == 0) == (lead < 0)))
+                fail($sformatf("reference: update %0d after a top-up %0d cycles from its group has step flag %b", pass,
+                               lead, expected[0]));
+            read_value(charge_address(lane, group), data, groups + 24);
+            if (data !== expected)
+                fail($sformatf("top-up event %0d cycles after the group of bucket %0d: charge word %h at pass %0d, expected %h (%s)",
+                               lead, 4 * group + lane, data, pass, expected, update_name(expected[0])));
+            if (cycle < at + (pass + 1) * groups)
+                fail($sformatf("test timing: charge read answered before pass %0d of the bucket", pass + 1));
+        end
+    endtask
+
+    function automatic string update_name(bit step);
+        return step ? "a load" : "a filtered update";
+    endfunction
+
+    task automatic run_topup_timing();
+        int groups;
+        groups = 32;
+        jitter = 0;
+        diff_mode = 1;
+        start_up(groups, 2, 4'hF);
+        register_write(ADDR_CHARGE_FILTER, 32'h07FF_0002);
+        wait_markers(2);
+        topup_trial(groups, 1, 9, 1);
+        topup_trial(groups, 1, 9, 2);
+        topup_trial(groups, 2, 20, 1);
+        topup_trial(groups, 3, 5, -1);
+        topup_trial(groups, 0, 14, 2);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Requests dropped by the master's reset
+    // ------------------------------------------------------------------
+    // The request is presented with the bus idle, half a cycle before a cfg edge, where the slave raises its
+    // ready. The master's reset then falls in the first (lead 0) or the second core cycle after that edge and
+    // takes the valids down before the next edge, at which the ready is high. No handshake took place, so
+    // nothing may be written or answered.
+    task automatic dropped_request(input bit write, input logic [15:0] addr, input logic [31:0] data, input int lead);
+        axi_acquire();
+        before_cfg_edge();
+        if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+            fail($sformatf("test timing: AXI ready high before the request to %h", addr));
+        if (write) begin
+            s_axi_awaddr <= addr;
+            s_axi_wdata <= data;
+            s_axi_wstrb <= 4'hF;
+            s_axi_awvalid <= 1'b1;
+            s_axi_wvalid <= 1'b1;
+        end else begin
+            s_axi_araddr <= addr;
+            s_axi_arvalid <= 1'b1;
+        end
+        drop_watch = 1'b1;
+        repeat (lead + 1) @(negedge core_clk);
+        if (write ? (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1) : s_axi_arready !== 1'b1)
+            fail($sformatf("test timing: no AXI ready for the request to %h", addr));
+        cfg_reset_now(8);
+        repeat (8) @(posedge cfg_clk);
+        drop_watch = 1'b0;
+        axi_busy = 1'b0;
+    endtask
+
+    task automatic run_axi_drop();
+        both_reset(16);
+        wait_cycles(4);
+        gain_write(1, 310, 32'h1234_5678);
+        for (int lead = 0; lead < 2; lead++) begin
+            dropped_request(1'b1, ADDR_SCALE_SLOPE, 32'h0000_FFFF, lead);
+            read_expect(ADDR_SCALE_SLOPE, 32'd272, 32'hFFFF_FFFF, REGISTER_BOUND);
+            dropped_request(1'b1, gain_address(1, 310), 32'hDEAD_BEEF, lead);
+            gain_check(1, 310);
+            dropped_request(1'b0, ADDR_ID, 32'h0, lead);
+            read_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, REGISTER_BOUND);
+            dropped_request(1'b0, gain_address(1, 310), 32'h0, lead);
+            gain_check(1, 310);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // RLS parameters in a round
+    // ------------------------------------------------------------------
+    // A round takes LAMBDA_SHIFT, X_REF, X_SHIFT, MEAN_SCALE, PILOT_GAIN, P0, P_MAX and G_MIN at its start
+    // marker and uses them for every step, sweep included. A cfg reset alone in a round returns the registers
+    // to their reset values and leaves the round running, and a register write lands for the next round.
+    task automatic rls_params_write(input rls_params_t params);
+        register_write(ADDR_RLS_CONTROL, {11'h0, 5'(params.x_shift), 12'h0, 4'(params.lambda_shift)});
+        register_write(ADDR_RLS_X_REF, 32'(params.x_ref));
+        register_write(ADDR_RLS_MEAN_SCALE, 32'(params.mean_scale));
+        register_write(ADDR_RLS_PILOT_GAIN, 32'(params.pilot_gain));
+        register_write(ADDR_RLS_P_MAX, 32'(params.p_max));
+        register_write(ADDR_RLS_P0, 32'(params.p0));
+        register_write(ADDR_RLS_G_MIN, 32'(params.g_min));
+    endtask
+
+    // One round of channel 0 from a fresh committed state, with a cfg reset (cut) or the writes of the next
+    // parameters delay cycles after its start marker. The state must be the update with the start values, and
+    // each gain word of lane 0 its sweep's or, where the reset stopped the lane, the old one.
+    task automatic params_round(input int groups, input int delay, input bit cut, input rls_params_t next);
+        logic [31:0] status;
+        logic [31:0] low;
+        logic [31:0] high;
+        logic [31:0] data;
+        logic [31:0] swept;
+        logic [63:0] words[16];
+        bit differs;
+        string what;
+        string other;
+        if (cut) what = "a cfg reset";
+        else what = "RLS register writes";
+        rls_state_write(0, custom_state(5));
+        while (turns_active[0] < 2) @(posedge core_clk);
+        rls_prepare(0, rls_params_now());
+        if (rls_den_restart[0]) fail("test plan: den <= 0 in a parameter round");
+        control_write(control_word() | 32'h10, 2);
+        wait_markers(1);
+        wait_cycles(delay);
+        if (cut) begin
+            cfg_reset(8);
+        end else begin
+            rls_params_write(next);
+            register_write(ADDR_CONTROL, control_word() & ~32'h10);
+        end
+        do begin
+            wait_cycles(30);
+            read_value(ADDR_STATUS, status, REGISTER_BOUND);
+        end while (status[8]);
+
+        differs = 1'b0;
+        for (int w = 0; w < 16; w++) begin
+            state_read_pair(w, low, high);
+            words[w] = {high, low};
+            if (words[w] !== rls_word(rls_next[0], w)) differs = 1'b1;
+        end
+        if (differs) begin
+            fail($sformatf("%s %0d cycles into a round: channel 0 is not the update with the round's start parameters",
+                           what, delay));
+            for (int w = 0; w < 16; w++)
+                note($sformatf("  word %0d: %h, expected %h", w, words[w], rls_word(rls_next[0], w)));
+        end
+        rls_model[0] = rls_next[0];
+        for (int g = 0; g < groups; g++) begin
+            read_value(gain_address(0, g), data, GAIN_BOUND);
+            swept = {rls_gain_new[0][g], gain_now[0][g][15:0]};
+            if (cut) other = $sformatf(" or %h", gain_now[0][g]);
+            else other = "";
+            if (data !== swept && (!cut || data !== gain_now[0][g]))
+                fail($sformatf("gain word 0/%0d after %s %0d cycles into a round: %h, expected %h%s", g, what, delay,
+                               data, swept, other));
+            gain_now[0][g] = data;
+        end
+        rls_alt[0] = 1'b0;
+
+        // Channel 0 next again, with every lane running
+        wait_position(4);
+        core_reset(16);
+        if (cut) begin
+            reconfigure(groups, 4'hF);
+            rls_params_write(next);
+        end
+        lanes_active();
+        wait_markers(1);
+    endtask
+
+    task automatic run_rls_params();
+        int groups;
+        int cuts[8] = '{36, 98, 136, 170, 204, 236, 262, 300};
+        rls_params_t first;
+        rls_params_t second;
+        groups = 32;
+        diff_mode = 1;
+        for (int l = 0; l < 4; l++) pilot_level[l] = 16'(15000 + 900 * l);
+        start_up(groups, 2, 4'hF);
+
+        // Every value away from its reset value. The first set keeps forgetting active for the loaded state, the
+        // second stops it and lifts G_MIN above every h.
+        first = '{4, 900, 5, 524288, 250000, 64'sh0C00_0000, 64'sh0300_0000, 64'sh0090_0000};
+        second = '{6, 1100, 7, 540000, 270000, 64'sh0100_0000, 64'sh0500_0000, 64'sh0120_0000};
+        rls_params_write(first);
+
+        // cfg reset alone at points from the observation to the sweep, where the cut round must still commit
+        for (int i = 0; i < 8; i++) params_round(groups, cuts[i], 1'b1, first);
+
+        // Writes in the observation, the update and the sweep, each checked by its own round and the next
+        params_round(groups, 150, 1'b0, second);
+        params_round(groups, 40, 1'b0, first);
+        params_round(groups, 300, 1'b0, second);
+        params_round(groups, 300, 1'b0, second);
+    endtask
+
+    // ------------------------------------------------------------------
+    // RLS update time
+    // ------------------------------------------------------------------
+    // The round of channel 0 starts at the marker after RLS_ENABLE is set in mid-turn, with TURN_GROUPS 512,
+    // UPDATE_INTERVAL 0, a committed state and every lane running. A core reset pin that falls in cycle d after
+    // that marker reaches the engine's flops at edge d + 3, after the two synchronizer edges. The first d that
+    // leaves the new state committed therefore places the write of the commit at edge d + 3, counted from the
+    // marker's cycle. The run halves on d and fails when the figure is more than RLS_UPDATE_TOLERANCE cycles
+    // from the documented one (+rls_update_cycles=N gives another).
+    localparam int RLS_UPDATE_CYCLES = 271;
+    localparam int RLS_UPDATE_TOLERANCE = 3;
+
+    // One round cut by a core reset delay cycles after its start marker; gives whether it committed
+    task automatic commit_trial(input int groups, input int delay, output bit committed_new);
+        longint marker;
+        logic [31:0] low;
+        logic [31:0] high;
+        rls_state_t state;
+        state = custom_state(5);
+        rls_state_write(0, state);
+        while (turns_active[0] < 2) @(posedge core_clk);
+        control_write(control_word() | 32'h10, groups / 2);
+        wait_drive(0, marker);
+        wait_negedge(marker + delay - 1);
+        if (verbose) note($sformatf("round marker in cycle %0d, core reset from cycle %0d", marker, marker + delay));
+        fork
+            core_reset(16);
+            begin
+                wait_cycles(2);
+                register_write(ADDR_CONTROL, control_word() & ~32'h10);
+            end
+        join
+        wait_cycles(4);
+        state_read_pair(15, low, high);
+        committed_new = high === 32'hC3A5_5A3C && low === 32'(state.count + 1);
+        if (!committed_new && high === 32'hC3A5_5A3C && low !== 32'(state.count))
+            fail($sformatf("core reset %0d cycles into a round: status word %h", delay, {high, low}));
+        lanes_active();
+        wait_markers(1);
+    endtask
+
+    task automatic run_rls_timing();
+        int groups;
+        int expected;
+        int low;
+        int high;
+        int figure;
+        bit committed_new;
+        if (!$value$plusargs("rls_update_cycles=%d", expected)) expected = RLS_UPDATE_CYCLES;
+        groups = 512;
+        diff_mode = 1;
+        for (int l = 0; l < 4; l++) pilot_level[l] = 16'(15000 + 900 * l);
+        gains_unknown = 1'b1;
+        gen_turn_next = groups;
+        gen_turn = groups;
+        fill_sums(2);
+        both_reset(16);
+        wait_cycles(4);
+        configure(groups);
+        register_write(ADDR_RLS_CONTROL, 32'h0006_0008);
+        register_write(ADDR_CONTROL, 32'hF);
+        gen_pos = groups - 40;
+        traffic_on = 1'b1;
+        lanes_active();
+        wait_markers(1);
+
+        // Reset offsets that leave the old state (low) and the new one (high)
+        low = expected - 3 - 40;
+        high = expected - 3 + 40;
+        commit_trial(groups, low, committed_new);
+        if (committed_new) high = low;
+        else begin
+            commit_trial(groups, high, committed_new);
+            if (!committed_new) low = high;
+        end
+        while (high - low > 1) begin
+            int middle;
+            middle = (low + high) / 2;
+            commit_trial(groups, middle, committed_new);
+            if (committed_new) high = middle;
+            else low = middle;
+        end
+        figure = high + 3;
+        $display("FIGURE rls_update_cycles %0d", figure);
+        if (figure - expected > RLS_UPDATE_TOLERANCE || expected - figure > RLS_UPDATE_TOLERANCE)
+            fail($sformatf("RLS update took %0d cycles from its start marker to the commit, documented %0d (tolerance %0d)",
+                           figure, expected, RLS_UPDATE_TOLERANCE));
+        traffic_on = 1'b0;
+        wait_cycles(LATENCY + 2);
+        gains_unknown = 1'b0;
+    endtask
+
+    // ------------------------------------------------------------------
     // Main
     // ------------------------------------------------------------------
     initial begin
@@ -3952,6 +4502,7 @@ module dordogne_bge_tb;
             rls_model[l].committed = 1'b0;
         end
         config_defaults();
+        for (int l = 0; l < 4; l++) rls_round_params[l] = rls_params_now();
         reference_reset();
 
         if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -3981,6 +4532,11 @@ module dordogne_bge_tb;
                 "rls_reset": run_rls_reset();
                 "rls_limits": run_rls_limits();
                 "rls_observe": run_rls_observe();
+                "lane_restart": run_lane_restart();
+                "topup_timing": run_topup_timing();
+                "axi_drop": run_axi_drop();
+                "rls_params": run_rls_params();
+                "rls_timing": run_rls_timing();
                 "both_resets", "core_cuts", "cfg_cuts":
                     run_cuts((run_name == "core_cuts") ? RESET_CORE : (run_name == "cfg_cuts") ? RESET_CFG : RESET_BOTH);
                 "random_core": run_random_core();
@@ -4035,7 +4591,7 @@ module dordogne_bge_tb;
         if (!rls_model[0].committed) rls_state_write(0, custom_state(5));
         while (turns_active[0] < 2) @(posedge core_clk);
         old_state = rls_model[0];
-        rls_prepare(0);
+        rls_prepare(0, rls_params_now());
         read_word = 48 + (delay % 16);
         read_addr = state_address(read_word, 1'b0);
         kept = keep_state[read_word - 48];
@@ -4488,6 +5044,7 @@ module dordogne_bge_tb;
             end
             @(posedge cfg_clk);
             if (accepted) begin
+                @(negedge core_clk);
                 s_axi_arvalid <= 1'b0;
                 edges++;
             end
