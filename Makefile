@@ -338,13 +338,14 @@ formal-mutants:
 # design once with its default of 1, so this count gets an own bench, which fails
 # the target when the figure misses RLS_UPDATE_CYCLES by more than 3 cycles.
 RLS_MULTIPLIERS ?= 2
-RLS_UPDATE_CYCLES ?= 271
+RLS_UPDATE_CYCLES ?= 258
 RLS_TIMING = build/rls_timing/multipliers_$(RLS_MULTIPLIERS)
 KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 DESIGN_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: rls-timing
 rls-timing:
+	mkdir -p $(RLS_TIMING)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
 		--top-module rls_timing_tb -GMULTIPLIERS=$(RLS_MULTIPLIERS) -j $(NUM_CORES) --Mdir $(RLS_TIMING) -o rls_timing \
 		$(addprefix $(KIT_SRAM)/,RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \

@@ -540,13 +540,14 @@ cycle after the round's start marker.
 The engine's clock runs only during a round or an AXI state access. It never
 reads a charge bank.
 
-A round takes one turn at most to wait for its observation, about 260
-cycles for the update and six turns for the sweep, and the next round starts
-at the following marker. The update's commit comes 271 cycles after the
-marker that starts the round when the observation is ready there, with one
-multiplier or two, because the microcode issues one multiply at a time and the
-second multiplier serves only the sweep. With TURN_GROUPS = 512, one multiplier and UPDATE_INTERVAL
-0, every channel is refreshed every 4 x 7 = 28 turns, about 120 us.
+A round takes one turn at most to wait for its observation, about 250 cycles
+for the update and six turns for the sweep, and the next round starts at the
+following marker. With TURN_GROUPS 512 and a committed channel, the update
+commits 258 cycles after the marker that starts the round, with one multiplier
+or two, because the microcode issues one multiply-add at a time and the second
+multiplier serves only the sweep. With TURN_GROUPS = 512, one multiplier and
+UPDATE_INTERVAL 0, every channel is refreshed every 4 x 7 = 28 turns, about
+120 us.
 
 AXI access to the state
 ~~~~~~~~~~~~~~~~~~~~~~~

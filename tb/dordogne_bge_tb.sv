@@ -4289,7 +4289,7 @@ module dordogne_bge_tb;
     // leaves the new state committed therefore places the write of the commit at edge d + 3, counted from the
     // marker's cycle. The run halves on d and fails when the figure is more than RLS_UPDATE_TOLERANCE cycles
     // from the documented one (+rls_update_cycles=N gives another).
-    localparam int RLS_UPDATE_CYCLES = 271;
+    localparam int RLS_UPDATE_CYCLES = 258;
     localparam int RLS_UPDATE_TOLERANCE = 3;
 
     // One round cut by a core reset delay cycles after its start marker; gives whether it committed

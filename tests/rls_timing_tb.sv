@@ -52,7 +52,7 @@ module rls_timing_tb #(
     localparam logic [15:0] ADDR_STATE = 16'h0400;
     localparam logic [31:0] SIGNATURE = 32'hC3A5_5A3C;
     localparam int GROUPS = 512;
-    localparam int RLS_UPDATE_CYCLES = 271;
+    localparam int RLS_UPDATE_CYCLES = 258;
     localparam int TOLERANCE = 3;
     localparam real PERIOD_NS = 8.4;
 
