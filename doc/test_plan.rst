@@ -358,7 +358,7 @@ cfg_irq, with the bit set and no clip near, and then used for every later W1C.
      - in full: with every bucket clipping, a W1C during a core reset leaves
        the bit clear until the lanes run again, and a cfg reset clears the
        bit and IRQ_ENABLE[5]
-   * - ID reads 0x4247_4502
+   * - ID reads 0x4247_4503
      - registers, resets, shift
      - in full, also at byte address 0x0003
    * - the clip flag from the formulas
@@ -395,6 +395,37 @@ RLS arithmetic and rounds
        to the engine in the marker's own cycle, the case that the engine
        before commit 1817542 got wrong. The run fails on that engine and
        passes on the present one
+   * - a lane that stops and starts again within its pipeline shows nothing
+       and writes no charge word of the groups caught by the stop
+     - lane_restart
+     - in part: every lane stopped by BEAM_MIN at a marker, three lanes
+       started again by top-up events one to three cycles later; slices zero
+       until the load turn, and the charge words of groups 31, 0, 1 and 2
+       as before the stop. The writes two and three groups before the stop
+       are not judged. A LANE_ENABLE clear and set by two back-to-back
+       writes (8 cycles apart) passes on the RTL before the mend too
+   * - a top-up event applies from the next group on
+     - topup_timing
+     - in full: events one and two cycles after their bucket's group leave
+       that update filtered and load the next pass; an event one cycle
+       before loads it. The same-cycle case is order free and not judged
+   * - a transfer takes place only on a full AXI handshake
+     - axi_drop, and a bench-wide monitor
+     - in part: a register write, a gain-word write, an ID read and a gain
+       read whose valids the master's reset drops before the handshake edge
+       are neither performed nor answered; the monitor fails any BVALID or
+       RVALID that answers no handshake. A valid dropped without a reset is
+       not tested, as AXI forbids it
+   * - a round uses one set of RLS parameters, taken one cycle after its
+       start marker
+     - rls_params
+     - in part: cfg resets alone at eight points of a round and parameter
+       writes in the observation, update and sweep; committed state and swept
+       gains must use the round's start values. P0 is never used, because
+       the channel is always committed
+   * - RLS update time
+     - rls_timing, and make rls-timing for RLS_MULTIPLIERS 2
+     - in full: 258 cycles from the start marker to the commit, within 3
 
 The trials step the read by two core cycles, which is one cfg_clk cycle, so
 every cfg edge in the window is tried once. A change of the AXI or marker
