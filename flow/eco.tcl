@@ -298,7 +298,11 @@ dict for {name net} $touched {
 }
 puts "ECO: [dict size $touched] nets touched, $rewired wires removed"
 
-global_route -end_incremental
+# The incremental global route may leave a few gcells over capacity around
+# the new cells (the release run's first ECO: about 90 hold buffers, then
+# GRT-0116). The detailed route of the edited nets is judged instead: its
+# violations fail the stage and name the held nets for the next pass.
+global_route -end_incremental -allow_congestion
 
 # Every other routed net is held while the edited nets are routed. The
 # access points that the routed database keeps for the held nets' pins stop
