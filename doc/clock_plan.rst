@@ -83,6 +83,10 @@ bounding box:
    halved again until its estimated net, from the middle of its loads, is
    at most ``net_wire`` um (mid levels too), added until the region root
    can drive what is left, seven loads at most, within the same limit.
+   Where a level would split its loads into as many groups as it has, the
+   limit grows by a tenth, at most eight times, for that level and the ones
+   above it. A region as wide as the die can have halves whose middles lie
+   further apart than 1,300 um, and no number of levels then closes it.
 
 A region thus gets as many top levels as its extent needs: on route-12's
 placement, two for lanes 2 and 3 and the RLS engine, three for the ungated
@@ -90,8 +94,8 @@ tree, four for lanes 0 and 1 and one for the cfg tree (run cts-4). Each
 buffer stands at the middle of its loads' bounding box (moved off a macro
 where that falls on one) and takes the smallest cell of its level's list
 that drives its estimated load: its loads' pin capacitance and a Steiner
-estimate of the net at 0.20 fF/um, against 20, 40, 80, 160 and 320 fF for
-``buf_1``, ``buf_2``, ``buf_4``, ``buf_8`` and ``buf_16``. A region's SRAM
+estimate of the net at 0.20 fF/um, against 40, 80, 160 and 320 fF for
+``buf_2``, ``buf_4``, ``buf_8`` and ``buf_16``. A region's SRAM
 clock pins get a branch as deep as its flops: a leaf at each SRAM's two
 clock pins, a buffer above it, one buffer at the middle of the region's
 SRAMs and one ``buf_8`` for each top level past the first, which the root
@@ -108,7 +112,7 @@ The plan is the same for every region (``::clock_plan`` in
      - cells
    * - leaf
      - at most 8 sinks, at most 120 um of half perimeter
-     - ``buf_1``, ``buf_2``, ``buf_4``, ``buf_8``
+     - ``buf_2``, ``buf_4``, ``buf_8``
    * - mid
      - at most 8 leaves, at most 400 um of half perimeter, a net of at most
        1,300 um
@@ -118,7 +122,7 @@ The plan is the same for every region (``::clock_plan`` in
      - ``buf_16``
    * - SRAM leaf and the buffer above it
      - one SRAM's two clock pins
-     - ``buf_1``, ``buf_2``, ``buf_4``, ``buf_8``
+     - ``buf_2``, ``buf_4``, ``buf_8``
    * - SRAM top
      - the region's SRAMs
      - ``buf_2``, ``buf_4``, ``buf_8``, ``buf_16``
@@ -134,6 +138,9 @@ The reasons:
   pins of about 3 fF and a short net. Leaves of ``buf_16`` (release 1.4.1)
   made its trees draw 28.61 mW. The large cells stay where the long nets are:
   the top and mid levels and the trunk, a few per region.
+- Slew: ``buf_1`` is in no list. Its leaves gave the clock pins up to
+  240 ps of slew at the typical corner, 3,135 of 6,579 pins over the 150 ps
+  target, where ``buf_2`` leaves gave 105 ps at most (route-14).
 - Span: count alone put scattered sinks, such as the ungated flops spread
   over the die, on leaves with up to 1.5 mm of wire, whose delay was 0.45 to
   0.56 ns against 0.22 ns for the median leaf (run cts-3, trial 3). A leaf
