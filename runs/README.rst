@@ -386,3 +386,14 @@ ABC inserts, which the flow removes at the floorplan.
      - 1,509 clock cells
      -
      - :doc:`route-13`
+   * - route-14
+     - d641463 (RTL), 39fc941 (flow), from an empty build
+     - ECO, spares and full sign-off: SIGNOFF FAIL on clock pin slew at the typical corner (239.7 ps behind buf_1 leaves) and on two electrical limits; goals met (90.50 mW, clock network 11.67 mW)
+     - +0.157 (sign-off)
+     - -25.21 at global route
+     - +0.061 (sign-off, fast)
+     - 0
+     - 0
+     - 75,384 synthesized
+     - 4.14 mm2 die
+     - :doc:`route-14`
