@@ -30,7 +30,7 @@ foreach {from to} {core_clk cfg_clk cfg_clk core_clk} {
         continue
     }
     set path [lindex $paths 0]
-    puts [format "crossing %s %s %s %.3f %s %s" $from $to $side [expr {[get_property $path slack] * 1e9}] \
+    puts [format "crossing %s %s %s %.3f %s %s" $from $to $side [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 if {$missing} { exit 1 }
