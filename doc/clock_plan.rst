@@ -209,8 +209,20 @@ region's extent needs (cts-4). Routed (route-13), it passes the clock
 report with the sign-off extraction: core_clk insertion 2.429 ns and skew
 0.507 ns at the slow corner (0.314 ns at the fast), cfg_clk 2.325 ns, every
 SRAM ahead of its capture flops by 0.074 ns or more, the routed skew within
-0.004 ns of the tree stage's estimate. That database has had no ECO or
-sign-off run yet.
+0.004 ns of the tree stage's estimate. Through its ECO, spares and the full
+sign-off (route-14) it failed only on clock pin slew at the typical corner,
+behind its ``buf_1`` leaves, which the plan has dropped since.
+
+On release 1.5's database (run release-1.5, the mended RTL, no ``buf_1``)
+the plan misses two targets once routed: core_clk skew 0.663 ns, from lane
+0's SRAMs at 1.969 ns to the ungated tree's latest flop at 2.632 ns, and
+scan_clk insertion 2.708 ns in shift mode. The tree stage had read 0.593 ns
+and 2.701 ns. The ungated tree spreads 0.368 ns from leaf to leaf once
+routed, against 0.279 ns at the tree stage, and the balance's goal (the
+arrival that 80% of the flops reach) came 0.08 ns later than route-13's
+(2.493 against 2.410 ns). Lanes 0 and 1 needed the grown bound, 1,430 um,
+for their upper levels. Core_clk insertion is 2.632 ns and
+cfg_clk's 2.457 ns; the fast corner passes (skew 0.343 ns).
 
 Insertion budget
 ----------------

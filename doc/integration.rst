@@ -163,13 +163,16 @@ Clocks
 core_clk (8.4 ns) and cfg_clk (16.8 ns) come from the chip's divider. The
 rising edges of cfg_clk must fall on rising edges of core_clk at the block's
 pins, because every transfer between the two clocks is timed inside the block
-as a single-cycle path of one core period, with no synchronizer. The block
-balances both trees to the same insertion. Any skew that the chip adds
-between the two pins counts fully against those paths, and on route-9 the
-cfg-to-core paths keep 0.29 ns of setup at the slow corner with the
-sign-off extraction (OpenROAD's timer on the final database, the same SDC),
-and the core-to-cfg paths 0.83 ns. The chip must therefore deliver both edges at the same
-time. scan_clk (40 ns) is used only
+as a single-cycle path of one core period, with no synchronizer. The flow
+places cfg_clk's flops 0.15 ns ahead of core_clk's (Clock plan, Balance),
+because the register block's static settings feed the lanes' datapath in
+one core cycle. Any skew that the chip adds between the two pins counts
+against the crossing paths. On release 1.5's database with the sign-off
+extraction (run release-1.5, ``make crossing-skew``), the worst crossing
+paths keep 1.821 ns (core to cfg) and 0.982 ns (cfg to core) of setup at the
+slow corner, and 0.143 ns (core to cfg) and 0.186 ns (cfg to core) of hold
+at the fast corner. The chip may therefore deliver cfg_clk's edge at most
+0.143 ns after core_clk's and at most 0.186 ns before it. scan_clk (40 ns) is used only
 in shift mode.
 
 The block was built for a ``sg13g2_buf_8`` on each clock port and a
@@ -201,8 +204,12 @@ port drives one ``sg13g2_buf_8`` below the pin and then the clock mux.
      -
 
 The insertion is the abstract's ``min_clock_tree_path`` and
-``max_clock_tree_path`` (route-10, the same as route-9's; no derate; the pin load is the slow
-abstract's). The block's port budgets count
+``max_clock_tree_path`` of release 1.4.1 (route-10, the same as route-9's; no
+derate; the pin load is the slow abstract's). Release 1.5's views were not
+written. Its clock report with the sign-off extraction gives core_clk
+1.969 to 2.632 ns at the slow corner and 0.865 to 1.208 ns at the fast one,
+cfg_clk 2.343 to 2.457 ns and 1.024 to 1.096 ns, and scan_clk in shift mode
+2.045 to 2.708 ns at the slow corner (run release-1.5). The block's port budgets count
 from the mean clock arrival at its registers, so the chip's flops that talk to
 the block should be clocked about as late as the block's own. The abstract
 then gives the remaining windows at the pins, each measured from the edge of
