@@ -1,8 +1,9 @@
 Release notes
 =============
 
-The releases of Dordogne-BGE before release 1.5, each with what it changed,
-its database and its sign-off runs. The README names the current release.
+The releases of Dordogne-BGE, each with what it changed, its database and
+its sign-off runs. The README names the current release and gives release
+1.5's figures.
 Releases are named by commit, since tags do not travel with the repository.
 
 Releases
@@ -15,6 +16,12 @@ Releases
      - commit
      - database
      - verdict
+   * - 1.5
+     - 8ef19b0
+     - release-1.5: the mended RTL (revision 0x03) on planned clock trees,
+       from an empty build
+     - SIGNOFF PASS with --record; the project's clock report fails on skew
+       (0.663 ns) and scan_clk insertion (2.708 ns)
    * - 1.4.1
      - 066c28c
      - release 1.4's: the same cells, places and wires (release-1.4.1)

@@ -397,3 +397,14 @@ ABC inserts, which the flow removes at the floorplan.
      - 75,384 synthesized
      - 4.14 mm2 die
      - :doc:`route-14`
+   * - release-1.5
+     - e93e839 (RTL), 20264c3 (flow), from an empty build; sign-off at 8ef19b0
+     - SIGNOFF PASS with --record (30 passed; power 93.32 mW, clock network 13.23 mW); own clock report FAIL: core_clk skew 0.663, scan_clk insertion 2.708
+     - +0.173 (sign-off)
+     - -12.12 at global route
+     - +0.064 (sign-off, fast)
+     - 0
+     - 0
+     - 70,240 (75,816 synthesized)
+     - 4.16 mm2 die
+     - :doc:`release-1.5`

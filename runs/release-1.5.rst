@@ -73,3 +73,31 @@ Crossing paths (``make crossing-skew``): setup 1.821 ns core to cfg and
 fast corner. Clock pin slew at the typical corner (OpenROAD's timer with the
 sign-off's typical extraction): 128.4 ps at most behind ``buf_2`` leaves,
 64.9 behind ``buf_4``, 40.5 behind ``buf_8``.
+
+``make signoff NUM_CORES=8`` (the sign-off run with ``--record``, which
+wrote ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       13 of 13 items passed
+         slew/func/typ_1p20V_25C: 128.36 ps (at most 150), u_rls/regs[6][1]$_DFFE_PP_/CLK; 0 of 6744 pins over
+   PASS  power        4 of 4 items passed
+   PASS  goals        6 of 6 items passed
+   figures: bench_rls_update_cycles=258 synth_cells=75816 die_area_um2=4.163e+06 power_mw=93.324
+            setup_slack_ns=0.17284 hold_slack_ns=0.06412 timed_endpoints=28091
+   SIGNOFF PASS dordogne_bge: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The own checks that follow it: scan flush PASS (8 chains, 2,688 shift
+cycles), reset simulation PASS, clock report FAIL at the slow corner in
+both modes (above) and PASS at the fast corner, crossing paths as above,
+gate enables PASS at both corners, floorplan rules PASS (chains of 487 to
+896 flops, 136 spare flops tied low). ``make signoff`` therefore exits 2.
+
+Power at the typical corner on the bench workload: 93.32 mW, of which the
+clock network 13.23 mW, SRAMs 29.52, sequential 28.71, combinational 21.86
+(route-14 with ``buf_1`` leaves: 90.50 and 11.67; release 1.4.1: 111.16 and
+31.30). Setup +0.173 ns (lane 1's charge bank ``A_DOUT[1]`` to its capture
+flop), hold +0.064 ns at the fast corner. Not made on this database:
+``make power-breakdown`` and ``make handoff``.
