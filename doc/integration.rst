@@ -389,8 +389,10 @@ and the reason for the rise was not traced. The whole block leaks 0.1 mW, decap 
 Power
 -----
 
-On the bench workload the block draws 111.2 mW at the typical corner
-(1.20 V, 25 C). The workload keeps all four lanes at full rate and the RLS
+Release 1.5 draws 93.32 mW on the bench workload at the typical corner,
+of which the clock network 13.23 mW (run release-1.5); its power by region
+has not been made. The rest of this section is release 1.4's. On the bench
+workload that block draws 111.2 mW at the typical corner (1.20 V, 25 C). The workload keeps all four lanes at full rate and the RLS
 engine in rounds back to back, so it is close to the most the block can
 draw. The figures in this section are those of release 1.4's database:
 the workload's from its full sign-off run (run release-1.4), the two
