@@ -20,8 +20,9 @@ Releases
      - 8ef19b0
      - release-1.5: the mended RTL (revision 0x03) on planned clock trees,
        from an empty build
-     - SIGNOFF PASS with --record; the project's clock report fails on skew
-       (0.663 ns) and scan_clk insertion (2.708 ns)
+     - SIGNOFF PASS (--record and --release), from an empty build; the
+       project's clock report fails on skew (0.663 ns) and scan_clk
+       insertion (2.708 ns)
    * - 1.4.1
      - 066c28c
      - release 1.4's: the same cells, places and wires (release-1.4.1)

@@ -99,5 +99,7 @@ Power at the typical corner on the bench workload: 93.32 mW, of which the
 clock network 13.23 mW, SRAMs 29.52, sequential 28.71, combinational 21.86
 (route-14 with ``buf_1`` leaves: 90.50 and 11.67; release 1.4.1: 111.16 and
 31.30). Setup +0.173 ns (lane 1's charge bank ``A_DOUT[1]`` to its capture
-flop), hold +0.064 ns at the fast corner. Not made on this database:
-``make power-breakdown`` and ``make handoff``.
+flop), hold +0.064 ns at the fast corner. ``signoff run signoff/dordogne_bge.toml -D variant=eco -j 8 --release`` on the
+same database at the same commit: SIGNOFF PASS, 31 passed (record: 18 of 18
+figures compared). Not made on this database: ``make power-breakdown`` and
+``make handoff``.
