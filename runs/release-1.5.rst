@@ -26,6 +26,9 @@ one:
   behind the engine's gate (e93e839) and that build was stopped in its ECO
   stage, which had stopped on GRT-0116 (20264c3).
 
+.. image:: release-1.5.png
+   :width: 450
+
 Tree stage (placement estimates, slow corner): core_clk insertion 2.634 ns,
 skew 0.593 ns, cfg_clk 2.435 ns, scan_clk 2.701 ns (FAIL, exit 1, which the
 tree stage leaves to the sign-off); 93.2% of core flops behind the gates;

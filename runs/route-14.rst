@@ -8,6 +8,9 @@ full sign-off on the planned trees before the release run. The placement,
 tree and routed database are route-13's again (global route WNS -0.579 ns,
 TNS -25.21 ns; the same clock report).
 
+.. image:: route-14.png
+   :width: 450
+
 The ECO read setup +0.160 ns and hold +0.020 ns with the sign-off extraction,
 inserted three hold buffers and two buffers at SRAM pins, and converged in
 one pass with 0 router violations. Spares placed and routed clean.
