@@ -42,7 +42,7 @@ FINISH_INPUTS = $(STAMPS)/route
 # sign-off extraction
 ECO_FROM ?= base
 FROM_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/dordogne_bge/$(ECO_FROM)
-ECO_INPUTS = $(WORK_HOME)/stamps/$(ECO_FROM)/finish flow/eco.tcl flow/eco_hold.tcl flow/fastroute.tcl flow/pre_grt.tcl flow/route.mk
+ECO_INPUTS = $(WORK_HOME)/stamps/$(ECO_FROM)/finish flow/eco.tcl flow/clock_trim.tcl flow/eco_hold.tcl flow/fastroute.tcl flow/pre_grt.tcl flow/route.mk
 # Spare cells and decap go into the fill of the ECO's database
 SPARES_INPUTS = $(STAMPS)/eco flow/spares.tcl flow/spare_sites.py flow/eco_hold.tcl flow/fastroute.tcl \
 	flow/pre_grt.tcl flow/route.mk flow/final_timing.tcl

@@ -1,6 +1,8 @@
-# Timing and electrical ECO on the routed database
-# Setup, hold, slew and capacitance are read with the sign-off run's own
-# extraction. A database that meets them all is kept as it is. Otherwise
+# Clock, timing and electrical ECO on the routed database
+# Clock arrivals, setup, hold, slew and capacitance are read with the
+# sign-off run's own extraction. The planned trees' buffers are resized first
+# where the clock sinks miss the trim's goals (flow/clock_trim.tcl). A
+# database that needs no trim and meets the rest is kept as it is. Otherwise
 # they are repaired with clock nets, clock cells and the trunk held; new and
 # resized cells move where their pins can be reached, and only the edited
 # nets are routed again: every other routed net is held as a special net for
@@ -69,7 +71,14 @@ foreach net [$block getNets] {
     set connected([$net getName]) [net_pins $net]
 }
 
-# Clock nets and the cells on them stay as they are
+# Clock trim: tree buffers resized where the extraction puts the latest or
+# the earliest clock sink beyond the trim's goals (flow/clock_trim.tcl).
+# Resized cells count as edits below: they are legalized and their nets
+# routed again.
+source $::env(BGE_FLOW)/clock_trim.tcl
+set trimmed [bge_trim::run]
+
+# Clock nets and the cells on them stay as they are from here on
 set clock_nets {}
 set clock_cells {}
 foreach net [$block getNets] {
@@ -90,7 +99,7 @@ set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts [format "ECO: setup %.3f ns, hold %.3f ns, %d electrical violations before repair" \
           $setup_slack $hold_slack $electrical]
-if {$setup_slack >= 0.01 && $hold_slack >= 0.01 && $electrical == 0} {
+if {$setup_slack >= 0.01 && $hold_slack >= 0.01 && $electrical == 0 && ![llength $trimmed]} {
     puts "ECO: no edits, the routed database is kept as it is"
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
