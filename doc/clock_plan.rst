@@ -7,9 +7,11 @@ cfg_clk (59.5 MHz, 16.8 ns, in phase with every other core_clk edge) clocks
 the AXI side. From release 1.5 the clock stage is the project's own script,
 ``flow/cts.tcl``: ``flow/cts_trunk.tcl`` builds and places the trunk and the
 regional gates, ``flow/clock_tree.tcl`` builds a planned tree below each
-region root, and ``flow/clock_balance.tcl`` trims the trees by root delays
-and sizing. The stock tree builder is not run, and no pad cell is put in a
-leaf. This document describes the trunk and the trees as built, why they are
+region root, and ``flow/clock_balance.tcl`` balances the trees by root
+delays and sizing on placement estimates. On the routed database the ECO
+stage resizes tree buffers where the sign-off extraction puts the clock
+sinks beyond its goals (``flow/clock_trim.tcl``). The stock tree builder is
+not run, and no pad cell is put in a leaf. This document describes the trunk and the trees as built, why they are
 built so, the insertion budget and the figures measured on the database of
 record. Releases 1.4.1 and earlier had spine taps, the stock tree builder
 below them and pads after it (release notes).
@@ -189,6 +191,40 @@ before timing repair:
    after that flop to 0.27 ns before it and back). An SRAM still more than
    0.25 ns ahead with the smallest sizes gets one ``buf_2`` ahead of its leaf.
 
+Trim on the routed database
+---------------------------
+
+The balance reads placement estimates, whose error at a single sink reached
+0.07 ns once routed (release-1.5). The ECO stage therefore trims the trees
+on the sign-off extraction before its other repairs
+(``flow/clock_trim.tcl``, sourced by ``flow/eco.tcl``). Its goals, at the
+slow corner, leave room under the specification's targets for the ECO's new
+routes of the resized cells' nets:
+
+- the skew over every core_clk and cfg_clk sink, flop and SRAM clock pins
+  alike, at most 0.54 ns (target 0.6 ns);
+- the latest core_clk sink at most 2.60 ns, since scan_clk reaches the same
+  sinks through the clock muxes' test inputs about 0.08 ns later (target
+  2.7 ns for both);
+- every SRAM at least 0.05 ns ahead of the earliest flop that captures its
+  DOUT, and no new slew or capacitance miss.
+
+Each step tries every resizable cell on the clock paths of the latest and
+the earliest sink, one size up and one down within its level's list (leaf
+``buf_2`` to ``buf_8``, mid ``buf_8`` and ``buf_16``, SRAM branch ``buf_2``
+to ``buf_16``, root delay cells ``dlygate4sd3_1``, ``dlygate4sd1_1``,
+``buf_4``, ``buf_8``), and keeps the change that lowers the excess over the
+goals most; between equal ones, the one with the lower skew. Trials go in
+order of name, so that a run repeats. The trunk, the regional gates, the
+root drivers and the clock muxes are not resized. Resized cells are
+legalized with the ECO's other new and resized cells, and their nets are
+routed again with the other edits; every other clock net keeps its wiring.
+
+On release 1.5's routed base database (run release-1.5.1) the trim took two steps:
+the ungated tree's root delay cell ``dlygate4sd1_1`` became a ``buf_4``
+(the ungated region 0.10 ns earlier), and lane 0's SRAM top buffer a
+``buf_8`` in place of a ``buf_16`` (lane 0's SRAMs about 0.08 ns later).
+
 The plan on routed databases
 ----------------------------
 
@@ -214,23 +250,25 @@ sign-off (route-14) it failed only on clock pin slew at the typical corner,
 behind its ``buf_1`` leaves, which the plan has dropped since.
 
 On release 1.5's database (run release-1.5, the mended RTL, no ``buf_1``)
-the plan misses two targets once routed: core_clk skew 0.663 ns, from lane
+the plan missed two targets once routed: core_clk skew 0.663 ns, from lane
 0's SRAMs at 1.969 ns to the ungated tree's latest flop at 2.632 ns, and
 scan_clk insertion 2.708 ns in shift mode. The tree stage had read 0.593 ns
 and 2.701 ns. The ungated tree spreads 0.368 ns from leaf to leaf once
 routed, against 0.279 ns at the tree stage, and the balance's goal (the
 arrival that 80% of the flops reach) came 0.08 ns later than route-13's
 (2.493 against 2.410 ns). Lanes 0 and 1 needed the grown bound, 1,430 um,
-for their upper levels. Core_clk insertion is 2.632 ns and
-cfg_clk's 2.457 ns; the fast corner passes (skew 0.343 ns).
+for their upper levels. The trim on the routed database closes both
+(release-1.5.1): core_clk insertion 2.533 ns and skew 0.482 ns at the slow
+corner (0.294 ns at the fast), scan_clk 2.609 ns, every SRAM still ahead of
+its capture flops by 0.062 ns or more (slow) and 0.046 ns or more (fast).
 
 Insertion budget
 ----------------
 
-The budget and the measured figures in this section and under Measured
-figures are those of release 1.4.1's tree (route-7 and route-9), with its
-spine taps and pads. Release 1.5's trees have no signed-off database yet:
-runs cts-3 and route-11 give what they measured so far.
+The budget and the measured figures in this section are those of release
+1.4.1's tree (route-7 and route-9), with its spine taps and pads; they were
+not measured again on the planned trees. Measured figures gives release
+1.5.1's.
 
 Insertion is the specification's target at the slow corner, from each clock
 port to every flop and SRAM clock pin, at most 2.7 ns. The budget below
@@ -408,60 +446,64 @@ Measured figures
 ----------------
 
 ``make clock-check`` runs ``scripts/clock_report.tcl`` on the final database
-with the sign-off extraction at the slow and fast corners and fails on any
-target that is missed. Trunk is the arrival at the region root's input and
-leaf the delay from there to the region's flops.
+with the sign-off extraction at the slow and fast corners, and in shift mode
+at the slow corner, and fails on any target that is missed. Trunk is the
+arrival at the region root's input and leaf the delay from there to the
+region's sinks.
 
 Each of the 13 SRAM clock pins whose DOUT is read leads the earliest flop
-that captures it, on route-9 by 0.079 ns or more at the slow corner (lane 0's
-charge bank A_CLK the least) and by 0.053 ns or more at the fast corner (lane
-3's charge bank A_CLK). On route-8 lane 0's charge bank trailed by 0.055 ns
-(slow) and 0.002 ns (fast). The report lists every pin.
+that captures it, on release-1.5.1 by 0.062 ns or more at the slow corner
+(lane 2's gain bank A_CLK the least) and by 0.046 ns or more at the fast
+corner (the same pin). The report lists every pin. In shift mode scan_clk
+reaches every sink 0.076 ns after core_clk does in the functional mode:
+2.609 ns at the latest, the ungated tree's latest flop.
 
-route-9, slow corner (ns):
+release-1.5.1, slow corner (ns):
 
 .. code-block:: text
 
    region         sinks  flops srams  flop_min  flop_max   skew_ns  sram_min  sram_max   trunk  leaf_min  leaf_max
-   cfg              486    486     0     2.333     2.394     0.061         -         -   0.706     1.627     1.688
-   ungated          383    383     0     2.119     2.556     0.437         -         -   0.780     1.339     1.777
-   u_lane0          809    805     4     2.054     2.553     0.498     2.104     2.124   0.685     1.370     1.868
-   u_lane1          809    805     4     2.080     2.480     0.400     2.119     2.131   0.684     1.396     1.796
-   u_lane2          809    805     4     2.174     2.623     0.449     2.176     2.185   0.700     1.474     1.923
-   u_lane3          809    805     4     2.087     2.501     0.414     2.148     2.159   0.700     1.387     1.800
-   u_rls           2472   2471     1     2.265     2.388     0.191     2.198     2.198   0.630     1.567     1.758
+   ungated          425    425     0     2.165     2.533     0.368         -         -   1.189     0.976     1.344
+   cfg              488    488     0     2.343     2.457     0.114         -         -   1.595     0.748     0.862
+   u_lane0          806    802     4     2.108     2.457     0.406     2.051     2.082   0.685     1.366     1.772
+   u_lane1          806    802     4     2.265     2.524     0.372     2.151     2.155   0.684     1.468     1.840
+   u_lane2          806    802     4     2.160     2.509     0.368     2.141     2.147   0.694     1.447     1.815
+   u_lane3          806    802     4     2.139     2.392     0.313     2.078     2.085   0.694     1.384     1.697
+   u_rls           2624   2623     1     2.184     2.436     0.344     2.092     2.092   0.629     1.463     1.807
    Regional gate clock inputs:
      u_lane0/u_gate/u_cell                        0.685
      u_lane1/u_gate/u_cell                        0.684
-     u_lane2/u_gate/u_cell                        0.700
-     u_lane3/u_gate/u_cell                        0.700
-     u_rls/u_gate/u_cell                          0.630
-   core_clk insertion 2.623 ns (target 2.70), skew 0.569 ns
-   cfg_clk  insertion 2.394 ns (target 2.70), skew 0.061 ns
-   core and cfg together: skew 0.569 ns
-   core_clk flops behind the regional gates: 5691 of 6074 (93.7%, target 90%)
+     u_lane2/u_gate/u_cell                        0.694
+     u_lane3/u_gate/u_cell                        0.694
+     u_rls/u_gate/u_cell                          0.629
+   core_clk insertion 2.533 ns (target 2.70), skew 0.482 ns
+   cfg_clk  insertion 2.457 ns (target 2.70), skew 0.114 ns
+   core and cfg together: skew 0.482 ns
+   gate inputs spread 0.065 ns (target 0.15)
+   core_clk flops behind the regional gates: 5831 of 6256 (93.2%, target 90%)
    CLOCK REPORT PASS
 
-route-9, fast corner (ns):
+release-1.5.1, fast corner (ns):
 
 .. code-block:: text
 
    region         sinks  flops srams  flop_min  flop_max   skew_ns  sram_min  sram_max   trunk  leaf_min  leaf_max
-   cfg              486    486     0     1.034     1.094     0.060         -         -   0.302     0.731     0.791
-   ungated          383    383     0     0.918     1.225     0.307         -         -   0.349     0.569     0.876
-   u_lane0          809    805     4     0.943     1.169     0.245     0.924     0.930   0.317     0.607     0.852
-   u_lane1          809    805     4     0.929     1.150     0.222     0.939     0.943   0.316     0.613     0.834
-   u_lane2          809    805     4     0.938     1.178     0.243     0.935     0.943   0.304     0.631     0.874
-   u_lane3          809    805     4     0.914     1.120     0.206     0.925     0.931   0.304     0.610     0.816
-   u_rls           2472   2471     1     0.984     1.075     0.124     0.951     0.951   0.280     0.671     0.795
+   ungated          425    425     0     0.955     1.170     0.215         -         -   0.528     0.427     0.642
+   cfg              488    488     0     1.024     1.096     0.071         -         -   0.682     0.342     0.413
+   u_lane0          806    802     4     0.955     1.142     0.256     0.886     0.913   0.319     0.567     0.824
+   u_lane1          806    802     4     1.004     1.155     0.221     0.935     0.936   0.317     0.617     0.838
+   u_lane2          806    802     4     0.936     1.118     0.210     0.908     0.912   0.302     0.605     0.815
+   u_lane3          806    802     4     0.931     1.034     0.158     0.876     0.880   0.303     0.573     0.731
+   u_rls           2624   2623     1     0.927     1.060     0.146     0.914     0.914   0.283     0.631     0.777
    Regional gate clock inputs:
-     u_lane0/u_gate/u_cell                        0.317
-     u_lane1/u_gate/u_cell                        0.316
-     u_lane2/u_gate/u_cell                        0.304
-     u_lane3/u_gate/u_cell                        0.304
-     u_rls/u_gate/u_cell                          0.280
-   core_clk insertion 1.225 ns (target 2.70), skew 0.311 ns
-   cfg_clk  insertion 1.094 ns (target 2.70), skew 0.060 ns
-   core and cfg together: skew 0.311 ns
-   core_clk flops behind the regional gates: 5691 of 6074 (93.7%, target 90%)
+     u_lane0/u_gate/u_cell                        0.319
+     u_lane1/u_gate/u_cell                        0.317
+     u_lane2/u_gate/u_cell                        0.302
+     u_lane3/u_gate/u_cell                        0.303
+     u_rls/u_gate/u_cell                          0.283
+   core_clk insertion 1.170 ns (target 2.70), skew 0.294 ns
+   cfg_clk  insertion 1.096 ns (target 2.70), skew 0.071 ns
+   core and cfg together: skew 0.294 ns
+   gate inputs spread 0.036 ns (target 0.15)
+   core_clk flops behind the regional gates: 5831 of 6256 (93.2%, target 90%)
    CLOCK REPORT PASS

@@ -219,10 +219,12 @@ region root by bisection of its sinks, as many as keep every net above the
 leaves within 1,300 um of wire, each buffer chosen from its level's list by
 its load, with an SRAM branch of the same depth, and gives every net
 above the leaves the double-width rule on Metal4 and Metal5.
-``flow/post_cts.tcl`` runs ``flow/clock_balance.tcl``, which trims the
+``flow/post_cts.tcl`` runs ``flow/clock_balance.tcl``, which balances the
 regions by root delays and the buffers by size, and then repairs setup and
 hold. ``scripts/clock_report.tcl`` and ``scripts/clock_power.tcl`` judge the
-tree on the stage's database before routing. The structure, the plan by
+tree on the stage's database before routing. On the routed database the ECO
+stage resizes tree buffers where the sign-off extraction puts the clock
+sinks beyond its goals (``flow/clock_trim.tcl``). The structure, the plan by
 region with its reasons, the insertion budget and the measured figures are
 in :doc:`clock_plan`.
 
@@ -266,12 +268,14 @@ link into ``u_rls/queue_gain[1][3]``, the worst path at global route
 final database with the sign-off run's own extraction (``signoff run
 --only parasitics``) and reports its timing at the slow and fast corners.
 
-The last setup, hold, slew and capacitance misses are repaired by a scripted
-ECO on the routed database (``make eco FLOW_VARIANT=eco``). ``flow/eco.tcl``
-reads the final database of the variant named by ``ECO_FROM`` (``base`` by
-default) with the sign-off run's own extraction at the slow and fast corners.
-A database that meets setup and hold by 0.01 ns and has no slew or
-capacitance miss is kept as it is. Otherwise:
+The last clock, setup, hold, slew and capacitance misses are repaired by a
+scripted ECO on the routed database (``make eco FLOW_VARIANT=eco``).
+``flow/eco.tcl`` reads the final database of the variant named by
+``ECO_FROM`` (``base`` by default) with the sign-off run's own extraction at
+the slow and fast corners. It first trims the clock trees
+(``flow/clock_trim.tcl``; Clock plan, Trim on the routed database). A
+database that needs no trim, meets setup and hold by 0.01 ns and has no slew
+or capacitance miss is kept as it is. Otherwise:
 
 - slew and capacitance are repaired on the nets that miss only, with 5% in
   hand; every other net is held, since this timer counts the fanout of some
@@ -281,7 +285,9 @@ capacitance miss is kept as it is. Otherwise:
   ``repair_design``, reading its estimate, leaves it;
 - setup is repaired with a 0.03 ns margin, hold with a 0.05 ns margin, and
   setup again;
-- only new and resized cells are legalized. Each of them is then checked for
+- clock nets and clock cells are held from the trim on: the repairs do not
+  touch them;
+- only new and resized cells, the trim's included, are legalized. Each of them is then checked for
   pin access: a pin counts as reachable if a Via1 landing on a Metal2 track
   over it keeps 0.22 um from every other net's Metal2. A cell with a pin out
   of reach moves to the nearest free sites, up to three rows and 60 sites

@@ -167,12 +167,12 @@ as a single-cycle path of one core period, with no synchronizer. The flow
 places cfg_clk's flops 0.15 ns ahead of core_clk's (Clock plan, Balance),
 because the register block's static settings feed the lanes' datapath in
 one core cycle. Any skew that the chip adds between the two pins counts
-against the crossing paths. On release 1.5's database with the sign-off
-extraction (run release-1.5, ``make crossing-skew``), the worst crossing
-paths keep 1.821 ns (core to cfg) and 0.982 ns (cfg to core) of setup at the
-slow corner, and 0.143 ns (core to cfg) and 0.186 ns (cfg to core) of hold
-at the fast corner. The chip may therefore deliver cfg_clk's edge at most
-0.143 ns after core_clk's and at most 0.186 ns before it. scan_clk (40 ns) is used only
+against the crossing paths. On release 1.5.1's database with the
+sign-off extraction (run release-1.5.1, ``make crossing-skew``), the worst
+crossing paths keep 1.919 ns (core to cfg) and 0.982 ns (cfg to core) of
+setup at the slow corner, and 0.109 ns (core to cfg) and 0.186 ns (cfg to
+core) of hold at the fast corner. The chip may therefore deliver cfg_clk's
+edge at most 0.109 ns after core_clk's and at most 0.186 ns before it. scan_clk (40 ns) is used only
 in shift mode.
 
 The block was built for a ``sg13g2_buf_8`` on each clock port and a
@@ -205,11 +205,11 @@ port drives one ``sg13g2_buf_8`` below the pin and then the clock mux.
 
 The insertion is the abstract's ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of release 1.4.1 (route-10, the same as route-9's; no
-derate; the pin load is the slow abstract's). Release 1.5's views were not
-written. Its clock report with the sign-off extraction gives core_clk
-1.969 to 2.632 ns at the slow corner and 0.865 to 1.208 ns at the fast one,
-cfg_clk 2.343 to 2.457 ns and 1.024 to 1.096 ns, and scan_clk in shift mode
-2.045 to 2.708 ns at the slow corner (run release-1.5). The block's port budgets count
+derate; the pin load is the slow abstract's). Release 1.5.1's clock report
+with the sign-off extraction gives core_clk 2.051 to 2.533 ns at the slow
+corner and 0.876 to 1.170 ns at the fast one, cfg_clk 2.343 to 2.457 ns and
+1.024 to 1.096 ns, and scan_clk in shift mode 2.127 to 2.609 ns at the slow
+corner (run release-1.5.1). The block's port budgets count
 from the mean clock arrival at its registers, so the chip's flops that talk to
 the block should be clocked about as late as the block's own. The abstract
 then gives the remaining windows at the pins, each measured from the edge of

@@ -3,7 +3,7 @@ Release notes
 
 The releases of Dordogne-BGE, each with what it changed, its database and
 its sign-off runs. The README names the current release and gives release
-1.5's figures.
+1.5.1's figures.
 Releases are named by commit, since tags do not travel with the repository.
 
 Releases
@@ -16,6 +16,12 @@ Releases
      - commit
      - database
      - verdict
+   * - 1.5.1
+     - 8cfda84
+     - release-1.5.1: release 1.5's RTL and routed database, with the ECO
+       stage's clock trim, from an empty build
+     - SIGNOFF PASS (--record and --release), from an empty build; the
+       project's own checks pass
    * - 1.5
      - 8ef19b0
      - release-1.5: the mended RTL (revision 0x03) on planned clock trees,
@@ -59,6 +65,22 @@ with release 1.5's locked bench (README, Status).
 
 What each release changed
 -------------------------
+
+Release 1.5.1 (commit 8cfda84) keeps release 1.5's RTL and layout stages and
+adds a clock trim to the ECO stage (``flow/clock_trim.tcl``; Clock plan,
+Trim on the routed database). On the sign-off extraction it resized the
+ungated tree's root delay cell ``dlygate4sd1_1`` to a ``buf_4`` and lane 0's
+SRAM top buffer from ``buf_16`` to ``buf_8``, which took the core_clk skew
+from 0.663 to 0.482 ns and scan_clk's insertion from 2.708 to 2.609 ns, both
+within the specification's targets that release 1.5 missed. The ECO's other
+edits are release 1.5's: one driver buffer for a slew miss and the hold
+repairs.
+
+Release 1.5 (commit 8ef19b0) builds release 1.4's change (IRQ bit POS_CLIP)
+from the RTL, mends four defects with ID revision 0x03, and replaces the
+stock clock tree below the regional gates with planned trees (Clock plan).
+Its database passed the sign-off but not the project's clock report
+(runs/release-1.5.rst).
 
 Release 1.4.1 changes only the bench and the configurations of release 1.4,
 not its RTL or its layout: the reset tests from a random start and in every
@@ -123,6 +145,17 @@ recorded in runs/route-10.rst).
 
 Sign-off runs
 -------------
+
+Release 1.5.1 (runs/release-1.5.1.rst). In a fresh clone of commit e48819a,
+with ``build/`` a link to an empty folder, ``make finish NUM_CORES=6`` ran
+from 13:59 and had ended by 15:08; its stage files are those of 8cfda84, and its base
+variant's ``6_final.def`` is release 1.5's byte for byte. At 8cfda84 in the
+same clone, ``make spares FLOW_VARIANT=eco NUM_CORES=6`` (15:09 to 15:20:
+one ECO pass, 0 router and 0 antenna violations, 0 untouched nets rerouted)
+and ``make signoff NUM_CORES=8`` (15:21 to 15:57): SIGNOFF PASS, 30 passed
+with ``--record``, and the project's own checks all passed. ``signoff run
+signoff/dordogne_bge.toml -D variant=eco -j 8 --release`` on the same
+database at the same commit: SIGNOFF PASS, 31 passed.
 
 Release 1.4.1 (runs/release-1.4.1.rst). In a fresh clone of commit 066c28c,
 with ``build/`` a link to an empty folder, ``make signoff NUM_CORES=8`` ran

@@ -408,3 +408,14 @@ ABC inserts, which the flow removes at the floorplan.
      - 70,240 (75,816 synthesized)
      - 4.16 mm2 die
      - :doc:`release-1.5`
+   * - release-1.5.1
+     - e93e839 (RTL, as release-1.5), stages from an empty build at e48819a; ECO, spares and sign-off at 8cfda84
+     - SIGNOFF PASS with --record (30 passed) and --release (31); every own check PASS: core_clk skew 0.482, scan_clk insertion 2.609 after the ECO's clock trim
+     - +0.173 (sign-off)
+     - 0 (sign-off)
+     - +0.057 (sign-off, fast)
+     - 0
+     - 0
+     - 70,240 (75,816 synthesized)
+     - 4.16 mm2 die
+     - :doc:`release-1.5.1`
