@@ -1,8 +1,8 @@
 Dordogne-BGE integration
 ========================
 
-Dordogne-BGE is delivered to the chip as a hard block of 2,484.00 x
-1,666.98 um in IHP SG13G2. Its signals are routed on Metal2 to Metal5 and its
+Dordogne-BGE is delivered to the chip as a hard block of 2,491.68 x
+1,670.76 um in IHP SG13G2. Its signals are routed on Metal2 to Metal5 and its
 power grid is built on Metal1, Metal5 and TopMetal1, so the chip has TopMetal2
 over the block for its own supply straps. The sample bus enters at the west
 edge, the feedback stream leaves at the east edge, and the AXI4-Lite port,
@@ -10,13 +10,10 @@ clocks and resets are on the north edge. The test ports are on the south
 edge.
 
 Every figure here names the run it comes from. The views are taken from
-release 1.4's database, which is release 1.4.1's, the signed-off release:
-route-10's routed database after its ECO and spares stage (release 1.3)
-with release 1.4's change made in metal (run metal-1, Dordogne-BGE README,
-Status). Release 1.5, not yet signed off, changes the clock trees below the
-regional gates and the spare clusters, and builds release 1.4's change from
-the RTL; where a section says how release 1.5 differs, it says so, and its
-figures come with its release.
+release 1.5.1's database, the signed-off release (run release-1.5.1,
+Dordogne-BGE README, Status): release 1.4's change built from the RTL, the
+clock trees planned by region, and the ECO stage's clock trim. Where a
+section still gives an earlier release's figures, it names that release.
 
 Views
 -----
@@ -61,9 +58,9 @@ wrapper and compares the slack at every port, and the insertion of both
 clocks, with the flat timing of the block at that corner (up to release
 1.4's hand-off, the slow corner alone). ``make handoff`` fails when they
 differ by more than 10 ps (setup, hold, insertion) or 20 ps (clock to
-output). On route-10 the largest differences were 0.1 ps for setup and hold,
-4.0 ps for clock to output (``s_axi_rdata[24]``) and 0.0 ps for insertion,
-as on route-9.
+output). On release-1.5.1 the largest differences at any of the three
+corners were 0.1 ps for setup and hold, 5.0 ps for clock to output
+(``s_axi_rdata[19]``, typical) and 0.1 ps for insertion (What was checked).
 
 A clock-to-output arc holds the latest path only, so a hold check at the
 chip against a block output reads the latest path too. At the fast corner
@@ -107,8 +104,8 @@ Pins
 ----
 
 The pins are 0.3 um wide and 1.0 um deep, and sit on the die edge on the
-layer of their edge (route-9 abstract; the pins are placed as on route-8). Positions are from the block's lower
-left corner.
+layer of their edge (release-1.5.1 abstract). Positions are pin centres
+from the block's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -122,35 +119,35 @@ left corner.
      - ``smp_diff``, ``smp_sum``, ``smp_pilot`` of lane k (40 pins)
      - Metal3
      - 1.68 um (four tracks)
-     - lane 0: y = 236.0 to 301.6 um, lane 1: 310.8 to 376.3, lane 2: 1,290.7
-       to 1,356.2, lane 3: 1,365.4 to 1,430.9
+     - lane 0: y = 236.0 to 301.6 um, lane 1: 310.8 to 376.3, lane 2: 1,294.4
+       to 1,360.0, lane 3: 1,369.2 to 1,434.7
    * - west
      - ``smp_valid``, ``smp_turn``
      - Metal3
      - 2.52 um
-     - y = 832.4 and 835.0 um
+     - y = 834.1 and 836.6 um
    * - east
      - ``fb_pos``, ``fb_scale`` of lane k (24 pins)
      - Metal3
      - 1.68 um
-     - lane 0: y = 249.5 to 288.1 um, lane 1: 324.2 to 362.9, lane 2: 1,304.1
-       to 1,342.7, lane 3: 1,378.9 to 1,417.5
+     - lane 0: y = 249.5 to 288.1 um, lane 1: 324.2 to 362.9, lane 2: 1,307.9
+       to 1,346.5, lane 3: 1,382.6 to 1,421.3
    * - east
      - ``fb_valid``, ``fb_turn``
      - Metal3
      - 2.52 um
-     - y = 832.4 and 835.0 um
+     - y = 834.1 and 836.6 um
    * - north
      - ``tmg_*``, resets, AXI write side, then ``cfg_clk``, ``core_clk``,
        ``scan_clk``, then AXI read side and ``cfg_irq``
      - Metal2
      - 1.44 um (three tracks), 4.8 um between the clocks
-     - x = 1,123.2 to 1,333.9 um, clocks at 1,237.4, 1,242.2 and 1,247.0
+     - x = 1,127.0 to 1,337.8 um, clocks at 1,241.3, 1,246.1 and 1,250.9
    * - south
      - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
      - Metal2
      - 2.4 and 2.88 um alternately
-     - x = 1,220.6 to 1,263.4 um
+     - x = 1,224.5 to 1,267.2 um
    * - TopMetal1
      - ``VDD``, ``VSS``
      - TopMetal1
@@ -188,33 +185,34 @@ port drives one ``sg13g2_buf_8`` below the pin and then the clock mux.
      - typical
      - fast
    * - core_clk
-     - 10.9 fF
-     - 1.90 to 2.44 ns
-     - 1.24 to 1.59 ns
-     - 0.85 to 1.14 ns
+     - 11.0 fF
+     - 1.90 to 2.37 ns
+     - 1.21 to 1.56 ns
+     - 0.81 to 1.09 ns
    * - cfg_clk
-     - 12.1 fF
-     - 2.17 to 2.23 ns
-     - 1.40 to 1.45 ns
+     - 11.7 fF
+     - 2.19 to 2.30 ns
+     - 1.39 to 1.48 ns
      - 0.96 to 1.02 ns
    * - scan_clk
-     - 4.2 fF
+     - 3.7 fF
      - not in the functional abstract
      -
      -
 
 The insertion is the abstract's ``min_clock_tree_path`` and
-``max_clock_tree_path`` of release 1.4.1 (route-10, the same as route-9's; no
-derate; the pin load is the slow abstract's). Release 1.5.1's clock report
-with the sign-off extraction gives core_clk 2.051 to 2.533 ns at the slow
+``max_clock_tree_path`` (release-1.5.1; no derate; the pin load is the slow
+abstract's). The clock report with the sign-off extraction and the 5% derate
+gives core_clk 2.051 to 2.533 ns at the slow
 corner and 0.876 to 1.170 ns at the fast one, cfg_clk 2.343 to 2.457 ns and
 1.024 to 1.096 ns, and scan_clk in shift mode 2.127 to 2.609 ns at the slow
 corner (run release-1.5.1). The block's port budgets count
 from the mean clock arrival at its registers, so the chip's flops that talk to
 the block should be clocked about as late as the block's own. The abstract
 then gives the remaining windows at the pins, each measured from the edge of
-the port's own clock at its clock pin (route-10, ``scripts/abstract_windows.py``
-on the abstracts that ``make handoff`` wrote):
+the port's own clock at its clock pin (release-1.5.1,
+``scripts/abstract_windows.py`` on the abstracts that ``make handoff``
+wrote):
 
 .. list-table::
    :header-rows: 1
@@ -227,31 +225,31 @@ on the abstracts that ``make handoff`` wrote):
      - clock to output, slow (ns)
      - clock to output, fast (ns)
    * - ``smp_*``
-     - -1.13 to -0.46
-     - 0.63 to 1.21
-     - -0.54 to -0.29
-     - 0.34 to 0.57
+     - -1.48 to -0.66
+     - 0.76 to 1.59
+     - -0.68 to -0.38
+     - 0.41 to 0.72
      -
      -
    * - ``tmg_*``
-     - -1.36 to -0.81
-     - 0.91 to 1.49
-     - -0.67 to -0.42
-     - 0.45 to 0.71
+     - -0.98 to -0.75
+     - 0.83 to 1.10
+     - -0.54 to -0.45
+     - 0.48 to 0.58
      -
      -
    * - ``s_axi_*`` inputs
-     - -1.18 to 0.03
-     - 0.58 to 1.48
-     - -0.63 to -0.10
-     - 0.32 to 0.71
+     - -1.22 to 2.75
+     - -0.60 to 1.54
+     - -0.61 to 0.77
+     - 0.03 to 0.68
      -
      -
    * - ``core_rst_n``, ``cfg_rst_n``
-     - -1.24 to -1.07
-     - 1.17 to 1.37
-     - -0.60 to -0.54
-     - 0.58 to 0.65
+     - -1.25 to -1.14
+     - 1.24 to 1.38
+     - -0.58 to -0.56
+     - 0.59 to 0.63
      -
      -
    * - ``fb_*``
@@ -259,19 +257,22 @@ on the abstracts that ``make handoff`` wrote):
      -
      -
      -
-     - 2.58 to 3.78
-     - 1.14 to 1.62
+     - 2.81 to 3.97
+     - 1.20 to 1.67
    * - ``s_axi_*`` outputs, ``cfg_irq``
      -
      -
      -
      -
-     - 2.75 to 3.07
-     - 1.21 to 1.33
+     - 2.77 to 3.28
+     - 1.20 to 1.35
 
 A negative setup means that data may arrive after the clock edge at the pin.
-For example ``smp_*`` must be stable from 0.46 ns after the core_clk edge at
-the pin (its latest bit) until 1.21 ns after it at the slow corner. The
+For example ``smp_*`` must be stable from 0.66 ns after the core_clk edge at
+the pin (its latest bit) until 1.59 ns after it at the slow corner. The
+largest setup, 2.75 ns at the slow corner, is ``s_axi_awvalid``'s (2.74 ns
+for ``s_axi_wvalid``), within the 9.2 ns that the 16.8 ns cfg_clk period
+leaves after the 7.6 ns input delay. The
 clock-to-output figures are at a load of 20 fF.
 
 Resets
@@ -321,38 +322,31 @@ in ``scan_chains.txt`` beside the database.
 
    * - chains
      - clock domain
-     - flops each (route-9 and route-10)
-   * - 0, 1, 3 and 5
+     - flops each (release-1.5.1)
+   * - 0 to 6
      - core_clk
-     - 869
-   * - 2 and 4
-     - core_clk
-     - 866
-   * - 6
-     - core_clk
-     - 865
+     - 890 to 896
    * - 7
      - cfg_clk
-     - 485
+     - 487
 
-A full load or unload takes 869 shift cycles of scan_clk. The shift-mode SDC
+A full load or unload takes 896 shift cycles of scan_clk. The shift-mode SDC
 gives every port 40% of the 40 ns period (16 ns) outside the block. The flush
-of all eight chains on route-10's netlist after its ECO passes and spares
-stage (``scripts/scan_flush.py``, zero-delay, 2,607 shift cycles).
+of all eight chains on release-1.5.1's netlist after its ECO and spares
+stage passes (``scripts/scan_flush.py``, zero-delay, 2,688 shift cycles).
 
 Supply
 ------
 
 The block's supply pins are its vertical TopMetal1 straps, 2.2 um wide over
-the full height, 33 for VSS and 32 for VDD at a pitch of 75.6 um for each
-net (``flow/pdn.tcl``). Their left edges are at x = 22.58 + 75.6 k um for VSS
+the full height, 33 for each net at a pitch of 75.6 um (``flow/pdn.tcl``). Their left edges are at x = 22.58 + 75.6 k um for VSS
 and x = 60.38 + 75.6 k um for VDD. There is no ring.
 
 The chip feeds the block from horizontal TopMetal2 straps across it, each at
 least 10 um wide: VDD every 150 um from y = 50 um and VSS every 150 um from
 y = 125 um, measured from the block's lower edge, eleven of each. Where a
 chip strap crosses a block strap of its net, the chip places a TopVia2 array.
-That gives 352 feed points on VDD and 363 on VSS, and the IR analysis of the
+That gives 363 feed points on each net, and the IR analysis of the
 block assumes exactly those points (``signoff/power_sources.toml``, written by
 ``scripts/power_sources.tcl``). If the chip's straps move, the file must be
 written again and the sign-off's ir check run again.
@@ -360,47 +354,39 @@ written again and the sign-off's ir check run again.
 The chip's budget for static IR drop is 3% of the supply for each rail, and
 the drops of the chip grid and of the block grid add. We ask for 0.5% of it
 for the block, which leaves 2.5% for the chip's grid from its pads to the
-TopVia2 arrays over the block. Route-10 uses under a third of the block's
+TopVia2 arrays over the block. Release 1.5.1 uses under half of the block's
 share on each rail:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block drop (route-10)
+     - block drop (release-1.5.1)
      - block share
      - left to the chip
    * - VDD
-     - 0.162% (1.94 mV)
+     - 0.199% (2.39 mV)
      - 0.5%
      - 2.5%
    * - VSS
-     - 0.160% (1.93 mV)
+     - 0.081% (0.98 mV)
      - 0.5%
      - 2.5%
 
 The block drop is the sign-off's static analysis with ideal supplies at the
-feed points, at 111.0 mW (the bench workload at the typical corner), in
-route-10's full sign-off run. Route-9, without spares and decap, read
-0.136% and 0.155%; on route-10 the worst VDD point is at a gate driver in
-the lanes 0 and 1 channel (``core_gate_1_drive_east``, at 1714.8, 370.9 um),
-and the reason for the rise was not traced. The whole block leaks 0.1 mW, decap included.
+feed points, at 93.3 mW (the bench workload at the typical corner), in
+release-1.5.1's full sign-off run. The worst VDD point is at a clock buffer
+of lane 1's tree (``core_gate_1_drive_top3_0``, at 1,136.9, 558.9 um), the
+worst VSS point at a lane 1 flop (``u_lane1/sum_s4[1]``). The whole block leaks 0.1 mW, decap included.
 
 Power
 -----
 
-Release 1.5 draws 93.32 mW on the bench workload at the typical corner,
-of which the clock network 13.23 mW (run release-1.5); its power by region
-has not been made. The rest of this section is release 1.4's. On the bench
-workload that block draws 111.2 mW at the typical corner (1.20 V, 25 C). The workload keeps all four lanes at full rate and the RLS
-engine in rounds back to back, so it is close to the most the block can
-draw. The figures in this section are those of release 1.4's database:
-the workload's from its full sign-off run (run release-1.4), the two
-variants' below from run power-1 at commit b926f4e, summed by region with
-``scripts/power_regions.py`` on the same database. Release 1.4.1's release
-run (run release-1.4.1, commit 066c28c) gave the same power instance table
-and ``make power-breakdown`` the same table by region. The sign-off gives the power in four groups, and leakage is
-part of each:
+Release 1.5.1 draws 93.32 mW on the bench workload at the typical corner
+(1.20 V, 25 C), in its full sign-off run (run release-1.5.1). The workload
+keeps all four lanes at full rate and the RLS engine in rounds back to
+back, so it is close to the most the block can draw. The sign-off gives the
+power in four groups, and leakage is part of each:
 
 .. list-table::
    :header-rows: 1
@@ -409,17 +395,17 @@ part of each:
      - power
      - share
    * - clock network (buffers, gates and balance cells)
-     - 31.30 mW
-     - 28.2%
+     - 13.23 mW
+     - 14.2%
    * - SRAM macros
-     - 29.53 mW
-     - 26.6%
+     - 29.52 mW
+     - 31.6%
    * - sequential cells
-     - 28.53 mW
-     - 25.7%
+     - 28.71 mW
+     - 30.8%
    * - combinational cells
-     - 21.81 mW
-     - 19.6%
+     - 21.86 mW
+     - 23.4%
    * - leakage, of the above
      - 0.10 mW
      - 0.1%
@@ -429,9 +415,12 @@ part of each:
 lane, the RLS engine, the register block and the slot tracker take their
 own cells and SRAMs. The clock network is traced in the final database from
 the clock ports through buffers, inverters, delay cells, gates and muxes,
-and each clock cell is given the region whose gate driver it lies below.
-The repair buffers that the flow placed at the top level form a region of
-their own.
+and each clock cell is given the region whose root it lies below. The
+repair buffers that the flow placed at the top level form a region of their
+own. On release-1.5.1 the script first stopped on the two top-level
+``clip_seen`` flops, which no region matched. Top-level registers named
+after their RTL signal now count as top-level logic, and the script's step
+was run again by hand on the same three runs:
 
 .. list-table::
    :header-rows: 1
@@ -441,73 +430,71 @@ their own.
      - power
      - of which SRAM
    * - lane 0
-     - 13,691
-     - 16.48 mW
+     - 13,501
+     - 16.44 mW
      - 7.35 mW
    * - lane 1
-     - 13,251
-     - 16.27 mW
+     - 13,227
+     - 16.34 mW
      - 7.34 mW
    * - lane 2
-     - 13,162
-     - 16.23 mW
+     - 13,293
+     - 16.35 mW
      - 7.33 mW
    * - lane 3
-     - 13,203
-     - 16.14 mW
-     - 7.33 mW
+     - 13,289
+     - 16.28 mW
+     - 7.34 mW
    * - RLS engine
-     - 28,390
-     - 9.59 mW
+     - 29,439
+     - 9.97 mW
      - 0.17 mW
    * - register block
-     - 3,566
+     - 3,668
      - 1.28 mW
      -
    * - slot tracker
-     - 582
-     - 0.59 mW
+     - 586
+     - 0.60 mW
      -
    * - clock trunk and the five gates
      - 19
-     - 0.27 mW
+     - 0.26 mW
      -
-   * - clock trees below the gates and the cfg root
-     - 1,694
-     - 28.61 mW
+   * - clock trees below the gates, the ungated tap and the cfg root
+     - 1,556
+     - 12.90 mW
      -
-   * - balance delay cells and clock loads
-     - 931
-     - 2.42 mW
+   * - root delay cells
+     - 15
+     - 0.06 mW
      -
    * - timing repair and port buffers
-     - 3,930
-     - 3.07 mW
+     - 3,669
+     - 2.74 mW
      -
    * - spare cells, decap, fill, diodes and the rest
-     - 155,058
-     - 0.22 mW
+     - 163,008
+     - 0.11 mW
      -
 
-Of the clock trees, the RLS engine's takes 8.54 mW, the lanes' 3.29 to
-3.96 mW each, the ungated tree 3.49 mW and the cfg tree 1.98 mW. Every SRAM
+Of the clock trees, the RLS engine's takes 2.59 mW, the lanes' 1.44 to
+2.19 mW each, the ungated tree 2.62 mW and the cfg tree 0.85 mW. Every SRAM
 of a lane is a 512 x 32 two-port macro. The charge bank takes 4.96 mW and
-the gain bank 2.38 mW.
+the gain bank 2.37 to 2.39 mW.
 
 What the regional gates save
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two further power-only runs of the release configuration take their
-activity from variants of the workload (``make power-breakdown``, which
-ran ``signoff/dordogne_bge_metal_masked.toml`` and
-``signoff/dordogne_bge_metal_no_rls.toml`` at release 1.4.1's commit; from
-release 1.5 they are ``signoff/dordogne_bge_masked.toml`` and
-``signoff/dordogne_bge_no_rls.toml`` on the ECO variant). In workload_masked, lane 1 is
-masked in CONTROL and lane 2 is enabled with every sum at zero or below, so
-neither lane runs and both gates stay shut. In workload_no_rls, RLS_ENABLE
-is never set, so the engine's gate opens for no round. Both runs are
-otherwise the workload, with its traffic, and last 108.3 and 103.2 us
-against its 110.9 us.
+Two further power-only runs take their activity from variants of the
+workload (``make power-breakdown``, which runs
+``signoff/dordogne_bge_masked.toml`` and ``signoff/dordogne_bge_no_rls.toml``
+on the ECO variant). In workload_masked, lane 1 is masked in CONTROL and
+lane 2 is enabled with every sum at zero or below, so neither lane runs and
+both gates stay shut. In workload_no_rls, RLS_ENABLE is never set, so the
+engine's gate opens for no round. Both runs are otherwise the workload, with
+its traffic, and last 108.3 and 103.2 us against its 110.9 us. On
+release-1.5.1:
 
 .. list-table::
    :header-rows: 1
@@ -517,60 +504,52 @@ against its 110.9 us.
      - lane 1 masked, lane 2 empty
      - RLS never enabled
    * - lane 1, cells and SRAMs
-     - 16.27 mW
-     - 1.48 mW
-     - 15.64 mW
+     - 16.34 mW
+     - 1.52 mW
+     - 15.71 mW
    * - lane 2, cells and SRAMs
-     - 16.23 mW
-     - 1.28 mW
-     - 15.63 mW
-   * - trees and balance cells of lanes 1 and 2
-     - 7.98 mW
-     - 0.13 mW
-     - 7.76 mW
+     - 16.35 mW
+     - 1.36 mW
+     - 15.75 mW
+   * - trees and root delay cells of lanes 1 and 2
+     - 3.18 mW
+     - 0.05 mW
+     - 3.09 mW
    * - RLS engine
-     - 9.59 mW
-     - 9.00 mW
-     - 0.17 mW
-   * - tree and balance cells of the RLS engine
-     - 8.58 mW
-     - 8.13 mW
-     - 0.03 mW
+     - 9.97 mW
+     - 9.32 mW
+     - 0.22 mW
+   * - tree and root delay cell of the RLS engine
+     - 2.60 mW
+     - 2.46 mW
+     - 0.01 mW
    * - block
-     - 111.16 mW
-     - 71.10 mW
-     - 90.13 mW
+     - 93.32 mW
+     - 58.37 mW
+     - 78.18 mW
 
-A lane whose gate is shut draws about 1.4 mW, against 20.2 mW when it runs
-with its tree, so each idle lane saves about 19 mW. The RLS engine and its
-tree take 18.2 mW while it runs rounds, and 0.2 mW when it is never
-enabled. The rest of the block changes little.
+A lane whose gate is shut draws about 1.4 to 1.6 mW with its tree, against
+17.8 to 18.1 mW when it runs, so each idle lane saves about 16.5 mW. The
+RLS engine and its tree take 12.6 mW while it runs rounds, and 0.2 mW when
+it is never enabled. The rest of the block changes little.
 
 Where the power can be reduced
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures set the targets of the next release's power work.
-
-- Clock trees, 28.6 mW. Every buffer below the regional gates is an
-  ``sg13g2_buf_16``, and the flow gives the tree builder no buffer list.
-  With clusters of at most 8 sinks a leaf drives 4.0 to 7.0 pins on
-  average in each region, 5.0 in the RLS engine's 512 leaves (a one-off
-  count on the final database, script not kept). Leaf
-  buffers sized to their loads (``sg13g2_buf_4`` or ``sg13g2_buf_8``
-  through ``CTS_BUF_LIST``) would cut most of the trees' internal power,
-  within the 150 ps slew limit that the trees now meet with 47 ps at most.
-  This needs a new clock tree and so a base-layer release.
 - SRAM macros, 29.5 mW. The charge banks take two thirds. Skipping the
   write of a charge word that does not change, or reading and writing it
   only for valid groups, is an RTL change.
-- Sequential cells, 28.5 mW, most of it the flops' clock pins. Clock
+- Sequential cells, 28.7 mW, most of it the flops' clock pins. Clock
   enables inside the lanes and the engine, mapped to gate cells by
   synthesis, would stop the flops that hold their value.
-- Balance delay cells and clock loads, 2.4 mW, and repair buffers,
-  3.1 mW. A tree balanced in its construction needs fewer of the 424
-  ``sg13g2_buf_4`` pads.
-- Combinational cells, 21.8 mW, and leakage, 0.1 mW, leave little to
-  gain without changes to the data path.
+- Clock trees, 12.9 mW, already planned by region with leaves sized to
+  their loads (Dordogne-BGE clock plan). The ungated tree, 2.6 mW for 425
+  flops spread over the die, costs the most for each flop.
+- Combinational cells, 21.9 mW, repair buffers, 2.7 mW, and leakage,
+  0.1 mW, leave little to gain without changes to the data path.
+
+Release 1.4.1 drew 111.16 mW on the same workload, of which the clock
+network 31.30 mW, with the stock tree below the gates (run release-1.4.1).
 
 What the chip drives or ties
 ----------------------------
@@ -640,7 +619,7 @@ Unused tie pins can stay tied. A spare flop that goes into use needs:
   its region's clock tree. In releases 1.4.1 and earlier the leaf buffers
   are ``clkbuf_*`` and the balance buffers ``clock_*``; from release 1.5 the
   leaves are ``<root>_leaf_<n>`` (``core_gate_0_drive_leaf_12`` and the
-  like), each a cell from ``sg13g2_buf_1`` to ``sg13g2_buf_8`` sized for its
+  like), each a cell from ``sg13g2_buf_2`` to ``sg13g2_buf_8`` sized for its
   load, so a leaf that takes a further flop may need the next size. A leaf
   drives eight sinks at most, so the flop goes on a leaf with seven or
   fewer, or the leaf's load is checked against the kit's fanout limit of 8.
@@ -674,58 +653,71 @@ logic. And one long net in the register block takes the input of a spare
 buffer beside its far load as a second gate, to share its antenna charge.
 ``eco/pos_clip/spares_used.tsv`` at those commits lists every spare used,
 by cluster, with its function. From release 1.5 the change is in the RTL and
-the spare cells are placed anew, all of them unused. Spare cells left after the change, tie cells not counted
-(run metal-1):
+the spare cells are placed anew, all of them unused. Release 1.5.1 has 68
+clusters, 680 spare cells with tie cells not counted (the hand-off's spare
+list, run release-1.5.1):
 
 .. list-table::
    :header-rows: 1
 
    * - region
      - spare cells
-     - used by release 1.4
-     - left
    * - lane0
-     - 120
-     - 20
-     - 100
+     - 140
    * - lane1
-     - 80
-     - 10
      - 70
    * - lane2
-     - 110
-     - 12
-     - 98
+     - 90
    * - lane3
-     - 110
-     - 15
-     - 95
+     - 80
    * - rls
-     - 180
-     - 6
-     - 174
+     - 150
    * - regs
-     - 10
-     - 3
-     - 7
+     - 20
    * - column
-     - 60
-     - 22
-     - 38
+     - 100
    * - ungated
-     - 10
-     - 0
-     - 10
+     - 30
    * - total
      - 680
-     - 88
-     - 592
-
-The register block is where a further change will find the fewest spares:
-release 1.4 used both spare buffers in the rows between its two sides.
 
 What was checked
 ----------------
+
+``make handoff FLOW_VARIANT=eco HANDOFF_THREADS=4`` ran at commit 8cfda84
+on release 1.5.1's database (run release-1.5.1), with the sign-off
+extraction of its full sign-off run, and wrote every view above. Its spare
+list holds the 952 spare and tie cells. The LEF passed its check against
+the pin plan (416 signal pins on their planned edges, supplies on TopMetal1,
+TopMetal2 free, 614 pin openings), and each corner's Liberty abstract passed
+its check against the flat timing, with these largest differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup (506)
+     - hold (506)
+     - clock to output (292)
+     - insertion (4)
+   * - slow
+     - 0.1 ps
+     - 0.1 ps
+     - 4.9 ps
+     - 0.1 ps
+   * - typical
+     - 0.1 ps
+     - 0.1 ps
+     - 5.0 ps
+     - 0.0 ps
+   * - fast
+     - 0.1 ps
+     - 0.1 ps
+     - 4.7 ps
+     - 0.0 ps
+
+The paragraphs below are those of earlier releases' hand-offs.
+
 
 ``make handoff FLOW_VARIANT=metal HANDOFF_THREADS=4`` ran at commit d9ec553
 on release 1.4's database, the one that ``make signoff`` built from an empty

@@ -155,7 +155,9 @@ one ECO pass, 0 router and 0 antenna violations, 0 untouched nets rerouted)
 and ``make signoff NUM_CORES=8`` (15:21 to 15:57): SIGNOFF PASS, 30 passed
 with ``--record``, and the project's own checks all passed. ``signoff run
 signoff/dordogne_bge.toml -D variant=eco -j 8 --release`` on the same
-database at the same commit: SIGNOFF PASS, 31 passed.
+database at the same commit: SIGNOFF PASS, 31 passed. ``make handoff
+FLOW_VARIANT=eco`` and ``make power-breakdown FLOW_VARIANT=eco`` ran on the
+same database (integration notes, What was checked and Power).
 
 Release 1.4.1 (runs/release-1.4.1.rst). In a fresh clone of commit 066c28c,
 with ``build/`` a link to an empty folder, ``make signoff NUM_CORES=8`` ran

@@ -1,5 +1,5 @@
 release-1.5.1: release 1.5's database with a clock trim in the ECO stage
-=======================================================================
+========================================================================
 
 Release 1.5's database missed two of the specification's clock targets in
 the project's clock report with the sign-off extraction: core_clk skew
@@ -25,7 +25,7 @@ of the latest and earliest sinks, one at a time, until the skew is at most
 
 The stages from synthesis to the routed base database ran in a fresh clone
 of e48819a from an empty ``build/`` (``make finish NUM_CORES=6``, 13:59 to
-about 15:05), whose stage files are 8cfda84's. The base ``6_final.def`` has
+15:08 at the latest), whose stage files are 8cfda84's. The base ``6_final.def`` has
 release-1.5's MD5 (``e5040d2d...``), so the trim started from release 1.5's
 routed database. At 8cfda84: ``make spares FLOW_VARIANT=eco NUM_CORES=6``
 (15:09 to 15:20), then ``make signoff NUM_CORES=8`` (15:21 to 15:57).
@@ -135,6 +135,23 @@ gave SIGNOFF PASS, 31 passed. Its first ECO, with the trials in the order
 of their object handles, chose ``core_gate_0_drive_sram_top2`` (``buf_8``
 to ``buf_4``) for the second step instead; 8cfda84 orders the trials by
 name and breaks ties by the lower skew, so that the choice repeats.
+
+On the same database, ``make handoff FLOW_VARIANT=eco HANDOFF_THREADS=4``
+wrote the views, and each corner's Liberty abstract passed its check
+against the flat timing (largest differences 0.1 ps for setup and hold,
+5.0 ps for clock to output, 0.1 ps for insertion). ``make power-breakdown
+FLOW_VARIANT=eco NUM_CORES=6`` ran both power-only runs (58.37 mW with lane
+1 masked and lane 2 empty, 78.18 mW with the RLS engine never enabled) and
+then failed in ``scripts/power_regions.py``:
+
+.. code-block:: text
+
+   power_regions: 2 instances of build/signoff/full_eco in no region, first ['clip_seen$_DFF_P_', 'clip_seen$_DFF_P__2069']
+
+The top-level ``clip_seen`` register, new in release 1.5, matched no
+region. Top-level registers named after their RTL signal now count as
+top-level logic, and the script's step, run again by hand on the three
+runs, gave the tables of the integration notes (Power).
 
 Not checked in this run: the trim's goals were not tried on a database
 other than release 1.5's.

@@ -31,6 +31,7 @@ TOP_LEVEL = [
     (r"^spare_", "spare cells"),
     (r"^(decap_|FILLER_|ANTENNA_|eco_antenna_diode_)", "decap, fill and diodes"),
     (r"^_\d+_$", "top-level logic"),
+    (r"^[a-z_]+\$_", "top-level logic"),
 ]
 
 
