@@ -157,7 +157,12 @@ with ``--record``, and the project's own checks all passed. ``signoff run
 signoff/dordogne_bge.toml -D variant=eco -j 8 --release`` on the same
 database at the same commit: SIGNOFF PASS, 31 passed. ``make handoff
 FLOW_VARIANT=eco`` and ``make power-breakdown FLOW_VARIANT=eco`` ran on the
-same database (integration notes, What was checked and Power).
+same database (integration notes, What was checked and Power). In a fresh
+clone of aa9a68f (the same stage files), ``make spares FLOW_VARIANT=eco
+NUM_CORES=6`` and ``make signoff NUM_CORES=8`` from an empty ``build/`` ran
+from 16:25 to 18:16 and exited 0: the same base and ECO ``6_final.def``
+byte for byte, SIGNOFF PASS, 30 passed, ``runs/signoff.csv`` written
+unchanged, every own check passed.
 
 Release 1.4.1 (runs/release-1.4.1.rst). In a fresh clone of commit 066c28c,
 with ``build/`` a link to an empty folder, ``make signoff NUM_CORES=8`` ran

@@ -153,5 +153,14 @@ region. Top-level registers named after their RTL signal now count as
 top-level logic, and the script's step, run again by hand on the three
 runs, gave the tables of the integration notes (Power).
 
+Confirmation from empty in one go: a fresh clone of aa9a68f (stage files
+as 8cfda84), ``make spares FLOW_VARIANT=eco NUM_CORES=6`` then ``make
+signoff NUM_CORES=8``, 16:25 to 18:16, exit 0. Base and ECO
+``6_final.def`` have this run's MD5 (``e5040d2d...`` and ``d508fe57...``),
+the trim took the same two steps, the sign-off gave SIGNOFF PASS, 30 passed,
+and wrote ``runs/signoff.csv`` unchanged; the clock report, crossing paths,
+scan flush, reset simulation, gate enables and floorplan rules passed with
+the same figures.
+
 Not checked in this run: the trim's goals were not tried on a database
 other than release 1.5's.
